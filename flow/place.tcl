@@ -17,12 +17,19 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7
 # and rebuffer that takes most of an hour at 130,000 cells.
 global_placement -timing_driven -timing_driven_net_reweight_overflow 40 -density $place_density
 write_db [file dirname $::env(OUTPUT)]/global.odb
+source $flow_dir/response_column.tcl
 source $flow_dir/scan_stitch.tcl
 
 # ports are buffered once the chains exist, so that the scan ports get theirs too.
 buffer_ports
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# setup repair at the slow corner, LVT only, before the clock tree. Hold waits
+# for the tree, since with ideal clocks it is not yet what sign-off sees.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
