@@ -436,7 +436,7 @@ on every machine with the same numpy. ``python3 tests/model/closed_loop.py`` and
 Own checks
 ----------
 
-Three scripts of the project cover targets that sign-off does not measure for this block. Each
+Four scripts of the project cover targets that sign-off does not measure for this block. Each
 prints one verdict line and exits nonzero on failure.
 
 Four-state reset run
@@ -587,3 +587,83 @@ the NCP decoder and 3,082 in the register unit. Note that the NCP decoder's LLR 
 (``entry_block`` and ``entry_channel``, one clock gate per entry) were left as a Yosys memory that
 ``memory_map`` did not convert to flip-flops, so about 880 of its flip-flops are missing from the
 count and were cut from the netlist before it could be read.
+
+Scan flush
+~~~~~~~~~~
+
+``make scan-flush`` shifts a pattern through the nine scan chains of the netlist in shift mode
+and passes when every chain returns it. It reads the database ``DB`` (by default
+``build/final/lesath_sync.odb``), which OpenROAD writes out as Verilog without power pins, or a
+netlist given as ``NETLIST``. Yosys writes the cell models from the SS Liberty files of the three
+threshold flavours (``read_liberty`` without ``-lib``). Liberty gives the clock gate no function,
+so ``scripts/scan_flush.py`` adds a latch model for every ``ICG`` cell of the netlist and an
+empty module for tap and fill cells. The SRAMs use the models in ``tb/``.
+
+The script first traces each chain back from ``scan_so_s`` to ``scan_si_n`` and counts its
+flip-flops and inversions. Whether a cell buffers, inverts or is a scan flip-flop is judged from
+its model with the scan enable high, not from its name. A chain must reach its own scan input,
+and all its flip-flops must be clocked from one clock port.
+
+The testbench ``tests/scan/scan_flush_tb.sv`` holds ``scan_en_n``, ``test_mode_n`` and both
+reset pins at 1 and runs ``clk`` and ``pclk`` in phase at 100 MHz. Every chain is fed a 32-bit
+LFSR sequence from a seed of its own, so that crossed chains cannot pass for each other, for
+three times the longest traced chain. A new bit is applied after each falling edge, and the
+outputs are sampled 1 ns before the rising edge. The bench then looks for the smallest delay and
+polarity under which a chain's output repeats its input for the rest of the run. A chain passes
+when that delay equals its traced flip-flop count and the polarity equals the parity of its
+traced inversions.
+
+The simulation is two-state and has no delays. It shows the order and connection of every
+chain, the scan enable at each scan flip-flop and clock gate, and the polarity of each chain.
+Shift timing is left to STA in shift mode. The capture cycle is not simulated, and since the
+reset pins stay high, the reset bypass is not judged.
+
+``make scan-flush-fault`` ties the scan input of the middle flip-flop of chain 3 low in a copy of
+the netlist under ``build/scan/fault/``, runs the flush on the copy and passes only if chain 3
+alone fails and the bench finds no length for it.
+
+On the database of placement run 6 (126,413 cells) the chains measure as below, each at the
+length and polarity that the trace gives. Chains of odd length start with an inverter, so no
+chain inverts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Chain
+     - Clock
+     - Flip-flops (measured)
+     - Inversions (traced)
+   * - 0 to 3, 5 to 7
+     - ``clk``
+     - 1,591
+     - 1,592
+   * - 4
+     - ``clk``
+     - 1,590
+     - 1,590
+   * - 8
+     - ``pclk``
+     - 92
+     - 92
+
+The run shifts for 4,773 cycles. Verilator takes three to four minutes to build the netlist on
+four threads, and the shift itself takes 0.2 s. Two further faults were planted by hand to show
+what only the simulation sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Netlist
+     - Result
+   * - Placement run 6
+     - ``SCAN FLUSH PASS``, nine of nine chains
+   * - Scan input of flip-flop 796 of chain 3 tied low (``scan-flush-fault``)
+     - ``SCAN FLUSH FAIL`` on chain 3 alone. The trace stops at the constant, and the bench finds
+       no length.
+   * - Scan enable of flip-flop 701 of chain 5 tied low
+     - ``SCAN FLUSH FAIL`` on chain 5 alone. The trace, which does not follow the scan enable,
+       still counts 1,591 flip-flops.
+   * - Scan enable of the clock gate of NCP buffer entry 0 tied low
+     - ``SCAN FLUSH FAIL`` on chains 3 to 6, which hold the 292 flip-flops behind that gate
