@@ -9,12 +9,13 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 RTL := rtl/lesath_pkg.sv $(filter-out rtl/lesath_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := flow/constraints/lesath_sync.sdc
 SETTINGS := flow/settings.tcl flow/libraries.tcl
+BACKEND := $(SETTINGS) flow/backend.tcl
 
 NETLIST := $(BUILD)/synth/lesath_sync.v
 FLOORPLAN_DB := $(BUILD)/floorplan/lesath_sync.odb
 PLACED_DB := $(BUILD)/place/lesath_sync.odb
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fault picture early signoff clean FORCE
+.PHONY: all synth floorplan place cts global-route route final clock-tree clock-tree-fault check-floorplan check-floorplan-fault picture early signoff clean FORCE
 all: place
 
 # content stamps
@@ -65,6 +66,74 @@ $(PLACED_DB): $(BUILD)/place/inputs.md5
 
 place: $(PLACED_DB)
 
+# clock tree and repair at both corners
+CTS_DB := $(BUILD)/cts/lesath_sync.odb
+GRT_DB := $(BUILD)/grt/lesath_sync.odb
+ROUTED_DB := $(BUILD)/route/lesath_sync.odb
+FINAL_DB := $(BUILD)/final/lesath_sync.odb
+FINAL_GDS := $(BUILD)/final/lesath_sync.gds
+
+$(BUILD)/cts/inputs.md5: $(PLACED_DB) FORCE
+	$(call checksum,$(PLACED_DB) flow/cts.tcl $(BACKEND) $(SDC))
+
+$(CTS_DB): $(BUILD)/cts/inputs.md5
+	INPUT=$(PLACED_DB) OUTPUT=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
+
+cts: $(CTS_DB)
+
+# global routing, repair on its wires, antennas
+$(BUILD)/grt/inputs.md5: $(CTS_DB) FORCE
+	$(call checksum,$(CTS_DB) flow/global_route.tcl $(BACKEND) $(SDC))
+
+$(GRT_DB): $(BUILD)/grt/inputs.md5
+	INPUT=$(CTS_DB) OUTPUT=$@ $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/grt/global_route.log
+
+global-route: $(GRT_DB)
+
+# detailed routing
+$(BUILD)/route/inputs.md5: $(GRT_DB) FORCE
+	$(call checksum,$(GRT_DB) flow/detail_route.tcl $(BACKEND))
+
+$(ROUTED_DB): $(BUILD)/route/inputs.md5
+	INPUT=$(GRT_DB) OUTPUT=$@ $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
+
+route: $(ROUTED_DB)
+
+# fill, final database, netlist and DEF
+$(BUILD)/final/inputs.md5: $(ROUTED_DB) FORCE
+	$(call checksum,$(ROUTED_DB) flow/finish.tcl $(BACKEND))
+
+$(FINAL_DB): $(BUILD)/final/inputs.md5
+	INPUT=$(ROUTED_DB) OUTPUT=$@ $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
+
+# GDS streamed from the final DEF
+# the layer file's LEF paths count from the DEF's folder, so it is written there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DB)
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)/final
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=lesath_sync -rd in_def=$(BUILD)/final/lesath_sync.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/stream.log
+
+final: $(FINAL_GDS)
+
+# clock tree figures at the slow corner
+# the fault check runs the same script on the placed design, whose clocks have
+# no tree yet, and must fail.
+CLOCK_DB ?= $(FINAL_DB)
+clock-tree:
+	DB=$(CLOCK_DB) $(if $(wildcard $(basename $(CLOCK_DB)).spef),SPEF=$(basename $(CLOCK_DB)).spef) \
+	  $(OPENROAD) scripts/clock_tree.tcl
+
+clock-tree-fault: $(PLACED_DB)
+	! DB=$(PLACED_DB) $(OPENROAD) scripts/clock_tree.tcl
+
 # floorplan and scan targets
 check-floorplan: $(PLACED_DB)
 	FLOORPLAN=$(FLOORPLAN_DB) PLACED=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl
@@ -95,3 +164,6 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/check
 
 FORCE:
+
+# checks and views kept in their own files
+include $(sort $(wildcard mk/*.mk))

@@ -262,6 +262,87 @@ Nothing of the grid lies above M7. The V6 cuts between M6 and M7 are set to a pi
 because the generated arrays stand 34 nm apart where the deck wants 45 nm. Taps are placed every
 25 µm in each row, and the endcaps are the same cell.
 
+Feed points and IR drop
+-----------------------
+
+The chip feeds the macro from its own M8 straps, which run east to west across the 26 VDD and 26
+VSS pins on M7. The chip must place one VDD and one VSS strap, each 1.6 µm wide, in every 23.4 µm
+of the macro's height, with their centres at these offsets from the macro's south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Net
+     - M8 strap centre (µm)
+   * - VDD
+     - 10.1 + 23.4\ *k*, for *k* from 0 to 5
+   * - VSS
+     - 13.3 + 23.4\ *k*, for *k* from 0 to 5
+
+Sign-off feeds each net at every crossing of these straps with a pin of the same net (156 points
+a net), at the pin's centre line (VDD at x = 4.168 + 10.8\ *n* µm, VSS at x = 3.080 + 10.8\ *n*
+µm, *n* from 0 to 25). The points are listed under ``[power]`` in
+``signoff/lesath_sync.toml`` and must be moved with the straps if the outline changes.
+
+The pitch divides the macro's height of 140.40 µm, so each of the five abutted instances sees the
+same crossings. It is also chosen to keep the drop along M7 well inside the specification's 3%
+(21 mV at the typical 0.7 V), because the drop in the chip's M8 and M9 adds to the macro's own.
+Each M7 strap carries the current of a 10.8 µm column. With that current drawn evenly along a
+strap fed every *P*, the largest drop between two feeds lies midway and is *i r P*\ :sup:`2`/8,
+and the drop at a strap end that runs a length *L* past its last feed is *i r L*\ :sup:`2`/2.
+Here *r* is the strap's resistance (0.401 Ω per square over 0.544 µm, 0.737 Ω/µm) and *i* the
+current per µm of strap. The pre-route estimate of the power is 250 mW at TT. OpenROAD's
+``report_power`` gave 232 mW on the placed database, with an input activity of 0.1, wires
+estimated from placement and no clock tree, so the figure is rounded up. That is 0.36 A in all
+and *i* = 0.099 mA/µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Pitch (µm)
+     - Pairs per instance
+     - Drop between feeds (mV)
+     - Share of 0.7 V
+   * - 11.7
+     - 12
+     - 1.3
+     - 0.18%
+   * - 23.4
+     - 6
+     - 5.0
+     - 0.72%
+   * - 28.08
+     - 5
+     - 7.2
+     - 1.03%
+   * - 35.1
+     - 4
+     - 11.3
+     - 1.61%
+   * - 46.8
+     - 3
+     - 20.1
+     - 2.86%
+
+23.4 µm is the widest pitch that divides the height and keeps the M7 term under 1%. The two
+straps of a pair lie 3.2 µm apart, centred in their 23.4 µm band, so no M7 pin runs more than
+12.2 µm past its last feed (5.5 mV). Straps of one rail placed half a pitch from the other's
+would leave each rail a 20 µm end at 28.08 µm, which doubles the drop there (14.6 mV). The rails,
+the straps below M7 and their vias take their share on top, and the rest of the 3% is left to the
+chip. The M5 straps run alongside M7 and carry part of the current, which the estimate leaves
+out.
+
+Sign-off adds 3 mW for each ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` to the cell
+power. The cell power comes from the testbench's ``workload`` run on the final netlist in
+``func`` at 976.5625 ps, averaged over the sustained traffic from the first cell at clk cycle
+1,043 (1,018 ns) to five cycles after the last at cycle 58,538 (57,171 ns), at the typical
+corner. On the placed database of the previous run, the workload passed on the gate-level
+netlist with the same figures as on the RTL, but power and drop were not measured, because
+sign-off extracts parasitics from routed wires and the placed database has none. The drop is
+first measured on the routed database.
+
 Clock plan
 ----------
 
@@ -308,11 +389,14 @@ each way in both modes, like the timestamp. The exceptions are these.
 * Each APB feedthrough arc (request north to south, response south to north) is bounded to
   150 ps, so that a read of the bottom instance composes over four hops each way. The bound is
   written as 8,450 ps because the timer counts both 4 ns port delays and the 300 ps
-  uncertainty into it.
+  uncertainty into it. With the clock tree built, the input delay also counts from its
+  reference register's ``pclk`` arrival and the output's bound does not, so that arrival is
+  added to the bound.
 * The crossings that the register chapter lists (the bridge's ``request`` and the words it
   qualifies into ``clk``, the register file's ``core_acknowledge``, ``core_idle``, ``core_up``,
-  ``core_read_data`` and ``core_error`` into ``pclk``) and the static ``id_n`` strap are bounded
-  to one ``clk`` period with no hold check.
+  ``core_read_data`` and ``core_error`` into ``pclk``) are bounded to one ``clk`` period with no
+  hold check. The static ``id_n`` strap is bounded to one ``pclk`` period, the cycle of the
+  bridge that reads it, with no hold check.
 * In ``func`` the reset pins are asynchronous and reach only their synchronizer's first stage.
   They are bounded to one ``clk`` period with no hold check. In ``shift`` the synchronizers are
   bypassed and the pins are timed with 490 ps like the scan ports.

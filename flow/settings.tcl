@@ -41,3 +41,4 @@ if {[info exists ::env(THREADS)]} {
 set place_density 0.62
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
+

@@ -33,7 +33,11 @@ if {$mode eq "func"} {
 }
 
 # drivers, loads and derates
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# hand-off timing views are written without a driving cell, since the
+# timing model would otherwise count it into every arc from the clock port.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -77,8 +81,17 @@ set_output_delay {*}$apb -min 0 [concat $request_out $response_out]
 # a read of the bottom instance crosses four request and four response hops,
 # so each arc through an instance is held to 150 ps for the stack to compose.
 # the timer counts both 4 ns port delays and the 300 ps setup uncertainty into
-# a bound between ports, so the bound is the arc plus all three.
-set apb_arc [expr {4000 + 150 + 4000 + 300}]
+# a bound between ports, so the bound is the arc plus all three. Once the tree
+# is built, the input delay also counts from its reference register's pclk
+# arrival while the output delay's bound does not, so that arrival is added.
+proc reference_arrival {words} {
+  set index [lsearch -exact $words -reference_pin]
+  if {$index < 0} {
+    return 0.0
+  }
+  return [get_property [lindex $words [expr {$index + 1}]] arrival_max_rise]
+}
+set apb_arc [expr {4000 + 150 + 4000 + 300 + [reference_arrival $apb]}]
 set_max_delay $apb_arc -from $request_in -to $request_out
 set_max_delay $apb_arc -from $response_in -to $response_out
 
@@ -138,6 +151,7 @@ set_false_path -hold -from $to_core -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from $to_apb -to [get_clocks pclk]
 set_false_path -hold -from $to_apb -to [get_clocks pclk]
 
-# the instance ID is a static strap that selects the bridge's own psel bit.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {id_n[*]}] -to [get_clocks pclk]
+# the instance ID is a static strap that selects the bridge's own psel bit,
+# so its path into pclk is bounded to one cycle of the bridge that reads it.
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports {id_n[*]}] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports {id_n[*]}] -to [get_clocks pclk]

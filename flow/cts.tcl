@@ -1,0 +1,172 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/libraries.tcl
+set_thread_count $threads
+
+read_db $::env(INPUT)
+read_corners
+read_sdc $flow_dir/constraints/lesath_sync.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# the platform's clock wire estimate is an M1-like 51 ohm/um, while the tree is
+# routed on M4 to M7.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}]
+
+# srams off the macro tree
+# the tree builder puts macro clock pins on a tree of their own with its own
+# insertion. Each SRAM clock pin is taken off its net here and joins the
+# nearest leaf of the register tree once that is built.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+if {[llength $sram_pins] != 4} {
+  error "expected four SRAM clock pins, found [llength $sram_pins]"
+}
+
+# tree
+# the tree builder joins the root at the northwest pins to the centre of an
+# H-tree over the sinks, which gives the unloaded feeder, and balances the
+# gated branches against the free ones level by level. Dummy loads are left
+# out, since the tree builder finds no master for them with two corners
+# loaded (CTS-0118).
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# srams onto the register tree
+proc clock_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CLKBUF)} $master] && [$iterm isInputSignal]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach entry $sram_pins {
+  lassign $entry iterm net
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best {}
+  set best_distance 0
+  foreach leaf [clock_leaves $net] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no register leaf under [$net getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "sram clock %s on leaf %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# skew trim
+# the tree builder leaves the leaves of some gated branches well ahead of the
+# rest at SS. Each leaf whose latest sink is more than the trim goal ahead of
+# the latest sink in clk gets one buffer for each trim step it lies further
+# ahead, up to three, each of which delays it by about one step.
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/lesath_sync.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaves {}
+foreach pin [concat [all_registers -clock clk -rise_clock clk -clock_pins] [get_pins -hierarchical */u_macro/clk]] {
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+}
+set latest 0.0
+dict for {net times} $leaves {
+  set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+}
+set trimmed 0
+dict for {net times} $leaves {
+  set ahead [expr {$latest - $skew_trim_goal - [tcl::mathfunc::max {*}$times]}]
+  if {$ahead > 0} {
+    set steps [expr {min(3, int(ceil($ahead / $skew_trim_step)))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -net $net -buffer_cell $skew_trim_buffer -buffer_name skew_trim
+    }
+    incr trimmed
+  }
+}
+puts [format "skew trim: %d leaves more than %.0f ps ahead of %.1f ps" $trimmed $skew_trim_goal $latest]
+
+# timing after the tree
+# the constraints are read again with the tree built, so that the port budgets
+# count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/lesath_sync.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+write_db [file dirname $::env(OUTPUT)]/tree.odb
+
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
+report_clock_skew > $reports/skew_before_repair.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair at both corners
+# setup may take SLVT where LVT cannot meet it. The hold delay cells are freed
+# for hold repair alone.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}]
+repair_timing -setup -skip_pin_swap -repair_tns 100
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+write_db $::env(OUTPUT)
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.rpt
+report_clock_skew > $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

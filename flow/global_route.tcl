@@ -1,0 +1,59 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/libraries.tcl
+set_thread_count $threads
+
+read_db $::env(INPUT)
+read_corners
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/lesath_sync.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}]
+
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
+
+# routing
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair on routed wires
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+# test mode port
+# the flow's constraints hold test_mode_n by case analysis, so neither
+# buffer_ports nor repair_design has touched its net, whose wires break the
+# slew limit. The case is lifted for its buffer and repair, then set again.
+unset_case_analysis [get_ports test_mode_n]
+set pin_box [[[ord::get_db_block] findBTerm test_mode_n] getBBox]
+insert_buffer -net test_mode_n -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name test_mode_buffer \
+  -location [list [expr {[ord::dbu_to_microns [$pin_box xMin]]}] \
+    [expr {[ord::dbu_to_microns [$pin_box yMin]] - 1.0}]]
+repair_design
+set_case_analysis 0 [get_ports test_mode_n]
+repair_timing -setup -skip_pin_swap -repair_tns 100
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $reports/antennas.rpt
+write_db $::env(OUTPUT)
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

@@ -1,0 +1,135 @@
+set flow_dir [file dirname [info script]]/../flow
+source $flow_dir/settings.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/libraries.tcl
+
+set insertion_limit 350.0
+set skew_limit 80.0
+set port_limit 30.0
+
+read_db $::env(DB)
+read_libraries SS
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/lesath_sync.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set failures 0
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# registers and sram clock pins on clk
+set sinks [all_registers -clock clk -rise_clock clk -clock_pins]
+set srams [get_pins -hierarchical */u_macro/clk]
+if {[llength $srams] != 4} {
+  error "expected four SRAM clock pins, found [llength $srams]"
+}
+set sinks [concat $sinks $srams]
+if {[llength $sinks] < 1000} {
+  error "only [llength $sinks] clock pins on clk"
+}
+set clock_pin_of {}
+foreach pin $sinks {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set total 0.0
+set earliest {}
+set latest {}
+foreach pin $sinks {
+  set time [arrival $pin]
+  set total [expr {$total + $time}]
+  if {$earliest eq {} || $time < $earliest} {
+    set earliest $time
+    set earliest_pin [get_full_name $pin]
+  }
+  if {$latest eq {} || $time > $latest} {
+    set latest $time
+    set latest_pin [get_full_name $pin]
+  }
+}
+set mean [expr {$total / [llength $sinks]}]
+set skew [expr {$latest - $earliest}]
+puts [format "clk sinks %d (registers and %d SRAM clock pins)" [llength $sinks] [llength $srams]]
+puts [format "insertion mean %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" $mean $earliest $earliest_pin $latest $latest_pin]
+foreach pin $srams {
+  puts [format "sram clock %s %.1f ps, %+.1f ps from the mean" [get_full_name $pin] [arrival $pin] [expr {[arrival $pin] - $mean}]]
+}
+if {$latest > $insertion_limit} {
+  puts [format "FAIL insertion %.1f ps over %.0f ps" $latest $insertion_limit]
+  incr failures
+}
+if {$skew > $skew_limit} {
+  puts [format "FAIL skew %.1f ps over %.0f ps" $skew $skew_limit]
+  incr failures
+} else {
+  puts [format "skew %.1f ps within %.0f ps" $skew $skew_limit]
+}
+
+# port registers by edge
+set edges {
+  west {in {ddc_valid ddc_i[*] ddc_q[*]}}
+  east {in {cell_*} out {fft_* plc_* ncp_*}}
+  north {in {ts_n[*]}}
+  south {out {ts_s[*]}}
+}
+dict for {edge groups} $edges {
+  set registers {}
+  dict for {direction patterns} $groups {
+    foreach pattern $patterns {
+      if {$direction eq "in"} {
+        set paths [find_timing_paths -from [get_ports $pattern] -group_path_count 100000 \
+          -endpoint_path_count 1]
+        set side endpoint
+      } else {
+        set paths [find_timing_paths -to [get_ports $pattern] -group_path_count 100000 \
+          -endpoint_path_count 50 -unique_paths_to_endpoint]
+        set side startpoint
+      }
+      foreach path $paths {
+        set cell [get_full_name [get_cells -of_objects [get_property $path $side]]]
+        if {[dict exists $clock_pin_of $cell]} {
+          lappend registers $cell
+        }
+      }
+    }
+  }
+  set registers [lsort -unique $registers]
+  if {[llength $registers] == 0} {
+    puts "FAIL $edge edge: no port registers found"
+    incr failures
+    continue
+  }
+  set worst 0.0
+  set worst_pin {}
+  foreach name $registers {
+    set pin [dict get $clock_pin_of $name]
+    set offset [expr {[arrival $pin] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set verdict [expr {abs($worst) <= $port_limit ? "within" : "FAIL over"}]
+  puts [format "%s edge: %d port registers, worst %+.1f ps from the mean at %s, %s %.0f ps" \
+    $edge [llength $registers] $worst $worst_pin $verdict $port_limit]
+  if {abs($worst) > $port_limit} {
+    incr failures
+  }
+}
+
+if {$failures > 0} {
+  puts "clock tree: $failures failures"
+  exit 1
+}
+puts "clock tree: pass"
