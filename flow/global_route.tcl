@@ -35,6 +35,42 @@ set pin_box [[[ord::get_db_block] findBTerm test_mode_n] getBBox]
 insert_buffer -net test_mode_n -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name test_mode_buffer \
   -location [list [expr {[ord::dbu_to_microns [$pin_box xMin]]}] \
     [expr {[ord::dbu_to_microns [$pin_box yMin]] - 1.0}]]
+
+# feedthrough wires
+# buffer_ports leaves a net that joins an input pin straight to an output pin,
+# so each such net gets a buffer beside either pin here.
+set block [ord::get_db_block]
+set wires 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]] > 0} {
+    continue
+  }
+  set source {}
+  foreach other [$net getBTerms] {
+    if {[$other getIoType] eq "INPUT"} {
+      set source $other
+    }
+  }
+  if {$source eq {}} {
+    continue
+  }
+  foreach pin [list $source $bterm] name {feedthrough_in feedthrough_out} {
+    set box [$pin getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set y [expr {min(max($y, [ord::dbu_to_microns [[$block getCoreArea] yMin]] + 1.0), \
+      [ord::dbu_to_microns [[$block getCoreArea] yMax]] - 1.0)}]
+    set target [expr {$name eq "feedthrough_in" ? [$net getName] : [[$bterm getNet] getName]}]
+    insert_buffer -net $target -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name $name -location [list $x $y]
+  }
+  incr wires
+}
+puts "feedthrough wires buffered: $wires"
+
 repair_design
 set_case_analysis 0 [get_ports test_mode_n]
 repair_timing -setup -skip_pin_swap -repair_tns 100

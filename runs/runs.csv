@@ -6,3 +6,5 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 5,placement_cnu5.rst,eb8f548,5,detailed placement,129118,278.64 x 139.32,52.0,55.1,-104.0,-8083.6,10.4,0,not run,placed with scan; APB arcs and NCP select paths short
 6,placement_opt_hier.rst,eb8f548,5,detailed placement,126413,276.48 x 138.24,51.9,55.1,-54.6,-6032.5,10.4,0,not run,constants across module ports and one tie per load; APB arcs and pilot products short
 7,placement_response_column.rst,eb8f548,5,detailed placement,126397,276.48 x 138.24,51.9,55.1,-15.3,-390.0,10.4,,not run,response selects on their pin columns and setup repair at placement; 34 APB response arcs short
+8,clock_tree.rst,eb8f548,5,detailed placement,126397,276.48 x 138.24,51.9,55.1,-15.1,-390.3,10.4,,not run,run 7 again with the bound on the APB arcs and the ID strap of commit 44314a1
+9,clock_tree.rst,eb8f548,5,clock tree,132159,276.48 x 138.24,51.9,57.0,-2.9,-5.4,4.6,,not run,SLVT tree with leaf trim; insertion 402.2 ps against 350 (open); skew 71.4 ps; 3211 hold buffers

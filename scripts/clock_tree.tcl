@@ -12,6 +12,10 @@ read_libraries SS
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 set_propagated_clock [all_clocks]
+
+# insertion and skew are taken at the corner's nominal delays, without the
+# 5% derates that the timing checks add on top.
+unset_timing_derate
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 if {[info exists ::env(SPEF)]} {
