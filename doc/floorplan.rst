@@ -266,27 +266,13 @@ Feed points and IR drop
 -----------------------
 
 The chip feeds the macro from its own M8 straps, which run east to west across the 26 VDD and 26
-VSS pins on M7. The chip must place one VDD and one VSS strap, each 1.6 µm wide, in every 23.4 µm
-of the macro's height, with their centres at these offsets from the macro's south edge.
+VSS pins on M7. Each rail has an M8 strap every 28.08 µm, and the VSS straps lie half a pitch
+from the VDD straps, at the offsets that :doc:`integration` gives. Sign-off feeds each net at
+every crossing of its M8 straps with its own M7 pins (130 points a net), listed under ``[power]``
+in ``signoff/lesath_sync.toml``. The points must move with the straps if the outline changes.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Net
-     - M8 strap centre (µm)
-   * - VDD
-     - 10.1 + 23.4\ *k*, for *k* from 0 to 5
-   * - VSS
-     - 13.3 + 23.4\ *k*, for *k* from 0 to 5
-
-Sign-off feeds each net at every crossing of these straps with a pin of the same net (156 points
-a net), at the pin's centre line (VDD at x = 4.168 + 10.8\ *n* µm, VSS at x = 3.080 + 10.8\ *n*
-µm, *n* from 0 to 25). The points are listed under ``[power]`` in
-``signoff/lesath_sync.toml`` and must be moved with the straps if the outline changes.
-
-The pitch divides the macro's height of 140.40 µm, so each of the five abutted instances sees the
-same crossings. It is also chosen to keep the drop along M7 well inside the specification's 3%
+The pitch is one fifth of the macro's height of 140.40 µm, so each of the five abutted instances
+sees the same crossings. It must also keep the drop along M7 well inside the specification's 3%
 (21 mV at the typical 0.7 V), because the drop in the chip's M8 and M9 adds to the macro's own.
 Each M7 strap carries the current of a 10.8 µm column. With that current drawn evenly along a
 strap fed every *P*, the largest drop between two feeds lies midway and is *i r P*\ :sup:`2`/8,
@@ -302,13 +288,9 @@ and *i* = 0.099 mA/µm.
    :widths: 25 25 25 25
 
    * - Pitch (µm)
-     - Pairs per instance
+     - Straps of a rail per instance
      - Drop between feeds (mV)
      - Share of 0.7 V
-   * - 11.7
-     - 12
-     - 1.3
-     - 0.18%
    * - 23.4
      - 6
      - 5.0
@@ -326,13 +308,12 @@ and *i* = 0.099 mA/µm.
      - 20.1
      - 2.86%
 
-23.4 µm is the widest pitch that divides the height and keeps the M7 term under 1%. The two
-straps of a pair lie 3.2 µm apart, centred in their 23.4 µm band, so no M7 pin runs more than
-12.2 µm past its last feed (5.5 mV). Straps of one rail placed half a pitch from the other's
-would leave each rail a 20 µm end at 28.08 µm, which doubles the drop there (14.6 mV). The rails,
-the straps below M7 and their vias take their share on top, and the rest of the 3% is left to the
-chip. The M5 straps run alongside M7 and carry part of the current, which the estimate leaves
-out.
+Note that the ends bind rather than the spans. With the rails half a pitch apart, every M7 pin
+runs 20 µm past its last feed at one end (the north end for VDD, the south end for VSS), which
+gives 14.6 mV (2.1%) on M7 alone. The M5 straps run alongside M7 and carry part of that current,
+which the estimate leaves out. If the routed drop comes close to the limit, the VDD and VSS
+straps can be placed in pairs 3.2 µm apart, centred in each 28.08 µm band, which shortens the
+longest end to 14.6 µm (7.8 mV) at the same pitch.
 
 Sign-off adds 3 mW for each ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` to the cell
 power. The cell power comes from the testbench's ``workload`` run on the final netlist in
