@@ -15,7 +15,7 @@ NETLIST := $(BUILD)/synth/lesath_sync.v
 FLOORPLAN_DB := $(BUILD)/floorplan/lesath_sync.odb
 PLACED_DB := $(BUILD)/place/lesath_sync.odb
 
-.PHONY: all synth floorplan place cts global-route route final clock-tree clock-tree-fault check-floorplan check-floorplan-fault picture early signoff clean FORCE
+.PHONY: all synth floorplan place cts global-route route final clock-tree clock-tree-fault feed-points check-floorplan check-floorplan-fault picture early signoff clean FORCE
 all: place
 
 # content stamps
@@ -134,6 +134,10 @@ clock-tree:
 clock-tree-fault: $(PLACED_DB)
 	! DB=$(PLACED_DB) $(OPENROAD) scripts/clock_tree.tcl
 
+# the power sources of the sign-off configuration, printed for pasting
+feed-points: $(FINAL_DB)
+	DB=$(FINAL_DB) $(OPENROAD) scripts/feed_points.tcl
+
 # floorplan and scan targets
 check-floorplan: $(PLACED_DB)
 	FLOORPLAN=$(FLOORPLAN_DB) PLACED=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl
@@ -157,8 +161,9 @@ picture: $(PLACED_DB)
 early: $(PLACED_DB)
 	signoff run signoff/lesath_sync.toml --early $(PLACED_DB)
 
-# the stages after placement are not written yet, so sign-off runs what exists.
-signoff: check-floorplan early
+# every result, the machine's sign-off in full and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/check

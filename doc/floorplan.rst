@@ -324,17 +324,51 @@ netlist with the same figures as on the RTL, but power and drop were not measure
 sign-off extracts parasitics from routed wires and the placed database has none. The drop is
 first measured on the routed database.
 
-Clock plan
+Clock tree
 ----------
 
-The tree is built in the next stage of the flow. ``clk`` enters at the northwest corner. An
-unloaded feeder with a double-width rule carries it to the center of the core, and a symmetric
-H-tree drives equal west and east arms from there, so the DDC port registers on the west edge and
-the FFT and cell port registers on the east edge hang on matched leaves. Insertion delay must
-stay within 350 ps and skew within 80 ps at SS, with the port registers of each edge within
-30 ps of the mean arrival. The 69 clock gates are placed at one level of the tree. The SRAM
-clock pins are taken off the macro tree and balanced on the register tree. ``pclk`` has its own
+``clk`` enters at the northwest corner. The tree builder of OpenROAD (``flow/cts.tcl``) carries
+it on an unloaded feeder of two buffers to the center of the core and builds a symmetric H-tree
+from there, so the DDC port registers on the west edge and the FFT and cell port registers on
+the east edge hang on matched leaves. The 69 clock gates of ``clk`` are sinks at the leaves of
+that tree, and each drives an H-tree of its own. Every clock buffer is an SLVT ``BUFx4f`` to
+``BUFx12f``, with the estimate of its wires taken on M5. The four SRAM clock pins are taken off
+their net before the tree is built and joined to the nearest leaf of the register tree after,
+since the builder would otherwise put them on a macro tree with an insertion of its own.
+
+The builder delays the shallow branches to meet the deepest gated one, but leaves some leaves
+of gated branches early. Every leaf whose latest sink is more than 60 ps ahead of the latest
+sink of ``clk`` then gets one ``BUFx2`` (SLVT) for each 15 ps, up to three. ``pclk`` has its own
 small tree for the registers of the bridge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure at SS, nominal delays
+     - Goal
+     - Clock tree run 9
+   * - Insertion delay, latest sink
+     - 350 ps
+     - 402.2 ps
+   * - Insertion delay, mean
+     -
+     - 359.7 ps
+   * - Skew over every register and SRAM clock pin of ``clk``
+     - 80 ps
+     - 71.4 ps
+   * - Port registers of each edge against the mean
+     - 30 ps
+     - 28.5 ps (west) or less
+   * - SRAM clock pins against the mean
+     -
+     - +10.6 to +22.3 ps
+
+The insertion delay misses its goal. The feeder takes 127 ps over 207 µm and each gated
+branch adds a gate and two levels below the root's leaves, on a core 1.8 times the planned
+area. ``scripts/clock_tree.tcl`` (``make clock-tree``) measures these figures, and
+``make clock-tree-fault`` runs it on the placed database, whose clocks have no tree, where it
+must fail.
 
 Timing modes
 ------------

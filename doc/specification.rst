@@ -19,6 +19,7 @@ to south, one instance per OFDM channel.
    units/ncp
    units/regs
    floorplan
+   integration
    verification
    testbench
    design_review

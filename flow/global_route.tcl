@@ -6,9 +6,6 @@ set_thread_count $threads
 
 read_db $::env(INPUT)
 read_corners
-set ::clock_tree_built 1
-read_sdc $flow_dir/constraints/lesath_sync.sdc
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -16,30 +13,30 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7
 
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
+set block [ord::get_db_block]
+set core [$block getCoreArea]
 
-# routing
-set_global_routing_layer_adjustment $routing_layers $routing_adjustment
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+proc inside_core {bterm} {
+  global core
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set margin [ord::microns_to_dbu 1.0]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
-# repair on routed wires
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 # test mode port
 # the flow's constraints hold test_mode_n by case analysis, so neither
 # buffer_ports nor repair_design has touched its net, whose wires break the
-# slew limit. The case is lifted for its buffer and repair, then set again.
-unset_case_analysis [get_ports test_mode_n]
-set pin_box [[[ord::get_db_block] findBTerm test_mode_n] getBBox]
+# slew limit. It gets its buffer here, and its repair below with the case lifted.
 insert_buffer -net test_mode_n -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name test_mode_buffer \
-  -location [list [expr {[ord::dbu_to_microns [$pin_box xMin]]}] \
-    [expr {[ord::dbu_to_microns [$pin_box yMin]] - 1.0}]]
+  -location [inside_core [$block findBTerm test_mode_n]]
 
 # feedthrough wires
 # buffer_ports leaves a net that joins an input pin straight to an output pin,
 # so each such net gets a buffer beside either pin here.
-set block [ord::get_db_block]
 set wires 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
@@ -58,19 +55,31 @@ foreach bterm [$block getBTerms] {
   if {$source eq {}} {
     continue
   }
-  foreach pin [list $source $bterm] name {feedthrough_in feedthrough_out} {
-    set box [$pin getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set y [expr {min(max($y, [ord::dbu_to_microns [[$block getCoreArea] yMin]] + 1.0), \
-      [ord::dbu_to_microns [[$block getCoreArea] yMax]] - 1.0)}]
-    set target [expr {$name eq "feedthrough_in" ? [$net getName] : [[$bterm getNet] getName]}]
-    insert_buffer -net $target -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name $name -location [list $x $y]
-  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name feedthrough_in \
+    -location [inside_core $source]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name feedthrough_out \
+    -location [inside_core $bterm]
   incr wires
 }
 puts "feedthrough wires buffered: $wires"
+detailed_placement
 
+# routing
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# constraints on routed wires
+# the bound on the APB arcs takes the reference register's arrival when the
+# constraints are read, so they are read once the wires are estimated.
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/lesath_sync.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on routed wires
+unset_case_analysis [get_ports test_mode_n]
 repair_design
 set_case_analysis 0 [get_ports test_mode_n]
 repair_timing -setup -skip_pin_swap -repair_tns 100

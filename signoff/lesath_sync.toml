@@ -135,7 +135,8 @@ reason = "the decoder's iteration count and one-hot group select keep their name
 # the window is the workload's sustained traffic, from the first cell to five
 # cycles after the last. The feed points are where the chip's M8 straps, one
 # for each rail every 28.08 um, cross the M7 pins of the same rail, as the
-# integration notes place them.
+# integration notes place them. The two source lists are written by
+# scripts/feed_points.tcl (make feed-points) from the final database.
 [power]
 mode = "func"
 workload = "test=workload"
