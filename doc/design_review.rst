@@ -4,18 +4,25 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second reading of the plan added rows R16 to R19. Each row
-gives the failing case, its severity, the fix taken into the plan, and the test or run that
-covers it.
+gives the failing case, its severity, the fix taken into the plan, the test or run that covers
+it, and its status.
+
+Bench results are those of the ten runs at commit 0e773c6, all of which pass, and the RTL has
+not changed since commit eb8f548. The back-end figures come from the run records in ``runs/``,
+the latest of which is clock tree run 9. No row is judged on the routed or the final database
+yet, since the flow has not written them, so rows R6, R7, R9, R12, R13 and R15 must be judged
+again there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 26 8 23 19 19
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - A core reset alone after an odd number of APB accesses leaves the two sides' toggles
        apart, so the core replays the last write on release and every later read returns the
@@ -24,15 +31,21 @@ covers it.
      - The toggle handshake is replaced by a four-phase level handshake whose signals are all
        low in reset and low when idle, so a reset can only withdraw a level. An access caught by
        either reset ends with PSLVERR and is never replayed.
-     - bench run ``core_reset``; unit test of the bridge at both access-count parities
+     - Bench run ``core_reset``. Unit test of the bridge at both access-count parities.
+     - Passes. The register unit bench passes at both parities for seeds 1 to 40
+       (:doc:`units/regs`).
    * - R2
      - Registers behind a closed clock gate never see a synchronous reset, so they keep old
        values after a reset and stay unknown after power-up.
      - serious
      - The clock gate wrapper opens the gate while its domain's synchronized reset is
        asserted. The shortest reset is stated in the interface chapter.
-     - bench runs ``core_reset`` and ``powerup``; four-state simulation with ``ddc_valid`` idle
-       through reset; gate-level runs from random and all-ones starts
+     - Bench runs ``core_reset`` and ``powerup``. Four-state reset run
+       (``make -C tests/xcheck xcheck``, fault ``xcheck-fault``) with ``ddc_valid`` idle through
+       reset. Sign-off's gate-level runs from random and all-ones starts.
+     - Bench and four-state run pass, and the planted clock gate fault fails the four-state run.
+       The gate-level runs passed on the netlist of a placed database (commit 345be10), not yet
+       on the final netlist.
    * - R3
      - After power-up or a core reset the first loop updates use pilot history that was never
        written, and a cell before the type map is loaded gets an unknown type.
@@ -40,88 +53,126 @@ covers it.
      - Sixteen slot-valid flags keep a span out until its history is written. A
        channel-enable register, cleared by reset, holds the classifier off until the map is
        loaded.
-     - bench runs ``powerup`` and ``core_reset``; four-state simulation
+     - Bench runs ``powerup`` and ``core_reset``. Four-state reset run.
+     - Both pass.
    * - R4
      - A 12-block 64-QAM NCP field arrives one block per 40 cycles, and a buffer sized for
        eight units overflows at four or six units, dropping blocks.
      - serious
      - The LLR buffer depth is computed in the package from ``CNU_COUNT`` for that field, and
        an overflow is counted.
-     - workload run with zero overflow read back; model test of the depth at every count from
-       4 to 24
+     - Workload run with zero overflow read back. Model test of the depth at every count from 4
+       to 24 (``tests/model/ncp_field.py``).
+     - The workload passes with no overflow. The model test sees no overflow and no lost block
+       at any count, and fails on decode time alone (R5).
    * - R5
      - A two-cycle row step gives exactly 384 cycles at eight units, so load and output cycles
        miss the goal, and counts that do not divide 24 miss it outright.
      - moderate
      - Row groups issue into pipelined check-node units on a fixed schedule whose cycle count
        is computed for every legal count. R16 replaces the schedule itself.
-     - bench figures ``ncp_decode_cycles`` and ``check_node_units`` against the goal
+     - Bench figures ``ncp_decode_cycles`` and ``check_node_units`` against the goal. NCP field
+       check at every count.
+     - Met at 5 units, 73 × 5 = 365 cycles against 384. Every count from 6 to 24 misses (49
+       cycles at 8), so the design is built at 5 and the pending list carries the check.
    * - R6
      - A one-way clock trunk from the northwest corner reaches the east port registers 80 to
        100 ps after the west ones.
      - serious
      - A feeder carries the clock to the core center and a symmetric H-tree drives matched west
        and east arms. Port registers are held within 30 ps of the mean.
-     - clock insertion and skew script at SS; sign-off clock check
+     - ``make clock-tree`` (``scripts/clock_tree.tcl``) at SS with nominal delays, fault
+       ``clock-tree-fault``. Sign-off's clock check.
+     - Open. On clock tree run 9 (``runs/clock_tree.rst``, placement parasitics) the skew of
+       71.4 ps meets 80 ps and the port registers lie within 30 ps of the mean (28.5 ps west),
+       but the insertion delay of 402.2 ps misses 350 ps after three attempts. Not yet measured
+       on the routed or final database, and sign-off's clock check has not run.
    * - R7
      - A bottom-instance read crosses four request and four response feedthrough hops, so the
        per-instance 4 ns budgets do not compose.
      - serious
      - Each feedthrough arc is bounded to 150 ps at SS, the response and its select come from
        registers, and the integration notes give the chip's APB master the remainder.
-     - stack timing script through five Liberty models
+     - The 150 ps bound on every APB arc in the constraints, read again once the tree is built
+       and at global routing once the wires are estimated. Response selects placed on their
+       pins' columns (``flow/response_column.tcl``). ``make stack`` through five Liberty models,
+       fault ``stack-fault``.
+     - Open. With the selects on their columns, placement run 7 leaves 34 response arcs short,
+       165 ps at worst (WNS −15.3 ps). After the tree (run 9) the worst setup slack of any path
+       at SS is −2.9 ps, and the record does not name the arcs. The stack on the models of
+       placement run 6 closes the read of channel 4 at SS although every hop is over 150 ps. Not
+       yet run on the routed or final database.
    * - R8
      - A cubic interpolator waits two samples for its later taps, so a 17-cycle pipeline gives
        27 cycles of latency.
      - serious
      - Latency is measured from the sample reproduced at mu = 0, and the pipeline behind the
        newest tap is 13 cycles or fewer.
-     - bench figure ``ddc_to_fft_latency_cycles``
+     - Bench figure ``ddc_to_fft_latency_cycles``.
+     - Met, 24 cycles in the workload against 24.
    * - R9
      - The units sum to about 55,500 cells plus scan, so a core sized for 50,000 cells starts
        at 55% and the east half overfills after repair.
      - serious
      - The core is sized from the first synthesis with scan flops at 52%, and each region's
        density is estimated.
-     - floorplan check script; region densities from the placed design
+     - ``make check-floorplan`` (starting utilization on the floorplan database, fault
+       ``check-floorplan-fault``). Region densities printed by the placement stage.
+     - Starting utilization 51.9% from run 6 on, and the check passed on placement runs 5 and 6.
+       On run 7 the regions are at 51.2% west, 43.1% across the pilot pair and 54.1% east, with
+       55.1% placed, and 57.0% after the clock tree (run 9). The units are not fenced. No check
+       result is recorded for runs 7 to 9.
    * - R10
      - An NCP modulation change in mid-block moves the block boundary, and a pattern written as
        four words is used half old and half new.
      - moderate
      - Settings are written to shadow registers and take effect together at the first symbol
        start after a commit.
-     - bench run ``commit``
+     - Bench run ``commit``.
+     - Passes.
    * - R11
      - ``presetn`` during an access phase leaves PREADY low, and the shared bus hangs for all
        five channels.
      - moderate
      - While either side is in reset a selected access completes at once with PSLVERR.
-     - bench run ``apb_reset``
+     - Bench run ``apb_reset``.
+     - Passes.
    * - R12
      - Reset crossings fail the crossing check in ``shift``, where the reset bypass and scan
        muxes let raw pins reach flops.
      - moderate
      - The reset crossings are listed for ``func`` only, and ``shift`` has its own entry first.
-     - sign-off crossings in both modes
+     - Sign-off's crossing check in both modes.
+     - Passed on the netlist of a placed database (commit 345be10). Not yet run on the final
+       netlist.
    * - R13
      - Port registers next to both timestamp pins give two registers per instance, so adding
        the instance ID no longer aligns the channels.
      - moderate
      - One timestamp register and one ID register at mid-height, with no reset.
-     - stack script comparing the five stamps
+     - ``make stack``, which compares the five stamps and requires one register on ``ts`` and
+       ``id`` in each model and setup and hold on every ``ts`` hop.
+     - With the models of placement run 6 the five channels stamp one time at SS. At FF the
+       comparison fails only through the hold miss at channel 0's ``ts_n``, where the placed
+       block had no hold repair. Not yet run on the models of the final database.
    * - R14
      - A DOCSIS-shaped cell stream has gaps, and counting offered cells could neither reach 200
        cells per kcycle nor see a dropped NCP block.
      - moderate
      - The workload offers a gapless stream and the figure counts only cells whose every result
        matched, with a zero overflow count required.
-     - workload run, figure ``cells_per_kcycle``
+     - Workload run, figure ``cells_per_kcycle``.
+     - Met, 200.00 against 200.
    * - R15
      - The limit ``cells = 100000`` would let a synthesized netlist of 150,000 cells pass.
      - moderate
      - No change. The key is sign-off's ceiling on the synthesized count, and the placed count
        is held to about 50,000 by ``CNU_COUNT`` and reported by the project's own count.
-     - cell count at synthesis and placement in the run records
+     - The run table (``runs/runs.csv``) at synthesis, placement and clock tree, and
+       ``scripts/count_cells.tcl`` by unit.
+     - Open. 126,397 cells placed (run 7) and 132,159 after the clock tree (run 9), 2.5 and 2.6
+       times the plan, on the pending list. The count by unit has not yet run on a database of
+       the flow.
    * - R16
      - With eight units and a pipelined check-node loop, a row group is issued again before its
        previous update is written, so iterations repeat and the decoder runs far fewer than
@@ -129,14 +180,16 @@ covers it.
      - serious
      - A group issues only when every posterior and message it reads has been written. The
        schedule and its cycle count for every legal count are stated in the NCP chapter.
-     - NCP unit test against the model; bench figure ``ncp_decode_cycles``
+     - NCP unit test against the model. Bench figure ``ncp_decode_cycles``.
+     - The bench passes, at 73 cycles with 5 units. No result of the unit test is recorded.
    * - R17
      - After the type map is reloaded without a reset, the slot-valid flags stay set, so old
        pilots from other subcarriers and unwritten words reach the loops for 16 symbols.
      - serious
      - Channel enable applies only at a symbol start, every slot-valid flag is cleared when the
        enable becomes set, and type-map access is refused while the channel is enabled.
-     - pilot unit test; bench run with a map reload
+     - Pilot unit test. Bench run ``reload``.
+     - The bench passes. No result of the unit test is recorded.
    * - R18
      - With the plan's toggle handshake, a reset of one clock domain alone flips that side's
        toggle, so the other side sees a request or acknowledge that was never made, at odd
@@ -145,11 +198,15 @@ covers it.
      - Fixed by the four-phase level handshake of R1. After a core reset the core reports
        itself down for 64 cycles and until it sees the request low, so no request from before
        the reset is taken.
-     - bridge unit test at both parities; bench runs ``core_reset`` and ``apb_reset``
+     - Bridge unit test at both parities. Bench runs ``core_reset`` and ``apb_reset``.
+     - Passes. The register unit bench passes at both parities for seeds 1 to 40.
    * - R19
      - The angle of the subcarrier-weighted pilot sum gives only the sign of the timing slope,
        and with raw indices a frequency error reads as a timing error.
      - serious
      - Weights are centered subcarrier indices, and the slope is taken from the imaginary part
        of the weighted sum times the conjugate common sum, normalized.
-     - closed-loop model run through an FFT that must converge
+     - Closed-loop model run through an FFT, which must converge
+       (``tests/model/closed_loop.py``).
+     - Open. The frequency loop converges, but the step keeps an error of up to 1.64 ppm against
+       1 ppm, and the pending list carries the run.

@@ -436,13 +436,191 @@ on every machine with the same numpy. ``python3 tests/model/closed_loop.py`` and
 Own checks
 ----------
 
-Four scripts of the project cover targets that sign-off does not measure for this block. Each
-prints one verdict line and exits nonzero on failure.
+Eight checks of the project cover targets that sign-off does not measure for this block. Each
+ends with a verdict line and exits nonzero on failure. Six have a make target ``NAME-fault``
+that runs the check on a bad input and passes only if the check fails. Five of these plant the
+fault in a copy under ``build/``, and ``clock-tree-fault`` uses the placed database, whose
+clocks have no tree. The SLVT share plants its fault with an option, and the cell count has no
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 24 32
+
+   * - Check
+     - What it checks
+     - Target and input
+     - Fault and what it plants
+   * - Floorplan targets
+     - Starting utilization, outline, SRAM placement, pin edges and layers, feedthrough pin
+       pairs, layers in use and the nine scan chains, as listed in :doc:`floorplan`
+     - ``make check-floorplan``, on the floorplan and placed databases
+     - ``make check-floorplan-fault`` moves ``ts_s[5]`` 40 µm along the south edge in a copy of
+       the placed database (``build/check/``).
+   * - Four-state reset run
+     - No output is unknown after a short reset with idle valids
+     - ``make -C tests/xcheck xcheck``, on the RTL
+     - ``make -C tests/xcheck xcheck-fault`` removes the reset term from the clock gate's enable
+       in a copy of the RTL (``build/xcheck/fault/``) and requires an unknown control output.
+   * - SLVT share
+     - Share of SLVT cells among the placed cells that have a function
+     - ``scripts/slvt_share.tcl DESIGN.odb``, with no make target
+     - No make target. ``--plant`` swaps every second counted cell to SLVT in memory.
+   * - Cell count
+     - Cells, flip-flops, clock gates and macros of each unit
+     - ``scripts/count_cells.tcl`` on a netlist or database, with no make target
+     - None
+   * - Clock tree figures
+     - Insertion delay, skew, and the port registers of each edge against the mean arrival, at
+       SS with nominal delays
+     - ``make clock-tree``, on ``CLOCK_DB`` (the final database unless set)
+     - ``make clock-tree-fault`` runs the check on the placed database, whose clocks have no
+       tree.
+   * - Scan flush
+     - Each of the nine chains shifts a sequence of its own at the length and polarity of the
+       netlist trace
+     - ``make scan-flush``, on ``DB`` (the final database unless set) or ``NETLIST``
+     - ``make scan-flush-fault`` ties the scan input of the middle flip-flop of chain 3 low in a
+       copy of the netlist (``build/scan/fault/``) and requires chain 3 alone to fail.
+   * - Liberty port timing
+     - Every port of the SS, TT and FF models against the database's own timing
+     - ``make liberty-check``, on the views of ``DB`` (the final database unless set)
+     - ``make liberty-check-fault`` makes the first ``fft_valid`` delay table 25 ps slower in a
+       copy of the SS model (``build/liberty_check/fault/``) and requires ``fft_valid`` to pass
+       in the model as written and fail in the copy.
+   * - Stack of five
+     - Setup and hold of five abutted instances through the models, the read of the bottom
+       instance and the five timestamps
+     - ``make stack``, on the SS and FF models of ``DB``
+     - ``make stack-fault`` makes the ``apb_prdata_s[0]`` to ``apb_prdata_n[0]`` arc 1.5 ns
+       slower in a copy of the SS model (``build/stack/fault/``) and requires a negative setup
+       slack to ``apb_prdata[0]``.
+
+Note that the floorplan and clock tree faults pass on any failure of the check, a script error
+included, and do not look for the item that failed. The other four require the failure they
+plant.
+
+Latest results
+~~~~~~~~~~~~~~
+
+The table gives the latest result of each check that a run record, a committed report or a
+commit message states. None of the checks has run on the routed or the final database, which
+the flow has not yet written. The latest database that a record describes is the clock tree of
+run 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - Latest result
+     - Run and database
+   * - Floorplan targets
+     - Passed. The fault run saw the check fail on the moved pin.
+     - Placement runs 5 and 6 (``runs/placement_cnu5.rst``, ``runs/placement_opt_hier.rst``).
+       No result is recorded for runs 7 to 9.
+   * - Four-state reset run
+     - Passes. The planted clock gate fault fails on control outputs.
+     - RTL of commit 0e773c6, where the results table of ``README.md`` records the pass. The
+       RTL has not changed since commit eb8f548. The fault result is from the RTL of commit
+       726c64b (see `Four-state reset run`_).
+   * - SLVT share
+     - Passes at 0% on the PLC tracker placed alone, and fails at 50.00% with ``--plant``
+     - Not yet run on a database of the flow
+   * - Cell count
+     - ``COUNT PASS``, 83,811 standard cells
+     - A synthesis of the whole top made before the flow existed. Not yet run on a database of
+       the flow.
+   * - Clock tree figures
+     - Fails on the insertion delay alone, 402.2 ps against 350 ps. The skew (71.4 ps) and the
+       port registers (28.5 ps from the mean at worst) meet their goals.
+     - Clock tree run 9 (``runs/clock_tree.rst``), with placement parasitics. No fault result
+       is recorded.
+   * - Scan flush
+     - ``SCAN FLUSH PASS``, nine of nine chains. The fault fails chain 3 alone.
+     - Placement run 6
+   * - Liberty port timing
+     - Fails at SS, TT and FF (44, 40 and 40 ports)
+     - Placement run 6, with ideal clocks and placement parasitics (:doc:`integration`). No
+       fault result is recorded.
+   * - Stack of five
+     - Passes at SS. Fails at FF on hold at the chip's inputs (−1.3 ps at worst).
+     - Models of placement run 6 (:doc:`integration`). No fault result is recorded.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` runs ``scripts/signoff.sh``, which brings every result up to date with the
+checkout and then judges it. It first runs ``make final views``, which takes the flow to the
+final database and GDS and writes the hand-off views of :doc:`integration`, and stops there if
+that fails. It then runs the machine's sign-off in full (``signoff run signoff/lesath_sync.toml``,
+log in ``build/signoff.log``), which counts as passed at ``SIGNOFF PASS`` and at
+``SIGNOFF OPEN``, where every failure is on the pending list. The own checks follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Step
+     - Command
+     - Input
+   * - ``signoff``
+     - ``signoff run signoff/lesath_sync.toml``
+     - the files of the configuration, among them the final database and GDS
+   * - ``floorplan_targets``
+     - ``make check-floorplan``
+     - the floorplan and placed databases
+   * - ``clock_tree``
+     - ``make clock-tree``
+     - the final database and its SPEF
+   * - ``scan_flush``
+     - ``make scan-flush DB=build/final/lesath_sync.odb``
+     - the final database
+   * - ``liberty_check``
+     - ``make liberty-check``
+     - the models and the final database
+   * - ``stack``
+     - ``make stack``
+     - the SS and FF models of the final database
+   * - ``slvt_share``
+     - ``scripts/slvt_share.tcl build/final/lesath_sync.odb``
+     - the final database
+   * - ``four_state``
+     - ``make -C tests/xcheck xcheck``
+     - the RTL
+
+A failed step does not stop the later ones. The script prints each step's verdict and time, then
+the failed steps, and exits nonzero if any step failed. ``THREADS`` is 8 unless it is set. The
+fault targets and the cell count are not part of the run. The landing checks (``bash .ci/run``,
+which runs ``scripts/ci.sh``) run the floorplan check on the placed database and the four-state
+run, each with its fault. ``make signoff`` has not yet been run, because the flow has not yet
+reached the final database.
+
+Floorplan targets
+~~~~~~~~~~~~~~~~~
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` in OpenROAD with the floorplan
+database (``build/floorplan``) for the starting utilization and the placed database
+(``build/place``) for every other target. The targets are listed in :doc:`floorplan`. The check
+reads neither the routed nor the final database, also under ``make signoff``, so its test of the
+layers in use sees the power grid and no signal wire. On placement run 5 the check printed these
+lines among others, and the fault run the last one.
+
+.. code-block:: text
+
+   ok    starting utilization 52.0% within 51% to 53%
+         placed utilization 55.1% with taps and repair buffers
+   ok    141 feedthrough pairs at equal x offsets and layers
+   ok    12852 of 12852 scan flops on the chains
+   FAIL  141 feedthrough pairs at equal x offsets and layers {ts[5] north 50412 M5 south 39996 M5}
+
+On placement run 6 the check passed with chains of 1,590 or 1,591 flip-flops on ``clk`` and 92
+on ``pclk``, and the fault run failed on the moved ``ts_s[5]``.
 
 Four-state reset run
 ~~~~~~~~~~~~~~~~~~~~
 
-``make -C tests/xcheck`` simulates the whole top in four states with Icarus Verilog, using
+``make -C tests/xcheck xcheck`` simulates the whole top in four states with Icarus Verilog, using
 ``tests/xcheck/xcheck_tb.sv``, the SRAM models in ``tb/`` and the clock gate model
 ``tb/icg_model.sv``. Every register starts unknown. Both reset pins are held low for five cycles
 of their own clock, which is the shortest reset of the interface chapter (three cycles) with two
@@ -510,83 +688,62 @@ passes only if the check fails on a control output.
 
    * - Run
      - Result
-   * - RTL as it stands
+   * - RTL of commit 0e773c6 (unchanged since commit eb8f548)
+     - Passes (``XCHECK PASS``), as recorded with the results of ``README.md``.
+   * - RTL before commit 3192eb1
      - Fails. ``fft_i`` and ``fft_q`` are unknown in cycle 47, one cycle before the first
-       ``fft_valid`` beat. The corrector's ``transport_i`` and ``transport_q`` have no reset, and
-       the output register loads them when the output gate first opens. With a reset on those two
-       registers the same run passes (594 ``fft_valid`` beats, 796 cells).
-   * - Clock gate without reset
+       ``fft_valid`` beat. The corrector's ``transport_i`` and ``transport_q`` had no reset, and
+       the output register loaded them when the output gate first opened. With a reset on those
+       two registers the same run passed (594 ``fft_valid`` beats, 796 cells), and commit
+       3192eb1 adds that reset.
+   * - Clock gate without reset, RTL of commit 726c64b
      - Fails, as required. ``plc_valid``, ``plc_frame_start``, ``plc_lock``, ``ncp_valid`` and
        ``ncp_parity_ok`` are unknown from cycles 8 to 39 on, and ``fft_i``, ``plc_timestamp``,
        ``ncp_data`` and ``apb_prdata_n`` with them.
 
-Cell count per unit
-~~~~~~~~~~~~~~~~~~~
+Clock tree figures
+~~~~~~~~~~~~~~~~~~
 
-``scripts/count_cells.tcl DESIGN.odb`` or ``scripts/count_cells.tcl NETLIST.v [TOP]`` runs in
-OpenROAD and counts the standard cells of each unit, with its flip-flops, clock gates and macros.
-It is run on the first synthesized netlist and on every placed database. A netlist is linked
-against the ASAP7 LEF files of all three threshold flavours.
+``make clock-tree`` runs ``scripts/clock_tree.tcl`` in OpenROAD on ``CLOCK_DB``, the final
+database unless it is set. The script reads the SS libraries and the constraints as with the tree
+built, propagates the clocks and removes the 5% derates, so that the figures are at the corner's
+nominal delays. Wires come from the SPEF beside the database where one exists (the final stage
+writes ``build/final/lesath_sync.spef``) and from the placement estimate otherwise.
 
-A cell belongs to the unit named by the first component of its instance name, with ``.`` or
-``/`` as the divider and with or without escapes. Other hierarchical names and named top-level
-registers form the row ``top``. Flat synthesis names most cells after nothing (``_1234_``), and
-repair and clock tree synthesis add their own buffers. Such a cell takes the unit that collects
-the most votes over its signal nets of at most 16 pins, where a net named in a unit and a
-neighbour already attributed each give one vote. The rounds repeat until no cell changes, and
-what is left is reported as ``unattributed``. The columns ``by name`` and ``by neighbour`` give
-how each row was found.
-
-Fill, tap and decap cells and the spacer, well-tap, antenna and end-cap classes are physical only.
-They are counted on a line of their own and are not part of the figure, which is compared with
-the 50,000 cells of the requirements. The script fails on a missing or empty file and on a design
-that does not hold exactly four macros, so a unit netlist or a wrong stage is refused.
-
-SLVT share
-~~~~~~~~~~
-
-``scripts/slvt_share.tcl DESIGN.odb`` runs in OpenROAD on the placed or final database. It counts
-the placed cells that have a function, that is, every instance except macros and the physical-only
-cells above, and sorts them by the suffix of the cell name (``_SL``, ``_L``, ``_R``). It fails
-when SLVT cells exceed 25%, and when the database holds no placed cell.
-
-``scripts/slvt_share.tcl --plant DESIGN.odb`` swaps every second counted cell to its SLVT
-version in memory, without writing the database, and must then fail.
-
-Script results
-~~~~~~~~~~~~~~
-
-No synthesis or placement of the flow existed when the scripts were written. They were run on a
-flat synthesis of the whole top made in the manner of ``scripts/unit_timing.sh`` (LVT, SS,
-``abc -D 900``) and on the PLC tracker alone, synthesized the same way and placed in OpenROAD with
-taps and fill.
+The sinks are the clock pins of every ``clk`` register and the four SRAM clock pins. The script
+prints the mean, earliest and latest arrival and each SRAM pin's offset from the mean. The port
+registers of each edge are the registers that the timer finds on paths from or to its ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 15 85
 
-   * - Input
-     - Result
-   * - Whole top, synthesized netlist
-     - ``COUNT PASS``, 83,811 standard cells (10,840 flip-flops, 69 clock gates, 4 macros), of
-       which 983 are unattributed. Every flip-flop was named by synthesis (``_154412_``), so all
-       but the clock gates were placed in their units by neighbour. The run takes 45 seconds.
-   * - PLC tracker, placed
-     - ``COUNT FAIL`` (no macros), with 9,623 fill and 31 tap cells counted apart.
-       ``SLVT PASS`` at 0% of 1,906 cells.
-   * - PLC tracker, placed, ``--plant``
-     - ``SLVT FAIL`` at 50.00% of 1,906 cells
-   * - PLC tracker before placement
-     - ``SLVT FAIL``, no placed standard cells
-   * - Empty file
-     - ``COUNT FAIL``
+   * - Edge
+     - Port registers
+   * - West
+     - registers of ``ddc_valid``, ``ddc_i`` and ``ddc_q``
+   * - East
+     - registers of the ``cell_`` inputs and of the ``fft_``, ``plc_`` and ``ncp_`` outputs
+   * - North
+     - registers of ``ts_n``
+   * - South
+     - registers of ``ts_s``
 
-Per unit the synthesized top holds 21,544 cells in the corrector, 7,729 in the classifier,
-19,373 in the pilot engine, 11,905 in the loop controller, 1,631 in the PLC tracker, 17,564 in
-the NCP decoder and 3,082 in the register unit. Note that the NCP decoder's LLR buffer entries
-(``entry_block`` and ``entry_channel``, one clock gate per entry) were left as a Yosys memory that
-``memory_map`` did not convert to flip-flops, so about 880 of its flip-flops are missing from the
-count and were cut from the netlist before it could be read.
+The check fails when the latest sink is over the insertion goal, the skew is over its goal, the
+worst port register of an edge lies further from the mean than its goal, or an edge has no port
+register. The goals are those of the clock tree table in :doc:`floorplan`. It stops with an
+error when it does not find exactly four SRAM clock pins, finds fewer than 1,000 sinks, or meets a
+sink with no clock arrival.
+
+``make clock-tree-fault`` runs the same script on the placed database, whose clocks have no tree,
+and passes only if it fails. It plants nothing, and any failure, a script error included, lets it
+pass.
+
+On the clock tree database of run 9, with placement parasitics, the skew is 71.4 ps and the
+worst port register lies 28.5 ps from the mean (west), both within their goals. The latest sink
+arrives at 402.2 ps against 350 ps, so the check fails on the insertion delay. The record of the
+run (``runs/clock_tree.rst``) gives the trees built before it. The check has not yet run on the
+routed or final database, and no result of the fault is recorded.
 
 Scan flush
 ~~~~~~~~~~
@@ -667,3 +824,120 @@ what only the simulation sees.
        still counts 1,591 flip-flops.
    * - Scan enable of the clock gate of NCP buffer entry 0 tied low
      - ``SCAN FLUSH FAIL`` on chains 3 to 6, which hold the 292 flip-flops behind that gate
+
+The flush has not yet run on placement runs 7 to 9, on the clock tree database or on the final
+netlist.
+
+Liberty port timing and the stack of five
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make liberty-check`` and ``make stack`` are described with the hand-off views in
+:doc:`integration`, which gives their rules and their results on the placed database of run 6.
+Both read the views of ``DB``, the final database unless it is set, and write the models they
+need first where these are out of date.
+
+``make liberty-check-fault`` copies the SS model and adds 25 ps to every entry of the first table
+of values under ``fft_valid``, the delay of its clock-to-output arc. It runs the check on the
+model as written, whose overall verdict it sets aside, and requires ``fft_valid`` to be reported
+``ok`` there. It then runs the check on the copy and passes only if the check fails and reports
+``fft_valid`` as ``FAIL``.
+
+``make stack-fault`` copies the SS model and adds 1.5 ns to the rise and fall delay tables of
+the ``apb_prdata_s[0]`` to ``apb_prdata_n[0]`` arc. The stack built from the copy must fail, and
+its report must give a negative setup slack on a path to ``apb_prdata[0]``, the read that crosses
+the slowed arc four times.
+
+With the placed models of run 6 the Liberty check fails at all three corners, on the six bare
+feedthrough wires, the early side of the 34 APB response outputs and, at SS, four bits of
+``ts_s``. The stack passes at SS, with every APB hop over its 150 ps at up to 197.4 ps and the
+read of channel 4 still closing with 5,169.5 ps of slack, and fails at FF on 220 hold endpoints
+at the chip's inputs, where the placed block had no hold repair. No result of either fault is
+recorded, and neither check has yet run on the models of the routed or final database.
+
+Cell count per unit
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/count_cells.tcl DESIGN.odb`` or ``scripts/count_cells.tcl NETLIST.v [TOP]`` runs in
+OpenROAD and counts the standard cells of each unit, with its flip-flops, clock gates and macros.
+It takes a synthesized netlist or any database of the flow and has no make target. A netlist is
+linked against the ASAP7 LEF files of all three threshold flavours.
+
+A cell belongs to the unit named by the first component of its instance name, with ``.`` or
+``/`` as the divider and with or without escapes. Other hierarchical names and named top-level
+registers form the row ``top``. Flat synthesis names most cells after nothing (``_1234_``), and
+repair and clock tree synthesis add their own buffers. Such a cell takes the unit that collects
+the most votes over its signal nets of at most 16 pins, where a net named in a unit and a
+neighbour already attributed each give one vote. The rounds repeat until no cell changes, and
+what is left is reported as ``unattributed``. The columns ``by name`` and ``by neighbour`` give
+how each row was found.
+
+Fill, tap and decap cells and the spacer, well-tap, antenna and end-cap classes are physical only.
+They are counted on a line of their own and are not part of the figure, which is printed against
+the 50,000 cells of the requirements. A count above that does not fail the script. It fails on a
+missing or empty file and on a design that does not hold exactly four macros, so a unit netlist
+or a wrong stage is refused. No fault is planted for it, and ``make signoff`` does not run it.
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/slvt_share.tcl DESIGN.odb`` runs in OpenROAD on the placed or final database. It counts
+the placed cells that have a function, that is, every instance except macros and the physical-only
+cells above, and sorts them by the suffix of the cell name (``_SL``, ``_L``, ``_R``). It fails
+when SLVT cells exceed 25%, and when the database holds no placed cell.
+
+``scripts/slvt_share.tcl --plant DESIGN.odb`` swaps every second counted cell to its SLVT
+version in memory, without writing the database, and must then fail. Neither has a make target.
+``make signoff`` runs the check on the final database, and nothing runs the plant.
+
+The flow used LVT cells only up to placement run 8. The clock tree stage builds the tree from
+SLVT buffers and lets setup repair take SLVT cells, so the share is measured first on the final
+database.
+
+Cell count and SLVT share results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No synthesis or placement of the flow existed when the scripts were written. They were run on a
+flat synthesis of the whole top made in the manner of ``scripts/unit_timing.sh`` (LVT, SS,
+``abc -D 900``) and on the PLC tracker alone, synthesized the same way and placed in OpenROAD with
+taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Result
+   * - Whole top, synthesized netlist
+     - ``COUNT PASS``, 83,811 standard cells (10,840 flip-flops, 69 clock gates, 4 macros), of
+       which 983 are unattributed. Every flip-flop was named by synthesis (``_154412_``), so all
+       but the clock gates were placed in their units by neighbour. The run takes 45 seconds.
+   * - PLC tracker, placed
+     - ``COUNT FAIL`` (no macros), with 9,623 fill and 31 tap cells counted apart.
+       ``SLVT PASS`` at 0% of 1,906 cells.
+   * - PLC tracker, placed, ``--plant``
+     - ``SLVT FAIL`` at 50.00% of 1,906 cells
+   * - PLC tracker before placement
+     - ``SLVT FAIL``, no placed standard cells
+   * - Empty file
+     - ``COUNT FAIL``
+
+Per unit the synthesized top holds 21,544 cells in the corrector, 7,729 in the classifier,
+19,373 in the pilot engine, 11,905 in the loop controller, 1,631 in the PLC tracker, 17,564 in
+the NCP decoder and 3,082 in the register unit. Note that the NCP decoder's LLR buffer entries
+(``entry_block`` and ``entry_channel``, one clock gate per entry) were left as a Yosys memory that
+``memory_map`` did not convert to flip-flops, so about 880 of its flip-flops are missing from the
+count and were cut from the netlist before it could be read.
+
+Feed points
+~~~~~~~~~~~
+
+``make feed-points`` is a generator, not a check. It runs ``scripts/feed_points.tcl`` on the final
+database and prints the ``sources.VDD`` and ``sources.VSS`` lists for the ``[power]`` section of
+``signoff/lesath_sync.toml``. Each list holds a point on every M7 pin of the rail at each y of
+that rail's M8 straps below the top of the core, at the strap pitch and offsets of
+:doc:`integration`. The output is copied into the configuration by hand, and nothing compares the
+two. The target depends on the final database, so it takes the flow there first.
+
+The lists now in the configuration hold 130 points a rail, at the M7 strap centres and M8 offsets
+that :doc:`integration` gives. The generator has not yet run on a final database, so its output
+must be compared with them once that database exists.
