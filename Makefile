@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-THREADS ?= 4
+THREADS ?= 8
+ROUTE_THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -15,7 +16,7 @@ NETLIST := $(BUILD)/synth/lesath_sync.v
 FLOORPLAN_DB := $(BUILD)/floorplan/lesath_sync.odb
 PLACED_DB := $(BUILD)/place/lesath_sync.odb
 
-.PHONY: all synth floorplan place cts global-route route final clock-tree clock-tree-fault feed-points check-floorplan check-floorplan-fault picture early signoff clean FORCE
+.PHONY: all synth floorplan place cts global-route route final clock-tree clock-tree-fault slvt-share slvt-share-fault feed-points check-floorplan check-floorplan-fault picture early signoff clean FORCE
 all: place
 
 # content stamps
@@ -95,7 +96,7 @@ $(BUILD)/route/inputs.md5: $(GRT_DB) FORCE
 	$(call checksum,$(GRT_DB) flow/detail_route.tcl $(BACKEND))
 
 $(ROUTED_DB): $(BUILD)/route/inputs.md5
-	INPUT=$(GRT_DB) OUTPUT=$@ $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
+	INPUT=$(GRT_DB) OUTPUT=$@ openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
 
 route: $(ROUTED_DB)
 
@@ -132,15 +133,27 @@ clock-tree:
 	  $(OPENROAD) scripts/clock_tree.tcl
 
 clock-tree-fault: $(PLACED_DB)
-	! DB=$(PLACED_DB) $(OPENROAD) scripts/clock_tree.tcl
+	@mkdir -p $(BUILD)/check
+	! DB=$(PLACED_DB) $(OPENROAD) scripts/clock_tree.tcl > $(BUILD)/check/clock_tree_fault.log 2>&1
+	grep -E '^FAIL (insertion|skew)|^clock tree: [0-9]+ failures' $(BUILD)/check/clock_tree_fault.log
+
+# SLVT share of the placed cells, and its plant, which moves every second
+# cell to SLVT in memory and must trip the 25% limit
+SLVT_DB ?= $(FINAL_DB)
+slvt-share: $(SLVT_DB)
+	scripts/slvt_share.tcl $(SLVT_DB)
+
+slvt-share-fault: $(PLACED_DB)
+	! scripts/slvt_share.tcl --plant $(PLACED_DB)
 
 # the power sources of the sign-off configuration, printed for pasting
 feed-points: $(FINAL_DB)
 	DB=$(FINAL_DB) $(OPENROAD) scripts/feed_points.tcl
 
 # floorplan and scan targets
-check-floorplan: $(PLACED_DB)
-	FLOORPLAN=$(FLOORPLAN_DB) PLACED=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_DB ?= $(PLACED_DB)
+check-floorplan: $(CHECK_DB)
+	FLOORPLAN=$(FLOORPLAN_DB) PLACED=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a copy of the placed design with one south
 # feedthrough pin moved off its north partner's x offset.

@@ -455,9 +455,10 @@ Placement
 ---------
 
 ``flow/place.tcl`` runs timing-driven global placement at a target density of 0.62, stitches the
-chains, repairs slew, capacitance and fanout with LVT cells only, and legalizes. RVT recovery
-and SLVT repair come with timing closure. The thread count is fixed at four (``THREADS``) so that
-runs repeat. The measured results are kept in the run table under ``runs/``.
+chains, repairs slew, capacitance and fanout with LVT cells only, legalizes, and repairs setup
+at SS with LVT cells. The stages from the clock tree on may take SLVT cells where repair needs
+them. The thread count is fixed at eight (``THREADS``) so that runs repeat; detailed routing
+alone takes twelve. The measured results are kept in the run table under ``runs/``.
 
 Checks
 ------

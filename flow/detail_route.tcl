@@ -7,9 +7,8 @@ read_db $::env(INPUT)
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
 
-set route_args [list -bottom_routing_layer [lindex [split $routing_layers -] 0] \
-  -top_routing_layer [lindex [split $routing_layers -] 1] -output_drc $reports/drc.rpt \
-  -drc_report_iter_step 5 -verbose 1]
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set route_args [list -output_drc $reports/drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # antennas

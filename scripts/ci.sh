@@ -1,5 +1,5 @@
 #!/bin/bash
-# landing checks: sign-off front end, flow through global placement, early sign-off, floorplan targets
+# landing checks: sign-off front end, flow through detailed placement, early sign-off, own checks on the placed design
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -52,12 +52,30 @@ four_state() {
   make -C tests/xcheck xcheck && make -C tests/xcheck xcheck-fault
 }
 
+# the clock tree script must fail on the placed design, whose clocks have no tree
+clock_tree_fault() {
+  make clock-tree-fault
+}
+
+scan_chains() {
+  make scan-flush DB=build/place/lesath_sync.odb && make scan-flush-fault DB=build/place/lesath_sync.odb
+}
+
+# the models of the placed design carry no clock tree, so only the planted
+# faults are judged here
+model_faults() {
+  make liberty-check-fault stack-fault DB=build/place/lesath_sync.odb
+}
+
 mkdir -p build
 step front_end front_end
 step placement placement
 step early early
 step floorplan_targets floorplan_targets
 step four_state four_state
+step clock_tree_fault clock_tree_fault
+step scan_chains scan_chains
+step model_faults model_faults
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -33,12 +33,12 @@ full_signoff() {
 make final views THREADS="$THREADS" || { echo "the flow did not reach the final views"; exit 1; }
 
 step signoff full_signoff
-step floorplan_targets make check-floorplan
+step floorplan_targets make check-floorplan CHECK_DB=$final
 step clock_tree make clock-tree
 step scan_flush make scan-flush DB=$final
 step liberty_check make liberty-check
 step stack make stack
-step slvt_share scripts/slvt_share.tcl $final
+step slvt_share make slvt-share
 step four_state make -C tests/xcheck xcheck
 
 if [ "$failed" -gt 0 ]; then

@@ -222,9 +222,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # instance id
 # the ID passed down the stack is a static strap that selects each bridge's
-# psel bit, so its way into pclk keeps the block's bound of one clk period.
+# psel bit, so its way into pclk keeps the block's bound of one pclk period.
 set id_links [get_nets link*_id_s*]
-set_max_delay 976.5625 -ignore_clock_latency -through $id_links -to [get_clocks pclk]
+set_max_delay 10000.0 -ignore_clock_latency -through $id_links -to [get_clocks pclk]
 set_false_path -hold -through $id_links -to [get_clocks pclk]
 
 # report
