@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 ROUTE_THREADS ?= 12
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
