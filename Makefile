@@ -166,9 +166,10 @@ check-floorplan-fault: $(PLACED_DB)
 	! FLOORPLAN=$(FLOORPLAN_DB) PLACED=$(BUILD)/check/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # layout picture, cells coloured by unit
-picture: $(PLACED_DB)
-	INPUT=$(PLACED_DB) BOXES=$(BUILD)/place/boxes.txt $(OPENROAD) flow/picture.tcl
-	BOXES=$(BUILD)/place/boxes.txt PNG=$(abspath $(BUILD)/place/lesath_sync.png) klayout -zz -r flow/picture.py
+PICTURE_DB ?= $(PLACED_DB)
+picture: $(PICTURE_DB)
+	INPUT=$(PICTURE_DB) BOXES=$(dir $(PICTURE_DB))boxes.txt $(OPENROAD) flow/picture.tcl
+	BOXES=$(dir $(PICTURE_DB))boxes.txt PNG=$(abspath $(basename $(PICTURE_DB)).png) klayout -zz -r flow/picture.py
 
 # constraints and taps before routing
 early: $(PLACED_DB)

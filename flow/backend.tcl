@@ -14,5 +14,11 @@ set routing_adjustment 0.25
 set antenna_rounds 3
 
 # finishing
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the filler placer matches each gap to its neighbours' threshold implant, so
+# every flavour gets its own fill.
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$flavor
+  }
+}

@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     set group sram
-  } elseif {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     continue
   } elseif {[regexp {^(u_[a-z]+)/} $name -> unit]} {
     set group $unit

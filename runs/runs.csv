@@ -8,3 +8,5 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 7,placement_response_column.rst,eb8f548,5,detailed placement,126397,276.48 x 138.24,51.9,55.1,-15.3,-390.0,10.4,,not run,response selects on their pin columns and setup repair at placement; 34 APB response arcs short
 8,clock_tree.rst,eb8f548,5,detailed placement,126397,276.48 x 138.24,51.9,55.1,-15.1,-390.3,10.4,,not run,run 7 again with the bound on the APB arcs and the ID strap of commit 44314a1
 9,clock_tree.rst,eb8f548,5,clock tree,132159,276.48 x 138.24,51.9,57.0,-2.9,-5.4,4.6,,not run,SLVT tree with leaf trim; insertion 402.2 ps against 350 (open); skew 71.4 ps; 3211 hold buffers
+10,route.rst,eb8f548,5,global route,132510,276.48 x 138.24,51.9,57.3,-2.8,-7.9,5.0,0,not run,test mode and bare feedthrough wires buffered; constraints read after the wire estimate; 155 hold buffers
+11,route.rst,eb8f548,5,detailed route and GDS,132510,276.48 x 138.24,51.9,57.3,,,,0,0 router violations,0 antenna violations; 602.8 mm of wire on M2 to M7; insertion 360.3 ps and skew 65.4 ps extracted

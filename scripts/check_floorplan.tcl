@@ -220,9 +220,15 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach layer [[$block getTech] getLayers] {
-      if {[$layer getRoutingLevel] > $top_level && [$wire getLength $layer] > 0} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      if {[catch {$decoder getLayer} layer] || $layer eq "NULL"} {
+        continue
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
         lappend high "[$net getName] on [$layer getName]"
+        break
       }
     }
   }

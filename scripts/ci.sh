@@ -52,13 +52,11 @@ four_state() {
   make -C tests/xcheck xcheck && make -C tests/xcheck xcheck-fault
 }
 
-# the clock tree script must fail on the placed design, whose clocks have no tree
+# the clock tree script must fail on the placed design, whose clocks have no tree.
+# the scan flush is left to make signoff, since Verilator takes over 30 GB on
+# the full netlist.
 clock_tree_fault() {
   make clock-tree-fault
-}
-
-scan_chains() {
-  make scan-flush DB=build/place/lesath_sync.odb && make scan-flush-fault DB=build/place/lesath_sync.odb
 }
 
 # the models of the placed design carry no clock tree, so only the planted
@@ -74,7 +72,6 @@ step early early
 step floorplan_targets floorplan_targets
 step four_state four_state
 step clock_tree_fault clock_tree_fault
-step scan_chains scan_chains
 step model_faults model_faults
 
 if [ "$failed" -gt 0 ]; then
