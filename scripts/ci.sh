@@ -29,7 +29,7 @@ verdict() {
 }
 
 front_end() {
-  signoff run signoff/lesath_sync.toml --only lock,design,bench,mutants > build/ci_front_end.log 2>&1
+  signoff run signoff/lesath_sync.toml --only lock,design,bench,mutants,coverage > build/ci_front_end.log 2>&1
   cat build/ci_front_end.log
   verdict build/ci_front_end.log
 }
