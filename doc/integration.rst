@@ -343,6 +343,16 @@ with the master's budgets above, the block's budgets on the other chip ports, a
 negative slack, on a read of channel 4 that does not cross four hops each way, and on a
 timestamp that the register count or a ts hop would move.
 
+Results on the final database
+-----------------------------
+
+On the final database of routing run 11 the models were written again with extracted
+parasitics and a built clock tree. The Liberty check then found 204, 203 and 119 of the 470
+compared ports more than 10 ps from the database's own timing at SS, TT and FF, mostly on the
+early side, and the stack of five failed setup by 60.8 ps on the ``plc_timestamp`` outputs
+against the chip's 390 ps budget and hold by 233.6 ps on a scan input of channel 0. Until the
+models agree with the database, the stack's figures are not a basis for the chip.
+
 Results on the placed database
 ------------------------------
 

@@ -503,10 +503,8 @@ plant.
 Latest results
 ~~~~~~~~~~~~~~
 
-The table gives the latest result of each check that a run record, a committed report or a
-commit message states. None of the checks has run on the routed or the final database, which
-the flow has not yet written. The latest database that a record describes is the clock tree of
-run 9.
+The table gives the latest result of each check. The final database is that of routing run 11
+(``runs/route.rst``), on which each check was run by its own make target.
 
 .. list-table::
    :header-rows: 1
@@ -516,36 +514,36 @@ run 9.
      - Latest result
      - Run and database
    * - Floorplan targets
-     - Passed. The fault run saw the check fail on the moved pin.
-     - Placement runs 5 and 6 (``runs/placement_cnu5.rst``, ``runs/placement_opt_hier.rst``).
-       No result is recorded for runs 7 to 9.
+     - Passed, with no wire above M7 and all nine chains. The fault run saw the check fail on
+       the moved pin.
+     - Final database of run 11; the fault on the placed database of run 8
    * - Four-state reset run
      - Passes. The planted clock gate fault fails on control outputs.
-     - RTL of commit 0e773c6, where the results table of ``README.md`` records the pass. The
-       RTL has not changed since commit eb8f548. The fault result is from the RTL of commit
-       726c64b (see `Four-state reset run`_).
+     - RTL of commit eb8f548, in the landing checks
    * - SLVT share
-     - Passes at 0% on the PLC tracker placed alone, and fails at 50.00% with ``--plant``
-     - Not yet run on a database of the flow
+     - ``SLVT PASS``, 2.58% of 132,510 cells. The plant fails at 50.00%.
+     - Final database of run 11; the plant on the placed database of run 8
    * - Cell count
      - ``COUNT PASS``, 83,811 standard cells
      - A synthesis of the whole top made before the flow existed. Not yet run on a database of
        the flow.
    * - Clock tree figures
-     - Fails on the insertion delay alone, 402.2 ps against 350 ps. The skew (71.4 ps) and the
-       port registers (28.5 ps from the mean at worst) meet their goals.
-     - Clock tree run 9 (``runs/clock_tree.rst``), with placement parasitics. No fault result
-       is recorded.
+     - Fails on the insertion delay alone, 360.3 ps against 350 ps. The skew (65.4 ps) and the
+       port registers (27.0 ps from the mean at worst) meet their goals. The fault run fails
+       on the placed database, whose clocks have no tree.
+     - Final database of run 11 with its extracted parasitics; the fault in the landing checks
    * - Scan flush
-     - ``SCAN FLUSH PASS``, nine of nine chains. The fault fails chain 3 alone.
-     - Placement run 6
+     - ``SCAN FLUSH PASS``, nine of nine chains after 4,773 shift cycles. The fault fails
+       chain 3 alone.
+     - Final netlist of run 11; the fault on placement run 6
    * - Liberty port timing
-     - Fails at SS, TT and FF (44, 40 and 40 ports)
-     - Placement run 6, with ideal clocks and placement parasitics (:doc:`integration`). No
-       fault result is recorded.
+     - Fails at SS, TT and FF (204, 203 and 119 of 470 ports over 10 ps, mostly early side).
+       The planted arc is named by the fault run.
+     - Final database of run 11; the fault in the landing checks, on the placed database
    * - Stack of five
-     - Passes at SS. Fails at FF on hold at the chip's inputs (−1.3 ps at worst).
-     - Models of placement run 6 (:doc:`integration`). No fault result is recorded.
+     - Fails: setup -60.8 ps on ``plc_timestamp``, hold -233.6 ps on a scan input. The
+       planted arc fails the channel 4 read.
+     - Models of run 11; the fault in the landing checks, on the placed database
 
 Sign-off run
 ~~~~~~~~~~~~
