@@ -9,9 +9,9 @@ it, and its status.
 
 Bench results are those of the ten runs at commit 0e773c6, all of which pass, and the RTL has
 not changed since commit eb8f548. The back-end figures come from the run records in ``runs/``,
-the latest of which is clock tree run 9. No row is judged on the routed or the final database
-yet, since the flow has not written them, so rows R6, R7, R9, R12, R13 and R15 must be judged
-again there.
+the latest of which is routing run 11, and from the full sign-off of its final database
+(``runs/signoff.rst``). Rows written before that run keep their earlier figures where the
+final database was not measured for them.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +44,8 @@ again there.
        (``make -C tests/xcheck xcheck``, fault ``xcheck-fault``) with ``ddc_valid`` idle through
        reset. Sign-off's gate-level runs from random and all-ones starts.
      - Bench and four-state run pass, and the planted clock gate fault fails the four-state run.
-       The gate-level runs passed on the netlist of a placed database (commit 345be10), not yet
-       on the final netlist.
+       The gate-level runs passed on the synthesized and the final netlist (20 of 20, full
+       sign-off of run 11).
    * - R3
      - After power-up or a core reset the first loop updates use pilot history that was never
        written, and a cell before the type map is loaded gets an unknown type.
@@ -83,10 +83,11 @@ again there.
        and east arms. Port registers are held within 30 ps of the mean.
      - ``make clock-tree`` (``scripts/clock_tree.tcl``) at SS with nominal delays, fault
        ``clock-tree-fault``. Sign-off's clock check.
-     - Open. On clock tree run 9 (``runs/clock_tree.rst``, placement parasitics) the skew of
-       71.4 ps meets 80 ps and the port registers lie within 30 ps of the mean (28.5 ps west),
-       but the insertion delay of 402.2 ps misses 350 ps after three attempts. Not yet measured
-       on the routed or final database, and sign-off's clock check has not run.
+     - Open. On the final database of run 11 with extracted parasitics the skew of 65.4 ps
+       meets 80 ps and the port registers lie within 30 ps of the mean (27.0 ps west), but the
+       insertion delay of 360.3 ps misses 350 ps after three attempts (``runs/clock_tree.rst``).
+       Sign-off's clock check fails on clock pin slew at TT (85.9 ps at 42 pins) behind the
+       leaf trim buffers.
    * - R7
      - A bottom-instance read crosses four request and four response feedthrough hops, so the
        per-instance 4 ns budgets do not compose.
