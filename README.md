@@ -14,8 +14,8 @@ NCP decoder teal, PLC tracker purple, registers brown, SRAMs dark grey), from th
 filled database of run 11 (RTL of commit eb8f548, flow of commit 3801880).
 
 The design is not signed off. It has been taken through every stage to a routed, filled GDS,
-and the full sign-off run on it failed on three checks only (timing slack, clock pin slew and
-signal slew), all by small margins listed in `signoff/pending`. RTL freeze is declared below.
+and the full sign-off run on it failed on three checks (timing slack, clock pin slew and signal
+slew), each miss listed with its figure in `signoff/pending`. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -76,8 +76,9 @@ These call for an ECO round on the routed database and a flow change for the sca
 for RTL changes. The project's own rows in `signoff/pending` hold the rest: the cell count is
 2.6 times the plan (`CNU_COUNT` 5 is the legal count nearest it that meets the decode goal),
 the clock insertion delay misses 350 ps by 10.3 ps after three attempts
-(`runs/clock_tree.rst`), the closed-loop model run leaves a step ripple above its tolerance,
-and the NCP field check misses its goal above five units.
+(`runs/clock_tree.rst`), the Liberty models differ from the database's timing by over 10 ps at
+many ports and the stack of five fails through them, the closed-loop model run leaves a step
+ripple above its tolerance, and the NCP field check misses its goal above five units.
 
 The project's own checks ran on the final database of run 11, each by its own make target:
 
