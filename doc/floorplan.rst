@@ -343,28 +343,35 @@ small tree for the registers of the bridge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 14 23 23
 
    * - Figure at SS, nominal delays
      - Goal
-     - Clock tree run 9
+     - Clock tree run 9, estimated wires
+     - Final database, extracted
    * - Insertion delay, latest sink
      - 350 ps
      - 402.2 ps
+     - 360.3 ps
    * - Insertion delay, mean
      -
      - 359.7 ps
+     - 318.3 ps
    * - Skew over every register and SRAM clock pin of ``clk``
      - 80 ps
      - 71.4 ps
+     - 65.4 ps
    * - Port registers of each edge against the mean
      - 30 ps
      - 28.5 ps (west) or less
+     - 27.0 ps (west) or less
    * - SRAM clock pins against the mean
      -
      - +10.6 to +22.3 ps
+     - +19.0 to +25.7 ps
 
-The insertion delay misses its goal. The feeder takes 127 ps over 207 µm and each gated
+The insertion delay misses its goal by 10.3 ps on the final database. The M5 estimate of the
+clock wires was pessimistic by about 40 ps. The feeder takes 127 ps over 207 µm and each gated
 branch adds a gate and two levels below the root's leaves, on a core 1.8 times the planned
 area. ``scripts/clock_tree.tcl`` (``make clock-tree``) measures these figures, and
 ``make clock-tree-fault`` runs it on the placed database, whose clocks have no tree, where it
