@@ -128,7 +128,7 @@ $(ECO_SWAP_DB): $(BUILD)/eco_swap/inputs.md5
 	THREADS=$(ROUTE_THREADS) INPUT=$(ROUTED_DB) OUTPUT=$@ openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco_swap/eco.log
 
 $(BUILD)/eco/inputs.md5: $(ECO_SWAP_DB) FORCE
-	$(call checksum,$(ECO_SWAP_DB) flow/eco_round.tcl flow/eco_insert.tcl $(BACKEND) $(SDC))
+	$(call checksum,$(ECO_SWAP_DB) flow/eco_round.tcl flow/eco_insert.tcl flow/eco_clock.tcl $(BACKEND) $(SDC))
 
 $(ECO_DB): $(BUILD)/eco/inputs.md5
 	THREADS=$(ROUTE_THREADS) INPUT=$(ECO_SWAP_DB) OUTPUT=$@ openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_round.tcl 2>&1 | tee $(BUILD)/eco/eco.log
@@ -137,13 +137,15 @@ eco: $(ECO_DB)
 
 # fill, final database, netlist and DEF
 $(BUILD)/final/inputs.md5: $(ECO_DB) FORCE
-	$(call checksum,$(ECO_DB) flow/finish.tcl $(BACKEND))
+	$(call checksum,$(ECO_DB) flow/finish.tcl flow/pin_metal.py $(BACKEND))
 
 $(FINAL_DB): $(BUILD)/final/inputs.md5
 	INPUT=$(ECO_DB) OUTPUT=$@ $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 
 # GDS streamed from the final DEF
 # the layer file's LEF paths count from the DEF's folder, so it is written there.
+# The stream draws block pins on the pin datatype only, so flow/pin_metal.py
+# draws them in metal as well, for the stack's connections by abutment.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -154,8 +156,10 @@ $(FINAL_GDS): $(FINAL_DB)
 	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/final/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)/final
 	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=lesath_sync -rd in_def=$(BUILD)/final/lesath_sync.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/stream.log
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final/lesath_sync_stream.gds \
+	  -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/stream.log
+	klayout -zz -rd in_file=$(BUILD)/final/lesath_sync_stream.gds -rd out_file=$@ -rd top=lesath_sync \
+	  -r flow/pin_metal.py 2>&1 | tee -a $(BUILD)/final/stream.log
 
 final: $(FINAL_GDS)
 

@@ -3,6 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/eco_insert.tcl
+source $flow_dir/eco_clock.tcl
 set_thread_count $threads
 
 read_db $::env(INPUT)
@@ -38,14 +39,22 @@ set clock_slew_limit 58.0
 set clock_split_buffer BUFx6f_ASAP7_75t_SL
 set hold_delay_cell HB4xp67_ASAP7_75t_L
 set setup_guard 25.0
+# a tree buffer input over 85 ps at SS (every other one is within 77 ps on run
+# 17's extraction) marks a branch wire long enough to delay its subtree; it
+# gets a repeater of the tree's cell halfway along (flow/eco_clock.tcl).
+set clock_branch_slew_limit 85.0
+set clock_branch_buffer BUFx12f_ASAP7_75t_SL
+set branch_misses [dict size [eco_clock_branch_misses clk slow $clock_branch_slew_limit]]
 set clock_misses [eco_clock_slew_misses typical $clock_slew_limit]
 set slew_misses [llength [slew_violators]]
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
   -slack_max $hold_margin]]
-puts "eco: $clock_misses clock pins over $clock_slew_limit ps at TT, $slew_misses slew violators,\
+puts "eco: $branch_misses clock tree nets with a buffer input over $clock_branch_slew_limit ps at SS,\
+  $clock_misses clock pins over $clock_slew_limit ps at TT, $slew_misses slew violators,\
   $hold_misses hold endpoints under $hold_margin ps"
-if {$clock_misses + $slew_misses + $hold_misses > 0} {
+if {$branch_misses + $clock_misses + $slew_misses + $hold_misses > 0} {
   eco_open $spef {slow typical fast}
+  eco_split_clock_branches clk slow $clock_branch_slew_limit $clock_branch_buffer
   eco_split_clock_leaves typical $clock_slew_limit $clock_split_buffer
   eco_repair_slew $eco_slew_margin
   eco_repair_hold $hold_margin $hold_delay_cell $setup_guard

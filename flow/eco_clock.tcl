@@ -1,0 +1,91 @@
+# clock branch repeaters for the ECO round
+# The tree stage clusters the west port registers (u_corrector/sample_*) on
+# leaf buffers at the west edge, and hangs those leaves on a level-four buffer
+# some 80 um east of them. On run 17's extraction those leaves' inputs see
+# 95 ps of slew at SS, against 77 ps at most at every other tree input, and
+# the registers behind them are clocked 34 ps after the mean, over the 30 ps
+# that the port registers are allowed.
+#
+# A tree buffer input whose slew at the slow corner is over the limit is
+# therefore moved, with the other slow inputs of its net, behind a repeater of
+# the tree's own cell placed halfway between the net's driver and their
+# centre. Only nets of the clk tree are taken, found from the clk port through
+# buffers, inverters and clock gates.
+
+proc eco_clock_tree_nets {port} {
+  set block [ord::get_db_block]
+  set todo [list [[$block findBTerm $port] getNet]]
+  set tree {}
+  while {$todo ne {}} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $tree [$net getName]]} {
+      continue
+    }
+    dict set tree [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+# the slow inputs of tree buffers, by net
+proc eco_clock_branch_misses {port corner limit} {
+  set misses {}
+  dict for {name db_net} [eco_clock_tree_nets $port] {
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+      if {![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set slew [eco_pin_slew $pin $corner]
+      if {$slew > $limit} {
+        dict lappend misses $name $pin
+        puts [format "eco clock branch: %s %.1f ps at %s" [get_full_name $pin] $slew $corner]
+      }
+    }
+  }
+  return $misses
+}
+
+proc eco_split_clock_branches {port corner limit buffer_cell} {
+  set splits 0
+  dict for {name pins} [eco_clock_branch_misses $port $corner $limit] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set ports [[sta::sta_to_db_net $net] getBTerms]
+    if {[llength $driver] == 1} {
+      set from [[[sta::sta_to_db_pin $driver] getInst] getBBox]
+    } elseif {$driver eq {} && [llength $ports] == 1} {
+      set from [[lindex $ports 0] getBBox]
+    } else {
+      error "eco clock branch: net $name has no single driver"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set sum_x [expr {$sum_x + [$box xMin]}]
+      set sum_y [expr {$sum_y + [$box yMin]}]
+    }
+    set count [llength $pins]
+    set x [ord::dbu_to_microns [expr {round(([$from xMin] + $sum_x / $count) / 2.0)}]]
+    set y [ord::dbu_to_microns [expr {round(([$from yMin] + $sum_y / $count) / 2.0)}]]
+    insert_buffer -net $net -load_pins $pins -buffer_cell $buffer_cell \
+      -buffer_name clock_branch -net_name ${name}_branch -location [list $x $y]
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+    puts [format "eco clock branch %s: %d tree inputs behind a repeater at %.2f %.2f" $name $count $x $y]
+    incr splits
+  }
+  return $splits
+}
