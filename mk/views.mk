@@ -109,3 +109,27 @@ stack-fault: $(VIEWS)/lesath_sync_SS_early.lib $(VIEWS)/lesath_sync_SS.clocks
 	! cmp -s $(VIEWS)/lesath_sync_SS_late.lib $(STACK_FAULT)/lesath_sync_SS_late.lib
 	! MODELS=$(STACK_FAULT) WORK=$(STACK_FAULT) CORNER=SS $(STA) scripts/stack.tcl
 	grep -E 'negative setup slack .* to apb_prdata\[0\]$$' $(STACK_FAULT)/SS.rpt
+
+# the LEF against the GDS: outline, pins drawn, marked and named, and every
+# metal shape under the LEF's obstructions or pins
+LEF_GDS := $(BUILD)/lef_gds
+.PHONY: lef-gds-check lef-gds-check-fault
+
+lef-gds-check: $(VIEWS)/lesath_sync.lef $(VIEWS)/lesath_sync.gds
+	@mkdir -p $(LEF_GDS)
+	$${PYTHON_EXE:-python3} scripts/lef_gds_check.py --lef $(VIEWS)/lesath_sync.lef --gds $(VIEWS)/lesath_sync.gds \
+	  --report $(LEF_GDS)/lef_gds.rpt
+
+# the check must fail on a copy of the LEF whose pin ts_s[5] is one M5 track
+# (48 nm) east of where the layout draws it, and name that pin.
+lef-gds-check-fault: $(VIEWS)/lesath_sync.lef $(VIEWS)/lesath_sync.gds
+	@mkdir -p $(LEF_GDS)/fault
+	awk '/^ *PIN ts_s\[5\]$$/ { inside = 1 } \
+	  inside && /^ *RECT / && !done { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); \
+	    $$0 = "        " $$0; done = 1 } \
+	  { print }' $(VIEWS)/lesath_sync.lef > $(LEF_GDS)/fault/lesath_sync.lef
+	! cmp -s $(VIEWS)/lesath_sync.lef $(LEF_GDS)/fault/lesath_sync.lef
+	! $${PYTHON_EXE:-python3} scripts/lef_gds_check.py --lef $(LEF_GDS)/fault/lesath_sync.lef --gds $(VIEWS)/lesath_sync.gds \
+	  --report $(LEF_GDS)/fault/lef_gds.rpt
+	grep -E '^FAIL pin rectangle not drawn in metal in the GDS: ts_s\[5\] M5' $(LEF_GDS)/fault/lef_gds.rpt
+	grep -E '^FAIL GDS pin shape on M5 that no LEF pin holds' $(LEF_GDS)/fault/lef_gds.rpt

@@ -44,6 +44,8 @@ signoff_lane() {
 check_lane() {
   step views views
   step liberty_check make -j 3 liberty-check
+  step lef_gds make lef-gds-check
+  step lef_gds_fault make lef-gds-check-fault
   step stack make stack
   step floorplan_targets make check-floorplan CHECK_DB=$final
   step clock_tree make clock-tree
@@ -62,7 +64,7 @@ step scan_flush make scan-flush DB=$final
 passed=0
 failed=0
 failures=()
-for name in signoff views floorplan_targets clock_tree clock_tree_insertion_fault scan_flush liberty_check stack slvt_share four_state; do
+for name in signoff views floorplan_targets clock_tree clock_tree_insertion_fault scan_flush liberty_check lef_gds lef_gds_fault stack slvt_share four_state; do
   echo "=== $name"
   [ -f "$LOGS/$name.log" ] && cat "$LOGS/$name.log"
   result="FAILED (not run)"
