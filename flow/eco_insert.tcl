@@ -256,6 +256,22 @@ proc eco_close {threads reports spef corners} {
   set routed_global [clock seconds]
 
   # detailed routing
+  # the tree's nets carry its non-default rules (double spacing). In the round
+  # of run 20 the router's own passes found 425 places, on 153 such nets and 57
+  # others, mostly against the supply rails, which it held through 62 passes;
+  # drt::check_drc of the database before the round flags none of them, with
+  # the rules or without, and run 17's full route had ended with none. Sign-off
+  # holds such nets to the LEF's spacing, so the round takes the rules off
+  # before it routes. Whether that clears the 425 has not been tried.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "eco: non-default rules taken off $ndr_nets nets"
+
   # a pin left without access point (DRT-1231) is cleared by rerouting its
   # nets from their guides, so their wires are taken off and the router run again.
   set_thread_count $threads

@@ -27,6 +27,12 @@ foreach corner {slow typical fast} {
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 set_propagated_clock [all_clocks]
+# the flow's constraints time the reset pins as func does, bounded to a period
+# with no hold check, while shift mode times them with a zero minimum input
+# delay. Sign-off's shift mode found rst_n to the core reset synchronizer's
+# first stage 49.9 ps short of hold (run 21), so the round times the reset
+# pins for hold as shift does and repairs them with the rest.
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
 report_stage before
 
 # cells added on the routed database
