@@ -165,20 +165,22 @@ def main():
     metal = {name: region(number, 0) for name, number in METALS.items()}
     for r in metal.values():
         r.merge()
-    pin_shapes = {name: region(number, PIN_DATATYPE) for name, number in METALS.items()}
+    # block pins are top-cell shapes
+    pin_shapes = {}
+    for name, number in METALS.items():
+        index = layout.find_layer(number, PIN_DATATYPE)
+        pin_shapes[name] = db.Region() if index is None else db.Region(top.shapes(index))
     labels = {}
     for name, number in METALS.items():
         for datatype in (LABEL_DATATYPE, PIN_DATATYPE):
             index = layout.find_layer(number, datatype)
             if index is None:
                 continue
-            iterator = top.begin_shapes_rec(index)
-            while not iterator.at_end():
-                shape = iterator.shape()
+            # block pin labels are top-cell shapes; the cells' own pin labels are not read
+            for shape in top.shapes(index).each():
                 if shape.is_text():
-                    text = shape.text.transformed(iterator.trans())
+                    text = shape.text
                     labels.setdefault((name, text.string), []).append(db.Point(text.x, text.y))
-                iterator.next()
 
     # LEF pins against the GDS
     signal_pins = 0
