@@ -83,11 +83,13 @@ final database was not measured for them.
        and east arms. Port registers are held within 30 ps of the mean.
      - ``make clock-tree`` (``scripts/clock_tree.tcl``) at SS with nominal delays, fault
        ``clock-tree-fault``. Sign-off's clock check.
-     - Open. On the final database of run 11 with extracted parasitics the skew of 65.4 ps
-       meets 80 ps and the port registers lie within 30 ps of the mean (27.0 ps west), but the
-       insertion delay of 360.3 ps misses 350 ps after three attempts (``runs/clock_tree.rst``).
-       Sign-off's clock check fails on clock pin slew at TT (85.9 ps at 42 pins) behind the
-       leaf trim buffers.
+     - Open. On the final database of run 21 (closure rebuild, before the ECO round of new
+       cells) with extracted parasitics, counted from the ``clk`` pin, the insertion delay is
+       344.6 ps (within 350) and the skew 71.4 ps (within 80), but the west port registers lie
+       +34.3 ps from the mean, over 30 ps, behind a long branch to their leaves
+       (``runs/closure.rst``); sign-off's clock check passes on clock pin slew there (55.3 ps at
+       TT). Run 11 had met the port registers (27.0 ps west) and missed insertion (360.3 ps) and
+       clock pin slew (85.9 ps).
    * - R7
      - A bottom-instance read crosses four request and four response feedthrough hops, so the
        per-instance 4 ns budgets do not compose.

@@ -321,6 +321,39 @@ into ``build/views``.
    * - ``lesath_sync.gds``
      - layout, copied from the final stage when the final database is used
 
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The GDS is streamed from the final DEF with the platform's layer map, in which a block pin
+becomes a rectangle on its layer's pin datatype (for example 50/251 on M5) with its name as a
+label. That datatype marks a pin and conducts nothing, and the router's access wire ends at the
+access point inside the pin, up to 0.1 µm short of the die edge. Two abutted instances would then
+have no metal across their common edge. ``flow/pin_metal.py`` therefore draws every block pin's
+rectangle on its metal as well (50/0 on M5), so that each feedthrough pin's metal reaches the
+edge and meets its partner's in the instance above or below. The pin shape overlaps only its
+own net's access wire, which the router had already kept clear of every other net.
+
+The LEF is written by ``write_abstract_lef -bloat_occupied_layers``: the pins as placed, the M7
+supply pins, and on every occupied layer one obstruction over the whole outline, the pins
+included. The stack joins its feedthrough pins by abutment and needs no route into them. A chip
+router that connects to the pins of the column's end instances and treats an obstruction over
+a pin of the same macro as blocking it would need the obstruction cut back at those pins; that
+case has not been tried.
+
+``make lef-gds-check`` compares the LEF with the GDS: the LEF's size against the die area, no
+layout shape outside it, every LEF pin rectangle drawn in metal, marked on the pin datatype and
+named by a label on its layer, no pin shape in the GDS that the LEF lacks, and every metal shape
+of M1 to M9 under the LEF's obstructions or pins on its layer. ``make lef-gds-check-fault`` moves
+one pin of a copy of the LEF (``ts_s[5]``) by one M5 track and requires the check to fail on that
+pin. On the routed gcd example the check failed on the plain stream (54 pins not drawn in metal)
+and passed once the pins were drawn, and the kit's DRC deck gave the same findings on both. On
+the final database of run 21 (the closure rebuild's swapped database taken through the final
+stage by hand), the abstract written from it and its GDS pass the check: the die area is
+278.64 µm by 140.4 µm in both, the 516 signal pins are drawn in metal, marked and labelled, and
+every metal shape of M1 to M7 lies under the obstructions or pins, with nothing above M7. The
+same GDS before the pins are drawn fails on every pin. Sign-off's DRC, LVS and routing checks
+passed on that GDS and database.
+
 Timing models
 ~~~~~~~~~~~~~
 

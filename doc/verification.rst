@@ -492,8 +492,8 @@ on every machine with the same numpy. ``python3 tests/model/closed_loop.py`` and
 Own checks
 ----------
 
-Eight checks of the project cover targets that sign-off does not measure for this block. Each
-ends with a verdict line and exits nonzero on failure. Six have a make target ``NAME-fault``
+Nine checks of the project cover targets that sign-off does not measure for this block. Each
+ends with a verdict line and exits nonzero on failure. Seven have a make target ``NAME-fault``
 that runs the check on a bad input and passes only if the check fails. Five of these plant the
 fault in a copy under ``build/``, and ``clock-tree-fault`` uses the placed database, whose
 clocks have no tree. The SLVT share plants its fault with an option, and the cell count has no
@@ -551,17 +551,28 @@ fault.
      - ``make stack-fault`` makes the ``apb_prdata_s[0]`` to ``apb_prdata_n[0]`` arc 1.5 ns
        slower in a copy of the SS model (``build/stack/fault/``) and requires a negative setup
        slack to ``apb_prdata[0]``.
+   * - LEF against GDS
+     - The LEF's size against the die area, every LEF pin drawn in metal, marked and labelled in
+       the GDS, no GDS pin shape missing from the LEF, every metal shape under the LEF's
+       obstructions or pins
+     - ``make lef-gds-check``, on the LEF and GDS of the views (final database)
+     - ``make lef-gds-check-fault`` moves ``ts_s[5]`` one M5 track east in a copy of the LEF
+       (``build/lef_gds/fault/``) and requires that pin to be reported as not drawn and its GDS
+       shape as missing from the LEF.
 
 Note that the floorplan and clock tree faults pass on any failure of the check, a script error
-included, and do not look for the item that failed. The other four require the failure they
+included, and do not look for the item that failed. The other five require the failure they
 plant.
 
 Latest results
 ~~~~~~~~~~~~~~
 
-The table gives the latest result of each check, each run by its own make target. The final
-database is that of routing run 11 (``runs/route.rst``). The closure rebuild has reached a routed
-database (run 17, ``runs/closure.rst``) but not yet a final one.
+The table gives the latest result of each check, each run by its own make target unless noted.
+The final database of the flow is that of routing run 11 (``runs/route.rst``). The closure
+rebuild has reached a routed database (run 17, ``runs/closure.rst``) and the ECO stage's
+threshold swaps (run 19), but its ECO round of new cells has not ended clean (run 20). Run 21
+took the swapped database through the final stage by hand, outside make, and ran the full
+sign-off and some own checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +589,8 @@ database (run 17, ``runs/closure.rst``) but not yet a final one.
      - Passes. The planted clock gate fault fails on control outputs.
      - RTL of commit eb8f548, in the landing checks
    * - SLVT share
-     - ``SLVT PASS``, 2.58% of 132,510 cells. The plant fails at 50.00%.
-     - Final database of run 11; the plant on the placed database of run 8
+     - ``SLVT PASS``, 2.74% of 132,492 cells. The plant fails at 50.00%.
+     - Final database of run 21 (by hand); the plant on the placed database of run 8
    * - Cell count
      - ``COUNT PASS``, 83,811 standard cells
      - A synthesis of the whole top made before the flow existed. Not yet run on a database of
@@ -588,8 +599,8 @@ database (run 17, ``runs/closure.rst``) but not yet a final one.
      - Fails on the west port registers alone, +34.3 ps from the mean against 30 ps. The
        insertion delay (344.6 ps latest) and the skew (71.4 ps) meet their goals. The fault run
        fails on the placed database, whose clocks have no tree.
-     - Routed database of run 17 after the ECO swaps (run 19), with its extraction; the fault
-       in the landing checks
+     - Final database of run 21 (by hand), with its extraction; the fault in the landing
+       checks
    * - Scan flush
      - ``SCAN FLUSH PASS``, nine of nine chains after 4,773 shift cycles. The fault fails
        chain 3 alone.
@@ -599,6 +610,13 @@ database (run 17, ``runs/closure.rst``) but not yet a final one.
        named by the fault run.
      - Routed database of run 17; the fault in the landing checks, on the global-placement
        database
+   * - LEF against GDS
+     - ``LEF GDS PASS``: outline, 516 signal pins drawn in metal, marked and labelled, and all
+       metal of M1 to M7 under the obstructions or pins. The GDS as streamed, before the pins
+       are drawn in metal, fails on every pin. The fault target has not run on a final
+       database.
+     - Abstract and GDS of run 21's final database, run by hand with
+       ``scripts/lef_gds_check.py``; the gcd example for both states of the GDS
    * - Stack of five
      - Passes at SS (setup 136.2 ps, hold 21.0 ps) and FF (setup 273.2 ps, hold 12.3 ps). The
        planted arc fails the channel 4 read.
@@ -643,6 +661,9 @@ kept in ``build/signoff_steps``.
    * - ``liberty_check``
      - ``make -j 3 liberty-check``
      - the models and the final database
+   * - ``lef_gds``, ``lef_gds_fault``
+     - ``make lef-gds-check``, ``make lef-gds-check-fault``
+     - the LEF and GDS of the views
    * - ``stack``
      - ``make stack``
      - the SS and FF models of the final database

@@ -7,8 +7,9 @@ where it arises. Synthesis, the floorplan and the placement are unchanged in con
 the same figures as runs 6 and 8 (126,325 cells at synthesis, placed setup WNS -15.1 ps, TNS
 -390.3 ps). Global placement became a stage of its own (``flow/global_place.tcl``), so that CI
 can stop there. The rebuild has reached a routed database with no router violation (run 17)
-and the ECO stage's threshold swaps (run 19). The ECO round of new cells, the final database and
-the full sign-off of the rebuild have not yet run to their end.
+and the ECO stage's threshold swaps (run 19). The ECO round of new cells ran in run 20 and did
+not end clean, so the flow has no final database yet. Run 21 took the swapped database through
+the final stage by hand and ran the full sign-off on it.
 
 Clock tree (run 13)
 -------------------
@@ -384,3 +385,149 @@ found, because the database keeps the escapes of the brackets in its instance na
 (``u_loop/slope_q\[26\]$_DFF_P_``) and the round looked the name up without them. The round now
 looks up each name as printed, which finds the scan enable net ``net3136`` on run 17's database.
 The third try of the round has not run.
+
+ECO round with the clock branch repeater (run 20)
+-------------------------------------------------
+
+The west port registers missed the 30 ps limit of the port registers by 4.3 ps on run 19's
+extraction. Reading their clock path on that extraction (SS, nominal delays) showed the cause:
+the tree stage clusters the 11 registers ``u_corrector/sample_q[1..11]`` on two leaf buffers at
+the west edge (x = 1.3 µm), and hangs those leaves on ``clkbuf_4_1_0_clk_regs`` at
+x = 83.8 µm, y = 6.5 µm, whose net also reaches leaves at x = 81 to 110 µm. The two west leaf
+inputs see 94.4 and 95.1 ps of slew, against 77 ps at most at every other tree buffer input, and
+the level-four output to leaf output takes 64.3 ps, against 41.0 ps on a leaf of the other west
+registers.
+
+.. code-block:: text
+
+   clkbuf_4_1_0_clk_regs/Y    BUFx12f_ASAP7_75t_SL   out 289.1
+   clkbuf_leaf_120_clk_regs/A                        arrival 318.5  slew 95.1
+   clkbuf_leaf_120_clk_regs/Y BUFx8_ASAP7_75t_SL     out 353.4  (6 registers, +34.3 ps from the mean)
+
+The ECO round now gives such a branch a repeater (``flow/eco_clock.tcl``): the tree buffer
+inputs of the ``clk`` tree whose slew at SS is over 85 ps are moved behind a ``BUFx12f`` placed
+halfway between the net's driver and their centre. On a copy of run 19's database, with the
+two changed nets estimated from the placement and every other net extracted, the west port
+registers came to +23.2 ps from the mean (11 registers moved 11.1 ps earlier) and the mean stayed
+at 300.0 ps. On the routed gcd example, one such repeater legalized and routed clean.
+
+The round (run 20, ``make eco`` at commit 8e91c7c, twelve threads) made its edits on the
+swapped database of run 19 and its extraction:
+
+.. code-block:: text
+
+   eco: 1 clock tree nets with a buffer input over 85.0 ps at SS, 0 clock pins over 58.0 ps at TT, 49 slew violators, 166 hold endpoints under 5 ps
+   eco clock branch clknet_4_1_0_clk_regs: 2 tree inputs behind a repeater at 42.52 23.96
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+   eco: legalized 141 cells with the cells within 0 um free
+   eco: 141 cells added, resized or moved, 0 removed, 282 nets to reroute
+
+Its incremental detailed route left 670 violations after the first pass and 425 after the
+second, and stopped in the third on the same pin as both earlier tries (``DRT-1231``,
+``u_loop/slope_q[26]$_DFF_P_/SE``). This time the round found the pin's net in the router's log
+(the scan enable net ``net3136``), took its wires off and routed again. Pin access then found an
+access point for every pin, and the third pass ran through, so taking the named net's wires off
+does clear that error here. The second route left 1,100 violations after its first pass and 850
+after its second, and then 425 after every one of the passes 3 to 64, each of which ran in
+seconds. The round stopped on its own routing check:
+
+.. code-block:: text
+
+   Error: eco_round.tcl, 62 eco round not clean: 425 routing violations, 0 nets without wires
+
+The 425 markers are 416 metal spacing, 6 end-of-line keep-out, 2 shorts and 1 end-of-line
+spacing, on M1 (158), M2 (263) and M3 (4). Of the 210 signal and clock nets they name besides
+VDD and VSS, 153 carry one of the tree stage's non-default rules (double spacing, 36 nm on M1 to
+M3), against 190 such nets in the whole design, and most markers lie between such a net and a
+supply rail. Run 17's full route of the same nets had ended with none. Sign-off's routing check
+holds nets with a non-default rule to the LEF's spacing, not to that rule's (run 21 below).
+The round took 2 h 32 min and held up to 43 GB.
+
+``drt::check_drc`` on the swapped database, before any edit of the round, gives 1,428 markers
+with the tree's rules in place and the same 1,428 with them taken off (mostly end-of-line
+keep-out on M2 and M3, the checker's tile-edge markers that sign-off leaves out), and none of
+them at any of the round's 425 places. The 425 therefore arise only in the router's own passes,
+which apply the non-default rules, and not in a check of the wires as they stand. The round now
+takes the rules off every net before its detailed route, so that the router holds the tree's
+nets to the LEF's spacing as sign-off does. Whether that clears the 425 has not been tried. Each
+check took about 10 minutes and 47 GB on eight threads.
+
+Two more changes went into the round for its next run. It times the reset pins for hold as
+shift mode does (``unset_path_exceptions -hold`` on the flow's func-mode cut), so that hold
+repair sees ``rst_n`` to the core reset synchronizer, which run 21's sign-off found -49.9 ps
+short in shift (below). And the round keeps the pin-access retry that cleared ``DRT-1231``
+here.
+
+Sign-off of the swapped database (run 21)
+-----------------------------------------
+
+With the round not clean, the flow has no final database. To see every other check of the
+rebuild, the swapped database of run 19 was taken through the final stage by hand
+(``flow/finish.tcl`` with ``INPUT`` set to it, then the Makefile's stream and
+``flow/pin_metal.py``, into ``build/final``), and the full sign-off ran on it with its own
+output folder and without ``--record``. It is not a ``make signoff`` run: the final database
+lacks the round's 21 buffers and its clock branch repeater.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 48 pins over; worst u_ncp/u_layered/_17610_/A 0.3722 ns (at most 0.32)
+   FAIL  slack        32 of 38 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row lesath_sync:slack:setup/func/SS: remove the row
+         fail pending/hold/func/TT: nothing fails under the pending row lesath_sync:slack:hold/func/TT: remove the row
+         fail hold/func/FF: -0.012103 ns (at least 0), u_classifier/index_1[5]$_DFF_P_/QN to u_classifier/u_map_low/u_macro/addr_in[1]; 13 of 26083 endpoints miss
+         fail hold/shift/SS: -0.049922 ns (at least 0), rst_n to u_core_reset/meta$_DFF_P_/D; 1 of 38975 endpoints miss
+         fail hold/shift/TT: -0.042853 ns (at least 0), rst_n to u_core_reset/meta$_DFF_P_/D; 1 of 38975 endpoints miss
+         fail hold/shift/FF: -0.047088 ns (at least 0), rst_n to u_core_reset/meta$_DFF_P_/D; 14 of 38975 endpoints miss
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*: nothing fails under the pending row lesath_sync:clocks:slew/*: remove the row
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: ... cell_area_um2=17519 wire_length_um=6.0237e+05 power_mw=41.033 period_ns=0.97656 setup_slack_ns=0.00548 hold_slack_ns=-0.049922 ...
+   SIGNOFF FAIL lesath_sync (not signed off): 25 passed; failed: slack, clocks, record; open: electrical
+
+Every other check passed (lock, size, design, placement, structure, bench, coverage, crossings,
+equivalence, mutants, grid, macros, gate-level simulation, parasitics, corners, LVS, power, DRC,
+IR drop, exceptions, constraints, SDC, RTL, goals). The ``record`` check compares with run 11's
+recorded figures, since this run was not recorded.
+
+What it settles, class by class:
+
+* Setup at SS: met, +5.5 ps on sign-off's own extraction, so the threshold swaps of run 19 close
+  it. The pending row is removed.
+* Hold at TT in func: met; the row is removed.
+* Clock pin slew at TT: met (the trim ahead of the leaf drivers); the row is removed.
+* Hold in shift: the scan enable class of run 11 (-162.8 ps at 184 to 378 SE pins) is gone; the
+  trunk's delay cells and hold repair closed it. What is left is one path, ``rst_n`` to the core
+  reset synchronizer's first stage, -49.9 ps at SS. The flow's constraints time the reset pins
+  for func only (bounded to one period with no hold check), while shift mode times them with a
+  zero minimum input delay, so hold repair never saw this path. The first stage is clocked
+  70 ps after the earliest register. The fix keeps the hold check from ``rst_n`` and ``presetn``
+  in the flow's constraints. The constraints are an input of every stage from global placement,
+  so the fix takes the rebuild back there; it is not made in this run.
+* Hold at FF: the 13 type-map SRAM address endpoints (-12.1 ps) that the round's hold buffers
+  repair.
+* Signal slew: 48 pins over 320 ps at SS, worst 372.2 ps, in the NCP check-node update, which
+  the round's ``repair_design`` takes on.
+
+``make clock-tree CLOCK_DB=...`` on this database and its extraction gives the figures of run
+19 (the swaps and the fill change no clock cell): latest 344.6 ps, skew 71.4 ps, west port
+registers +34.3 ps (fail). ``scripts/slvt_share.tcl`` gives 2.74% of 132,492 cells (pass). The
+abstract written from this database (``make build/views/lesath_sync_func.sdc DB=...``) and its
+GDS pass ``scripts/lef_gds_check.py`` (516 signal pins drawn, marked and labelled, all metal of
+M1 to M7 under the obstructions or pins, none above M7), while the GDS as streamed, before
+``flow/pin_metal.py``, fails it on every pin.
+
+Next
+----
+
+* Run ``make eco`` with the round's three changes (clock branch repeater, reset pins timed for
+  hold, non-default rules taken off before routing), then ``make signoff``. The swap stage
+  reruns first (about 16 minutes), since ``flow/eco_insert.tcl`` is one of its inputs.
+* If the route still holds markers on the tree's nets, read them against the router's
+  non-default spacing and the rails at one place before changing anything else.
+* Move the reset pins' hold check into the flow's constraints (the cause), with the next
+  rebuild from global placement.

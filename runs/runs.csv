@@ -18,3 +18,5 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 17,closure.rst,eb8f548,5,detailed route,,276.48 x 138.24,51.9,57.1,-8.9,-54.9,-12.1,0,0 router violations,twelve threads in 1 h 39 min (peak 38.5 GB); 0 antenna violations; 602.4 mm of wire; extracted at all three corners (the ECO stage's first report)
 18,closure.rst,eb8f548,5,clock tree (copy),,276.48 x 138.24,51.9,,,,,,not run,third insertion attempt on copies: -delay_buffer_derate not read by the tree builder; balancing buffers removed over the latest unbuffered sink: 350.7 ps latest and 67.1 ps skew (estimates)
 19,closure.rst,eb8f548,5,ECO on the routed database,,276.48 x 138.24,51.9,57.1,5.5,0.0,-12.1,0,not reached,threshold swaps (99 cells to SLVT) took setup from -8.9 to +5.5 ps on the extraction; clock tree there 344.6 ps latest and 71.4 ps skew but west port registers +34.3 ps; the round of new cells (20 hold buffers and 1 slew buffer) stopped twice in its third routing pass on the same pin without access point
+20,closure.rst,eb8f548,5,ECO round (stopped),,276.48 x 138.24,51.9,,,,,0,425 router markers after passes 3 to 64,clock branch repeater + 1 slew buffer + 20 hold buffers (141 cells; 282 nets); DRT-1231 at pass 3 cleared by taking net3136's wires off and routing again; then 425 spacing markers held (153 of 210 nets carry the tree's non-default rule); stopped on its routing check after 2 h 32 min
+21,closure.rst,eb8f548,5,final (by hand) and full sign-off,132492,276.48 x 138.24,51.9,57.2,5.5,0.0,-49.9,0,0 (sign-off drc and routing pass),run 19's swapped database through flow/finish.tcl by hand; sign-off without --record: 25 checks pass; fails: hold func FF -12.1 ps (13 SRAM address endpoints); hold shift -49.9 ps (rst_n to u_core_reset/meta); 48 slew pins; stale pending rows

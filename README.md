@@ -14,51 +14,58 @@ NCP decoder teal, PLC tracker purple, registers brown, SRAMs dark grey), from th
 filled database of run 11 (RTL of commit eb8f548, flow of commit 3801880).
 
 The design is not signed off. Run 11 took it to a routed, filled GDS, and its full sign-off
-failed on timing slack, clock pin slew and signal slew. The closure rebuild (runs 12 to 19,
+failed on timing slack, clock pin slew and signal slew. The closure rebuild (runs 12 to 21,
 `runs/closure.rst`) puts the fixes for those misses into the flow. Its detailed routing (run 17)
-ended with no router or antenna violation, and the ECO stage's threshold swaps took setup at SS
-on the extraction from -8.9 ps to +5.5 ps. The ECO round of new cells for hold and slew, the
-final database and the full sign-off of the rebuild are still to come, so the sign-off figures
-below are still those of run 11 where no figure of the rebuild is given.
+ended with no router or antenna violation, and the ECO stage's threshold swaps (run 19) took
+setup at SS from -8.9 ps to +5.5 ps. The ECO round of new cells (run 20) has not yet ended
+clean: its incremental detailed route stops at 425 spacing markers, most of them on the clock
+tree's double-spacing nets. A full sign-off of the swapped database, taken through the final
+stage by hand (run 21, not a `make signoff` run), passed 25 checks, including setup, clock pin
+slew, DRC, LVS, routing and IR drop, and failed on hold at FF (the type-map SRAM addresses,
+-12.1 ps), hold in shift (`rst_n` to the reset synchronizer, -49.9 ps) and signal slew (48
+pins), which the round is there to repair.
 
 ## Targets and results
 
-Sign-off figures come from the full `signoff run signoff/lesath_sync.toml --record` on the final
-database of run 11 (`runs/route.rst`, `runs/signoff.csv`, flow of commit 3801880). Figures of the
-closure rebuild come from runs 13, 14, 17, 18 and 19 (`runs/closure.rst`): runs 13, 14 and 18 on
-placement or global-route estimates, runs 17 and 19 on the extraction of run 17's routed
-database (flow of commit 5e5dd87 for the route, ECO stage of commit 5f3cfa7 and later). Bench
-figures come from the front-end sign-off of commit a57f0d6. The RTL is that of commit eb8f548
+Recorded sign-off figures (`runs/signoff.csv`) come from the full `signoff run
+signoff/lesath_sync.toml --record` on the final database of run 11 (`runs/route.rst`, flow of
+commit 3801880). Figures of the closure rebuild come from runs 13 to 21 (`runs/closure.rst`):
+runs 13, 14 and 18 on placement or global-route estimates, runs 17 and 19 on the extraction of
+run 17's routed database (flow of commit 5e5dd87 for the route, ECO stage of commit 5f3cfa7 and
+later), and run 21 from the full sign-off of run 19's swapped database with fill (flow of commit
+468f76a, run by hand without `--record`; excerpt in `runs/signoff_run21.txt`). Bench figures
+come from the front-end sign-off of commit a57f0d6. The RTL is that of commit eb8f548
 throughout, with `CNU_COUNT` 5.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, SS | 1.024 GHz, setup slack >= 0 | run 11: -15.4 ps at 16 endpoints (extracted); run 17: -8.9 ps (extracted), +5.5 ps after the ECO swaps (run 19) | open until signed off |
-| Hold, every corner and mode | >= 0 | run 11: func -13.8 ps at FF, shift -162.8 ps on scan enable; run 17: -12.1 ps at FF on the type-map SRAM addresses, 166 endpoints under 5 ps before the ECO round (extracted) | open |
+| Core clock, SS | 1.024 GHz, setup slack >= 0 | run 21: +5.5 ps in sign-off (run 17's route -8.9 ps before the ECO swaps); run 11: -15.4 ps | met in run 21's sign-off, not yet in a `make signoff` run |
+| Hold, every corner and mode | >= 0 | run 21: func FF -12.1 ps (13 type-map SRAM address endpoints), shift -49.9 ps at SS (`rst_n` to `u_core_reset/meta`), func SS and TT met; run 11: shift -162.8 ps on scan enable (closed in run 21) | open |
 | Placed setup WNS | within 5% of the period (-49 ps) | -15.1 ps (runs 8 and 12) | met |
-| Signal slew | Liberty's and the SDC's limits | run 11: 51 pins over 320 ps (extracted); run 17: 49 pins in the NCP check-node update before the ECO round (extracted) | open |
-| Clock pin slew at TT | <= 60 ps | run 11: 85.9 ps at 42 pins; run 17: 55.3 ps worst (extracted, own measurement in the ECO stage) | met on run 17, not yet signed off |
-| Insertion delay at SS, from the clk pin | <= 350 ps | 344.6 ps latest, 300.0 ps mean on run 17's extraction after the ECO swaps (run 19); 369.4 ps on the estimates of run 13 | met on run 17's extraction, not yet on a final database |
-| Skew at SS | <= 80 ps | 71.4 ps (run 19, extracted); 65.8 ps (run 13, estimates) | met |
-| Port registers against the mean | within 30 ps | west +34.3 ps at `u_corrector/sample_q[11]` (run 19, extracted); +21.0 ps with the balancing pass of run 18 (estimates, not in the flow) | open |
+| Signal slew | Liberty's and the SDC's limits | run 21: 48 pins over 320 ps at SS, worst 372.2 ps (NCP check-node update); run 11: 51 pins | open |
+| Clock pin slew at TT | <= 60 ps | run 21: 55.3 ps worst in sign-off; run 11: 85.9 ps at 42 pins | met in run 21's sign-off |
+| Insertion delay at SS, from the clk pin | <= 350 ps | 344.6 ps latest, 300.0 ps mean (run 21's final database, extracted, `make clock-tree`); 369.4 ps on the estimates of run 13 | met in run 21 |
+| Skew at SS | <= 80 ps | 71.4 ps (run 21, extracted, own check); sign-off's clock_skew 70.6 ps | met |
+| Port registers against the mean | within 30 ps | west +34.3 ps at `u_corrector/sample_q[11]` (run 21, extracted); +23.2 ps with the ECO round's clock branch repeater (estimate on a copy, not yet routed) | open |
 | DDC-to-FFT latency | <= 24 cycles | 24 cycles | met |
 | Throughput | `cells_per_kcycle` >= 200 | 200 | met |
 | NCP decode | `ncp_decode_cycles` x units <= 384 | 73 x 5 = 365 | met |
 | Check-node units | 4 to 24 | 5 | met |
-| Placed cells | about 50,000 estimated; corrected estimate about 130,000 (`doc/floorplan.rst`) | 126,325 at synthesis, 132,510 final (run 11) | met against the corrected estimate |
+| Placed cells | about 50,000 estimated; corrected estimate about 130,000 (`doc/floorplan.rst`) | 126,325 at synthesis, 132,492 final (run 21) | met against the corrected estimate |
 | Starting utilization | 52% with scan flops | 51.9% | met |
 | Outline | rectangle, 2:1; die area <= 39,122 um2 | die 278.64 x 140.40 um (39,121 um2), core 276.48 x 138.24 um | met |
 | Feedthrough pins | north and south at identical offsets | 141 pairs equal (`make check-floorplan`) | met |
-| Signal layers | M1 to M7 | routed on M2 to M7, nothing above M7 (run 11) | met |
-| Router and deck | no violation | run 11: 0 router violations; sign-off `drc`, `routing`, `lvs` pass | met for run 11 |
-| SLVT share | <= 25% of cells | 2.58% (run 11) | met |
-| Static IR drop | <= 3% per rail | VDD 0.87%, VSS 1.25% at 41.1 mW (run 11) | met |
+| Signal layers | M1 to M7 | routed on M2 to M7 (484 um on M7), nothing above M7 (run 21) | met |
+| Router and deck | no violation | run 21: sign-off `drc`, `routing`, `lvs` pass (0 router violations in run 17); the ECO round's route of run 20 left 425 markers | met in run 21 |
+| SLVT share | <= 25% of cells | 2.74% of 132,492 (run 21); 2.58% (run 11) | met |
+| Static IR drop | <= 3% per rail | 1.16% worst rail at 41.0 mW (run 21); VDD 0.87%, VSS 1.25% (run 11) | met |
 | Port timing models | within 10 ps of the block's STA, early and late | 0 of 470 ports over 10 ps at SS, TT and FF, worst 0.8 ps (run 17's routed database, extracted) | met on run 17, final database pending |
+| LEF against GDS | the LEF's pins, obstructions and size agree with the GDS | pass on run 21's final GDS and abstract: 516 signal pins drawn in metal, marked and labelled, all metal under the obstructions or pins (`scripts/lef_gds_check.py`) | met in run 21 |
 | Stack of five | setup and hold through the models | SS: setup 136.2 ps, hold 21.0 ps; FF: setup 273.2 ps, hold 12.3 ps (models of run 17's routed database) | met on run 17, final database pending |
 | Scan chains | nine chains flush at 100 MHz | 9 of 9 (run 11) | met for run 11 |
-| Coverage | 90% of lines and branches | 97.7% lines, 97.2% branches | met |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.8% branches (run 21's sign-off) | met |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | met |
-| Gate-level bench | passes on both netlists | 20 of 20 runs (run 11, ten runs) | met for run 11 |
+| Gate-level bench | passes on both netlists | sign-off `gatesim` 22 of 22 items (run 21); 20 of 20 runs (run 11) | met in run 21 |
 | Four-state reset run | no unknown output after reset | pass | met |
 | Closed-loop model run | converges within 1 ppm | 0.63 ppm worst at 10 ppm and 40 ppm offsets | met |
 
@@ -99,10 +106,26 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   cause of the broken connections that had kept the stage to swaps. On run 17's database the
   swaps took setup from -8.9 ps to +5.5 ps with 99 cells moved to SLVT. The round's first try
   added 20 hold buffers and 1 slew buffer and stopped in its third routing pass on a pin without
-  access point. Its second try stopped on the same pin in the same pass, and the round now
-  finds that pin's net in the router's log (names as printed, with their escapes) and routes
-  again. That third try has not run, so no database after the round, no final database and no
-  full sign-off of the rebuild exist yet.
+  access point, twice. In run 20 the round found that pin's net in the router's log, took its
+  wires off and routed again, which cleared the error, but the route then held at 425 spacing
+  markers through passes 3 to 64, most of them between the clock tree's double-spacing nets
+  (their non-default rule) and the supply rails, so the round stopped on its routing check and
+  no database after the round exists. Sign-off holds such nets to the LEF's spacing.
+- The west port registers sit 34.3 ps after the mean because their two leaves hang 80 µm off
+  their level-four buffer (95 ps of input slew, against at most 77 ps at every other tree
+  input). The ECO round puts a repeater halfway along such a branch (`flow/eco_clock.tcl`),
+  which gave +23.2 ps on a copy with the changed nets estimated. It is in the round of run 20,
+  which did not end clean.
+- Sign-off's shift mode times `rst_n` with a zero minimum input delay, while the flow's
+  constraints time the reset pins as func does, with no hold check, so hold repair never saw
+  `rst_n` to the reset synchronizer (-49.9 ps in run 21). The ECO round now times the reset
+  pins for hold as shift does (`unset_path_exceptions -hold`); it has not yet run so. The fix
+  at the cause, in the flow's constraints, takes the rebuild back to global placement.
+- The GDS draws each block pin on its metal as well as on the pin datatype (`flow/pin_metal.py`),
+  since the stream put pins on the pin datatype only and the router's access wires end short of
+  the die edge, so abutted instances would not have connected. `make lef-gds-check` compares
+  the LEF with the GDS and passes on run 21's final GDS; the GDS as streamed fails it on every
+  pin.
 - The Liberty models are now late and early pairs per corner with derated checks, and pass the
   Liberty check on run 17's routed database (worst 0.8 ps). The stack of five is timed on
   virtual clocks that follow the models' clock arrival and passes at SS and FF on those models.
@@ -115,19 +138,20 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   5f3cfa7 beside the ECO swap stage, and in 26 min 31 s at commit f1c340f beside the ECO
   round's detailed route on twelve threads.
 
-What stays open is listed in `signoff/pending` with its figure: the sign-off misses of run 11
-until the rebuild's own sign-off replaces them, the clock tree check (west port registers), and
-the NCP field check above five units.
+What stays open is listed in `signoff/pending` with its figure: the sign-off misses of run 21
+(hold at FF and in shift, signal slew), which the ECO round is to repair once its route ends
+clean, the clock tree check (west port registers), and the NCP field check above five units.
 
 The project's own checks and where they last ran:
 
 | Check | Result |
 |---|---|
 | Floorplan and scan targets (`make check-floorplan`) | pass on the global-placement database of the rebuild (cells in the macro halos judged on a legalized placement only) and on run 11's final database |
-| Clock tree (`make clock-tree`) | fail on the west port registers (+34.3 ps) on run 19's swapped database and its extraction; insertion 344.6 ps latest and skew 71.4 ps pass there (run 13's tree on estimates: 369.4 ps) |
+| Clock tree (`make clock-tree`) | fail on the west port registers (+34.3 ps) on run 21's final database and its extraction; insertion 344.6 ps latest and skew 71.4 ps pass there (run 13's tree on estimates: 369.4 ps) |
 | Clock insertion fault (`make clock-tree-insertion-fault`) | written, needs a final database |
 | Scan flush (`make scan-flush DB=...`) | pass on run 11: 9 of 9 chains |
-| SLVT share (`make slvt-share`) | pass on run 11: 2.58% |
+| SLVT share (`make slvt-share`) | pass on run 21: 2.74% of 132,492 cells |
+| LEF against GDS (`make lef-gds-check`) | pass on run 21's final GDS and the abstract written from its database, run by hand with the same script; fails on the GDS as streamed, before the pins are drawn in metal; the fault target has not yet run on a final database |
 | Liberty models (`make liberty-check`) | pass on run 17's routed database: 0 of 470 ports over 10 ps at SS, TT and FF, worst 0.8 ps |
 | Stack of five (`make stack`) | pass on run 17's models: worst hold 21.0 ps at SS and 12.3 ps at FF (run 14: FF hold -8.4 ps at channel 0's scan input) |
 | Estimate against extraction (`make rc-correlation`) | run on run 17's routed database: the platform's RC overstates the extraction (median net capacitance 1.80 times on the guides, 1.01 times on the routed lengths), so the flow's per-layer RC is unchanged |
@@ -135,7 +159,7 @@ The project's own checks and where they last ran:
 
 `make signoff` runs the whole flow, then the full sign-off with `--record` beside the views and
 the own checks, and the scan flush alone at the end. It has not yet run end to end on a single
-database.
+database, since the ECO round has not yet ended clean.
 
 Known weaknesses are listed in the unit chapters and in `doc/verification.rst`. Among them, two
 mutants survive in the all-modules set and three in the control set, and the testbench chapter
