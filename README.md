@@ -7,11 +7,14 @@ frequency and sampling-rate offsets of the DDC's samples ahead of the FFT, the c
 and equalizes the FFT's cells, the pilot engine and loop controller close the frequency and
 timing loops, the PLC tracker finds the PLC frame, and the NCP decoder decodes the NCP blocks.
 
-![final cells by unit](runs/route_final.png)
+![final cells by unit](runs/final_run21.png)
 
 Final cells by unit (corrector blue, loop controller green, pilot engine orange, classifier red,
-NCP decoder teal, PLC tracker purple, registers brown, SRAMs dark grey), from the routed and
-filled database of run 11 (RTL of commit eb8f548, flow of commit 3801880).
+NCP decoder teal, PLC tracker purple, registers brown, SRAMs dark grey, top-level cells such as
+the clock tree and repair buffers grey, pins red), from the final database of run 21: the
+closure rebuild's routed database (run 17) after the ECO stage's threshold swaps (run 19),
+filled by the final stage run by hand (RTL of commit eb8f548, flow of commit 468f76a;
+`make picture PICTURE_DB=...`). Run 11's picture is `runs/route_final.png`.
 
 The design is not signed off. Run 11 took it to a routed, filled GDS, and its full sign-off
 failed on timing slack, clock pin slew and signal slew. The closure rebuild (runs 12 to 21,
@@ -135,8 +138,9 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
 - CI runs the flow through global placement only, in two lanes: the sign-off front end beside
   synthesis and global placement, then the early sign-off beside the own checks. In a clean
   clone with an empty HOME the landing checks passed 7 of 7 steps in 18 min 50 s at commit
-  5f3cfa7 beside the ECO swap stage, and in 26 min 31 s at commit f1c340f beside the ECO
-  round's detailed route on twelve threads.
+  5f3cfa7 beside the ECO swap stage, in 26 min 31 s at commit f1c340f beside the ECO round's
+  detailed route on twelve threads, and in 26 min 21 s at commit 8865ca2 with the machine
+  otherwise idle. Later commits change only the README and the layout picture.
 
 What stays open is listed in `signoff/pending` with its figure: the sign-off misses of run 21
 (hold at FF and in shift, signal slew), which the ECO round is to repair once its route ends
