@@ -8,9 +8,17 @@
 #
 # A tree buffer input whose slew at the slow corner is over the limit is
 # therefore moved, with the other slow inputs of its net, behind a repeater of
-# the tree's own cell placed halfway between the net's driver and their
-# centre. Only nets of the clk tree are taken, found from the clk port through
-# buffers, inverters and clock gates.
+# the tree's own cell. Only nets of the clk tree are taken, found from the clk
+# port through buffers, inverters and clock gates.
+#
+# A repeater on the net itself adds a stage to its branch: in run 22 it took
+# the leaves' input slew from 95 to 27 ps, but the registers only from +34.3
+# to +31.2 ps, since the repeater's own 18 ps and the wire to it (the level-four
+# buffer lies 34 um south of its parent, the west leaves level with the parent)
+# took back most of the gain. Where the net's driver is a buffer fed by
+# another tree net, the repeater is therefore fed from that parent net, so
+# the branch keeps the tree's depth: it stands in for the driver. It is placed
+# halfway between the parent's driver and the slow inputs' centre.
 
 proc eco_clock_tree_nets {port} {
   set block [ord::get_db_block]
@@ -71,6 +79,27 @@ proc eco_split_clock_branches {port corner limit buffer_cell} {
     } else {
       error "eco clock branch: net $name has no single driver"
     }
+    # the parent net, where the driver is a buffer fed by the tree
+    set parent NULL
+    if {[llength $driver] == 1} {
+      set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+      if {[regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+        foreach iterm [$driver_inst getITerms] {
+          set input_net [$iterm getNet]
+          if {[$iterm getIoType] eq "INPUT" && $input_net ne "NULL" && [$input_net getSigType] eq "CLOCK"} {
+            set parent $input_net
+            set parent_driver [$input_net getFirstOutput]
+            if {$parent_driver ne "NULL"} {
+              set from [[$parent_driver getInst] getBBox]
+            } elseif {[llength [$input_net getBTerms]] == 1} {
+              set from [[lindex [$input_net getBTerms] 0] getBBox]
+            } else {
+              set parent NULL
+            }
+          }
+        }
+      }
+    }
     set sum_x 0.0
     set sum_y 0.0
     foreach pin $pins {
@@ -83,8 +112,17 @@ proc eco_split_clock_branches {port corner limit buffer_cell} {
     set y [ord::dbu_to_microns [expr {round(([$from yMin] + $sum_y / $count) / 2.0)}]]
     insert_buffer -net $net -load_pins $pins -buffer_cell $buffer_cell \
       -buffer_name clock_branch -net_name ${name}_branch -location [list $x $y]
-    [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
-    puts [format "eco clock branch %s: %d tree inputs behind a repeater at %.2f %.2f" $name $count $x $y]
+    set branch [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    $branch setSigType CLOCK
+    set fed $name
+    if {$parent ne "NULL"} {
+      set input [[[$branch getFirstOutput] getInst] findITerm A]
+      $input disconnect
+      $input connect $parent
+      set fed [$parent getName]
+    }
+    puts [format "eco clock branch %s: %d tree inputs behind a repeater at %.2f %.2f, fed from %s" \
+      $name $count $x $y $fed]
     incr splits
   }
   return $splits

@@ -64,6 +64,16 @@ if {$branch_misses + $clock_misses + $slew_misses + $hold_misses > 0} {
   eco_split_clock_leaves typical $clock_slew_limit $clock_split_buffer
   eco_repair_slew $eco_slew_margin
   eco_repair_hold $hold_margin $hold_delay_cell $setup_guard
+  # repair_timing and its delay-cell pass judge the nets on the resizer's own
+  # estimates, which put the type-map SRAM data pins 10 ps better than the
+  # extraction does (+8.4 against -2.2 ps at FF, run 19's database), so run
+  # 22's round left 3 endpoints 2.3 ps short at FF. The extraction is
+  # therefore read again, over every net that kept its pins, and the
+  # delay-cell pass runs once more on it.
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
+  eco_hold_delay_cells $hold_margin $hold_delay_cell $setup_guard
   eco_close $threads $reports $spef {slow typical fast}
 }
 report_stage after
