@@ -97,10 +97,14 @@ proc eco_hold_delay_cells {margin delay_cell setup_guard {rounds 4}} {
         puts "eco hold: $name left at $setup ps of setup slack"
         continue
       }
-      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      # the cell goes to the pin itself, not to its instance's origin, which
+      # for an SRAM lies up to 67 um from its data pins (run 23: 3 delay cells
+      # placed so drove their wires at up to 394.9 ps of slew)
+      set box [[sta::sta_to_db_pin $pin] getBBox]
       insert_buffer -load_pins $pin -buffer_cell $delay_cell \
         -buffer_name hold_delay -net_name hold_delay_net \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
       incr added
     }
     puts "eco hold round $round: [dict size $endpoints] endpoints under $margin ps, $added delay cells"
@@ -152,7 +156,7 @@ proc eco_split_clock_leaves {corner limit buffer_cell} {
       set slew [eco_pin_slew $pin $corner]
       if {$slew > $limit} {
         lappend far $pin
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
         set worst [expr {max($worst, $slew)}]
