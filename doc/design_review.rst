@@ -83,13 +83,13 @@ final database was not measured for them.
        and east arms. Port registers are held within 30 ps of the mean.
      - ``make clock-tree`` (``scripts/clock_tree.tcl``) at SS with nominal delays, fault
        ``clock-tree-fault``. Sign-off's clock check.
-     - Open. On the final database of run 21 (closure rebuild, before the ECO round of new
-       cells) with extracted parasitics, counted from the ``clk`` pin, the insertion delay is
-       344.6 ps (within 350) and the skew 71.4 ps (within 80), but the west port registers lie
-       +34.3 ps from the mean, over 30 ps, behind a long branch to their leaves
-       (``runs/closure.rst``); sign-off's clock check passes on clock pin slew there (55.3 ps at
-       TT). Run 11 had met the port registers (27.0 ps west) and missed insertion (360.3 ps) and
-       clock pin slew (85.9 ps).
+     - Met in run 23 (``make signoff``): on the final database with extracted parasitics,
+       counted from the ``clk`` pin, the insertion delay is 344.6 ps (within 350), the skew
+       71.4 ps (within 80), and the port registers lie within 21.5 ps of the mean (west
+       +15.3 ps, behind the ECO round's clock branch repeater fed from the parent tree net);
+       sign-off's clock check passes (clock pin slew 55.3 ps at TT). Run 22 had missed the west
+       port registers (+31.2 ps), and run 11 had met the port registers (27.0 ps west) and
+       missed insertion (360.3 ps) and clock pin slew (85.9 ps).
    * - R7
      - A bottom-instance read crosses four request and four response feedthrough hops, so the
        per-instance 4 ns budgets do not compose.

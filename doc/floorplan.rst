@@ -387,38 +387,49 @@ the port taken off every sink.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 23 23
+   :widths: 34 10 18 19 19
 
    * - Figure at SS, nominal delays
      - Goal
      - Clock tree run 13, estimated wires
      - Routed database of run 17 after the ECO swaps, extracted
+     - Final database of run 23, extracted
    * - Insertion delay, latest sink
      - 350 ps
      - 369.4 ps
+     - 344.6 ps
      - 344.6 ps
    * - Insertion delay, mean
      -
      - 326.2 ps
      - 300.0 ps
+     - 299.9 ps
    * - Skew over every register and SRAM clock pin of ``clk``
      - 80 ps
      - 65.8 ps
+     - 71.4 ps
      - 71.4 ps
    * - Port registers of each edge against the mean
      - 30 ps
      - +36.0 ps (west)
      - +34.3 ps (west), 21.6 ps or less elsewhere
+     - +15.3 ps (west), 21.5 ps or less elsewhere
    * - SRAM clock pins against the mean
      -
      - +16.4 to +28.0 ps
      - +24.5 to +31.2 ps
+     - +24.7 to +31.2 ps
 
-The west port registers miss their goal by 4.3 ps on the extraction. The tree builder's latency
-balancer gives some gated branches up to five root buffers and overshoots the slowest
-unbuffered branch by up to 30 ps, and a pass that removes such buffers over the latest
-unbuffered sink took the west registers to +21.0 ps on a copy of the tree stage (run 18), which
-is not yet in the flow. ``scripts/clock_tree.tcl`` (``make clock-tree``) measures these figures, and
+On run 17's routed tree the west port registers missed their goal by 4.3 ps, because their two
+leaf buffers hang 80 µm off a level-four buffer that lies 34 µm south of its parent, while the
+leaves lie level with the parent. The ECO round (``flow/eco_clock.tcl``) gives a tree buffer
+input over 85 ps of slew at SS a repeater of the tree's own cell, fed from the parent tree net
+so that the branch keeps the tree's depth, halfway between the parent's driver and the slow
+inputs. That took the west registers to +15.3 ps in run 23; a repeater on the level-four net
+itself had given +31.2 ps in run 22. The tree builder's latency balancer gives some gated
+branches up to five root buffers and overshoots the slowest unbuffered branch by up to 30 ps; a
+pass that removes such buffers over the latest unbuffered sink (run 18, on a copy of the tree
+stage) is not in the flow. ``scripts/clock_tree.tcl`` (``make clock-tree``) measures these figures, and
 ``make clock-tree-fault`` runs it on the placed database, whose clocks have no tree, where it
 must fail.
 

@@ -347,12 +347,12 @@ of M1 to M9 under the LEF's obstructions or pins on its layer. ``make lef-gds-ch
 one pin of a copy of the LEF (``ts_s[5]``) by one M5 track and requires the check to fail on that
 pin. On the routed gcd example the check failed on the plain stream (54 pins not drawn in metal)
 and passed once the pins were drawn, and the kit's DRC deck gave the same findings on both. On
-the final database of run 21 (the closure rebuild's swapped database taken through the final
-stage by hand), the abstract written from it and its GDS pass the check: the die area is
+the final database of run 23 (the ``make signoff`` run of commit 7915bb6), the abstract written
+from it and its GDS pass the check: the die area is
 278.64 µm by 140.4 µm in both, the 516 signal pins are drawn in metal, marked and labelled, and
 every metal shape of M1 to M7 lies under the obstructions or pins, with nothing above M7. The
-same GDS before the pins are drawn fails on every pin. Sign-off's DRC, LVS and routing checks
-passed on that GDS and database.
+fault target fails on the moved pin. On run 21's GDS the stream before the pins were drawn
+failed on every pin. Sign-off's DRC, LVS and routing checks passed on run 23's GDS and database.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -403,9 +403,10 @@ each corner. The models also hold the earliest and the latest register arrival a
 lies 52.1 ps after the mean at SS (339.8 ps against 287.7 ps for ``clk``), so a chip balanced
 that way clocks its registers later than the budgets assume, which costs setup margin at the
 macro's inputs and hold margin at its outputs. Measured from the ``clk`` pin at SS and nominal
-delays on the routed database of run 17 after the threshold swaps of ECO run 19, with extracted
-parasitics and with the clock port's driving cell in place and its 19.6 ps taken off, the
-insertion delay is 300.0 ps on average and 273.2 to 344.6 ps over the sinks, a skew of 71.4 ps.
+delays on the final database of run 23, with extracted parasitics and with the clock port's
+driving cell in place and its 19.5 ps taken off, the insertion delay is 299.9 ps on average and
+273.2 to 344.6 ps over the sinks, a skew of 71.4 ps; every port register lies within 21.5 ps of
+the mean.
 
 Checks of the models
 ~~~~~~~~~~~~~~~~~~~~
@@ -425,13 +426,14 @@ the other chip ports, a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load. The stack
 negative slack, on a read of channel 4 that does not cross four hops each way, and on a timestamp
 that the register count or a ts hop would move.
 
-Results on the routed database
-------------------------------
+Results on the final database
+-----------------------------
 
-The figures below come from the routed database of run 17, after detailed routing without
-violations and before the ECO stage, with parasitics extracted from its wires. The ECO stage
-swaps thresholds and adds hold buffers, so the figures of the final database are still to be
-taken.
+The figures below come from the final database of run 23 (``make signoff`` at commit 7915bb6,
+``runs/closure.rst``), with parasitics extracted from its wires, as written by ``make views``
+in that run. The database ended ``SIGNOFF OPEN``: its one open item is signal slew at three
+delay-cell outputs inside the macro, which no port path crosses. The delay-table and hop figures
+equal those of run 17's routed database, before the ECO stage, to within 0.1 ps.
 
 The Liberty check compared 470 of the 516 ports at each corner. The other 46 are the two
 clocks, the 40 feedthrough inputs compared at their outputs, and the scan enable and test mode
@@ -467,7 +469,7 @@ ports, which carry no timing in ``func``.
      - 290
    * - Mean arrival of ``clk`` and ``pclk`` (ps)
      - 287.7, 123.2
-     - 228.1, 99.4
+     - 228.1, 99.5
      - 196.6, 86.9
    * - Verdict
      - pass
@@ -478,7 +480,8 @@ ports, which carry no timing in ``func``.
 nominal ones was not taken on this database. On the global-route database of run 14 the move
 was 10.8 to 34.2 ps at SS and 8.0 to 23.2 ps at FF.
 
-At SS the earliest change of every clock-to-output arc comes 11.4 to 164.6 ps before its latest,
+On run 17's routed database, at SS the earliest change of every clock-to-output arc comes 11.4
+to 164.6 ps before its latest,
 and that of every feedthrough 0.8 to 3.5 ps. The APB response outputs differ most, because their
 latest change comes from the response select register. Outputs with a single register behind
 them (``ts_s``, ``plc_timestamp``) still differ by 17.0 to 25.4 ps, since the timer's earliest
@@ -495,23 +498,17 @@ run 14 at SS, TT and FF, all on the early side.
      - SS
      - FF
    * - Worst setup slack (ps)
-     - 136.2
-     - 273.2
+     - 137.0
+     - 273.7
    * - Worst hold slack (ps)
-     - 21.0
-     - 12.3
-   * - ``plc_timestamp`` to the chip, setup slack (ps)
-     - 211.1
-     - 338.8
-   * - Channel 0 ``scan_si_n`` from the chip, hold slack (ps)
-     - 29.2
-     - 17.6
+     - 24.1
+     - 13.2
    * - Request hop, each of channels 0 to 3 (ps)
      - 115.1
      - 86.3
    * - Channel 4 clock to response output (ps)
      - 538.7
-     - 314.2
+     - 314.3
    * - Response hop, channels 3 to 1 (ps)
      - 120.8
      - 86.9
@@ -519,10 +516,10 @@ run 14 at SS, TT and FF, all on the early side.
      - 127.0
      - 90.0
    * - Read of channel 4, request slack (ps)
-     - 5,401.6
+     - 5,401.7
      - 5,702.1
    * - Read of channel 4, response slack (ps)
-     - 5,395.1
+     - 5,395.0
      - 5,721.9
    * - ``ts`` hop between instances, setup and hold slack (ps)
      - 431.8, 203.2
@@ -557,5 +554,5 @@ What the figures rest on
   chip's own clock spine.
 * The models hold the ``func`` mode only. Scan shift through the stack is not timed by them.
 * The static IR drop at the feed points above has not been run.
-* The figures of the last section come from the routed database before the ECO stage, whose hold
-  buffers and threshold swaps can change the port timing, and are not those of the final database.
+* The figures of the last section come from run 23's final database, which is not signed off:
+  its sign-off ended ``SIGNOFF OPEN`` on three slew pins inside the macro.

@@ -568,11 +568,9 @@ Latest results
 ~~~~~~~~~~~~~~
 
 The table gives the latest result of each check, each run by its own make target unless noted.
-The final database of the flow is that of routing run 11 (``runs/route.rst``). The closure
-rebuild has reached a routed database (run 17, ``runs/closure.rst``) and the ECO stage's
-threshold swaps (run 19), but its ECO round of new cells has not ended clean (run 20). Run 21
-took the swapped database through the final stage by hand, outside make, and ran the full
-sign-off and some own checks on it.
+The latest ``make signoff`` run is run 23 (``runs/closure.rst``), on the final database that the
+flow built from commit 7915bb6: the sign-off ended ``SIGNOFF OPEN``, with signal slew at three
+pins open, and each own check below ran in its lanes.
 
 .. list-table::
    :header-rows: 1
@@ -584,43 +582,40 @@ sign-off and some own checks on it.
    * - Floorplan targets
      - Passed, with no wire above M7 and all nine chains. The fault run saw the check fail on
        the moved pin.
-     - Final database of run 11; the fault on the placed database of run 8
+     - Final database of run 23; the fault on the placed database of run 8
    * - Four-state reset run
      - Passes. The planted clock gate fault fails on control outputs.
-     - RTL of commit eb8f548, in the landing checks
+     - RTL of commit eb8f548, in run 23 and the landing checks
    * - SLVT share
-     - ``SLVT PASS``, 2.74% of 132,492 cells. The plant fails at 50.00%.
-     - Final database of run 21 (by hand); the plant on the placed database of run 8
+     - ``SLVT PASS``, 2.74% of 132,675 cells. The plant fails at 50.00%.
+     - Final database of run 23; the plant on the placed database of run 8
    * - Cell count
      - ``COUNT PASS``, 83,811 standard cells
      - A synthesis of the whole top made before the flow existed. Not yet run on a database of
        the flow.
    * - Clock tree figures
-     - Fails on the west port registers alone, +34.3 ps from the mean against 30 ps. The
-       insertion delay (344.6 ps latest) and the skew (71.4 ps) meet their goals. The fault run
-       fails on the placed database, whose clocks have no tree.
-     - Final database of run 21 (by hand), with its extraction; the fault in the landing
-       checks
+     - Passes: latest sink 344.6 ps, skew 71.4 ps, every port register within 21.5 ps of the
+       mean (west +15.3 ps). The insertion fault fails at 508.2 ps on its planted delay; the
+       tree fault fails on the placed database, whose clocks have no tree.
+     - Final database of run 23 with its extraction; the tree fault in the landing checks
    * - Scan flush
      - ``SCAN FLUSH PASS``, nine of nine chains after 4,773 shift cycles. The fault fails
        chain 3 alone.
-     - Final netlist of run 11; the fault on placement run 6
+     - Final netlist of run 23; the fault on placement run 6
    * - Liberty port timing
      - Passes at SS, TT and FF (0 of 470 ports over 10 ps, worst 0.8 ps). The planted arc is
        named by the fault run.
-     - Routed database of run 17; the fault in the landing checks, on the global-placement
-       database
+     - Models and final database of run 23; the fault in the landing checks, on the
+       global-placement database
    * - LEF against GDS
      - ``LEF GDS PASS``: outline, 516 signal pins drawn in metal, marked and labelled, and all
-       metal of M1 to M7 under the obstructions or pins. The GDS as streamed, before the pins
-       are drawn in metal, fails on every pin. The fault target has not run on a final
-       database.
-     - Abstract and GDS of run 21's final database, run by hand with
-       ``scripts/lef_gds_check.py``; the gcd example for both states of the GDS
+       metal of M1 to M7 under the obstructions or pins. The fault target fails on the moved
+       pin.
+     - Abstract and GDS of run 23's final database
    * - Stack of five
-     - Passes at SS (setup 136.2 ps, hold 21.0 ps) and FF (setup 273.2 ps, hold 12.3 ps). The
+     - Passes at SS (setup 137.0 ps, hold 24.1 ps) and FF (setup 273.7 ps, hold 13.2 ps). The
        planted arc fails the channel 4 read.
-     - Models of run 17's routed database; the fault in the landing checks, on the
+     - Models of run 23's final database; the fault in the landing checks, on the
        global-placement database
 
 Sign-off run
@@ -827,10 +822,12 @@ sink with no clock arrival.
 and passes only if it fails. It plants nothing, and any failure, a script error included, lets it
 pass.
 
-On the routed database of run 17 after the ECO stage's threshold swaps, with its extraction, the
-latest sink arrives 344.6 ps after the ``clk`` pin and the skew is 71.4 ps, both within their
-goals, while the worst port register lies 34.3 ps from the mean (west), so the check fails. On
-the clock tree database of run 13, with placement parasitics, the latest sink was 369.4 ps. The
+On the final database of run 23, with its extraction, the latest sink arrives 344.6 ps after
+the ``clk`` pin, the mean 299.9 ps and the skew is 71.4 ps, and every port register lies within
+21.5 ps of the mean (west +15.3 ps, behind the ECO round's clock branch repeater), so the check
+passes. Before that repeater, on the routed database of run 17 after the threshold swaps, the
+west port registers lay 34.3 ps from the mean and the check failed. On the clock tree database
+of run 13, with placement parasitics, the latest sink was 369.4 ps. The
 records ``runs/clock_tree.rst`` and ``runs/closure.rst`` give the trees built before. The fault
 runs in the landing checks and fails there as it must.
 
@@ -936,11 +933,11 @@ the ``apb_prdata_s[0]`` to ``apb_prdata_n[0]`` arc. The stack built from the cop
 its report must give a negative setup slack on a path to ``apb_prdata[0]``, the read that crosses
 the slowed arc four times.
 
-On the routed database of run 17, the Liberty check passes at all three corners (0 of 470 ports
-over 10 ps, worst 0.8 ps), and the stack passes at SS and FF (worst hold 21.0 and 12.3 ps). On
+On the final database of run 23, the Liberty check passes at all three corners (0 of 470 ports
+over 10 ps, worst 0.8 ps), and the stack passes at SS and FF (worst hold 24.1 and 13.2 ps). On
 the global-route database of run 14 the stack had failed hold at FF by 8.4 ps at channel 0's
 ``scan_si_n[2]``. Both fault checks fail as planted on the global-placement database that CI
-uses. Neither check has yet run on the models of a final database.
+uses.
 
 Cell count per unit
 ~~~~~~~~~~~~~~~~~~~

@@ -1,15 +1,17 @@
 Closure rebuild
 ===============
 
-Runs 12 to 19 rebuild the frozen design (RTL of commit eb8f548, ``CNU_COUNT`` 5) from synthesis
+Runs 12 to 23 rebuild the frozen design (RTL of commit eb8f548, ``CNU_COUNT`` 5) from synthesis
 with the closure changes of the flow in at once, so that each sign-off miss of run 11 is fixed
 where it arises. Synthesis, the floorplan and the placement are unchanged in content and give
 the same figures as runs 6 and 8 (126,325 cells at synthesis, placed setup WNS -15.1 ps, TNS
 -390.3 ps). Global placement became a stage of its own (``flow/global_place.tcl``), so that CI
-can stop there. The rebuild has reached a routed database with no router violation (run 17)
-and the ECO stage's threshold swaps (run 19). The ECO round of new cells ran in run 20 and did
-not end clean, so the flow has no final database yet. Run 21 took the swapped database through
-the final stage by hand and ran the full sign-off on it.
+can stop there. The rebuild reached a routed database with no router violation (run 17) and the
+ECO stage's threshold swaps (run 19). The ECO round of new cells stopped on router markers in
+run 20, and run 21 took the swapped database through the final stage by hand for a full
+sign-off. Runs 22 and 23 are the first ``make signoff`` runs: run 22 failed on hold at FF
+(-2.3 ps) and the clock tree check, and run 23 ended ``SIGNOFF OPEN`` with every slack item met
+and three slew pins open.
 
 Clock tree (run 13)
 -------------------
@@ -521,13 +523,183 @@ GDS pass ``scripts/lef_gds_check.py`` (516 signal pins drawn, marked and labelle
 M1 to M7 under the obstructions or pins, none above M7), while the GDS as streamed, before
 ``flow/pin_metal.py``, fails it on every pin.
 
+ECO round and ``make signoff`` (run 22)
+---------------------------------------
+
+``make eco`` at commit 518ff6d (twelve threads) reran the swap stage, since
+``flow/eco_insert.tcl`` had changed, with the same 99 swaps as run 19, and then the round with
+its three changes (clock branch repeater, reset pins timed for hold, non-default rules taken off
+before routing):
+
+.. code-block:: text
+
+   eco: 1 clock tree nets with a buffer input over 85.0 ps at SS, 0 clock pins over 58.0 ps at TT, 49 slew violators, 167 hold endpoints under 5 ps
+   eco clock branch clknet_4_1_0_clk_regs: 2 tree inputs behind a repeater at 42.52 23.96
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   eco hold round 0: 0 endpoints under 5 ps, 0 delay cells
+   eco: 143 cells added, resized or moved, 0 removed, 285 nets to reroute
+   eco: non-default rules taken off 190 nets
+   [INFO DRT-0199]   Number of violations = 278.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: routing clean
+   eco round times in s: edits 508, legalize 22, global route 0, detailed route 2796, fill and extraction 289
+
+With the tree's non-default rules off, the route ended clean in four passes (35 minutes of
+passes, 47 minutes with pin access, 41.5 GB at most), where run 20 had held 425 markers through
+64 passes; so those markers came from the router's non-default spacing against the rails, which
+neither ``drt::check_drc`` nor sign-off applies. Pin access raised no ``DRT-1231`` this time, so
+the retry was not needed. On its own extraction the round ended with setup +5.4 ps, no slew or
+capacitance violator, and hold -2.3 ps at the fast corner.
+
+``make signoff`` then ran at the same commit on a clean working tree: the final stage (fill,
+stream, pin metal; 7 minutes), the full ``signoff run --record`` beside the views lane, and the
+scan flush (51 minutes for the lanes and the flush). The recorded figures are in
+``runs/signoff.csv``; excerpt:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row lesath_sync:electrical:slew/*: remove the row
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.002295 ns (at least 0), u_classifier/request_wdata[16]$_DFF_P_/QN to u_classifier/u_map_high/u_macro/wd_in[16]; 3 of 26083 endpoints miss, by 0.003953 ns in all
+         fail hold/shift/FF: -0.002295 ns (at least 0), u_classifier/request_wdata[16]$_DFF_P_/QN to u_classifier/u_map_high/u_macro/wd_in[16]; 3 of 38975 endpoints miss, by 0.003953 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   figures: ... placed_cells=132635 cell_area_um2=17534 wire_length_um=6.0249e+05 power_mw=41.036 setup_slack_ns=0.00548 hold_slack_ns=-0.002295 ...
+   SIGNOFF FAIL lesath_sync (not signed off): 26 passed; failed: electrical; open: slack
+
+   === clock_tree FAILED in 223 s
+   10 passed, 2 failed in 3078 s
+   failed: signoff clock_tree
+
+What it settles:
+
+* Signal slew: met (the round's one buffer took the NCP select net ``u_ncp/u_layered/net7933``,
+  a ``BUFx10`` with 87 loads, under the limit), so the pending row is stale and is removed.
+* Hold in shift at SS and TT: met (+5.8 and +7.0 ps); ``rst_n`` to ``u_core_reset/meta`` is
+  repaired, since the round times the reset pins for hold.
+* Hold at FF (func and shift): -2.3 ps at 3 endpoints, the type-map SRAM data inputs
+  (``wd_in``), each already behind one of the round's hold buffers.
+* Setup at SS +5.5 ps, TT hold +7.0 ps, clock skew 70.5 ps, port skew 44.4 ps, clock latency
+  311.8 ps (sign-off's own measure), clock pin slew 55.3 ps, IR drop 1.16%, power 41.0 mW,
+  132,635 placed cells, 57.3% utilization, DRC, LVS and routing: all pass.
+* Own checks: views, Liberty check (0 of 470 ports over 10 ps at SS, TT and FF), stack of five
+  (SS setup 137.0 ps, hold 21.1 ps; FF setup 273.7 ps, hold 12.1 ps), LEF against GDS and its
+  fault, floorplan targets, clock insertion fault, SLVT share (2.74% of 132,635), four-state run
+  and scan flush (9 of 9 chains) pass. The clock tree check fails on the west port registers
+  only: +31.2 ps against 30 (latest 344.6 ps, skew 71.4 ps, mean 300.0 ps).
+
+Two causes were read from this run:
+
+* The repeater took the west leaves' input slew from 95 to 27 ps, but the registers only from
+  +34.3 to +31.2 ps. The path reads, at SS on the final extraction: the level-four buffer
+  ``clkbuf_4_1_0_clk_regs`` (17.8 ps), 8.1 ps of wire, the repeater (18.2 ps), 6.8 ps of wire,
+  then the leaf. The level-four buffer lies 34 µm south of its parent, while the west leaves lie
+  level with the parent, 82 µm west of it. The repeater adds a stage as deep as the one it
+  relieves. The round now feeds such a repeater from the parent tree net
+  (``clknet_3_0_0_clk_regs``) where the net's driver is a buffer, so the branch keeps the
+  tree's depth, and places it halfway between the parent's driver and the leaves. On the swapped
+  database with every net estimated from the placement, that took ``u_corrector/sample_q[11]``
+  36.5 ps earlier (416.0 to 379.5 ps of clock network delay), with the other port registers
+  unchanged; the estimate of run 20's repeater had given 11.1 ps, against 3.1 ps on the
+  extraction.
+* The round's repair judges the nets on the resizer's estimates. On the swapped database at
+  FF, the SRAM data pin ``wd_in[16]`` reads +8.4 ps on the placement estimate and -2.2 ps on the
+  extraction; after ``repair_timing -hold`` (11 buffers in a copy of the session) every
+  endpoint was over the 5 ps margin on the estimates, while reading the extraction again gave 6
+  endpoints under it (worst +4.1 ps). The round now reads the extraction again after the hold
+  repair and runs its delay-cell pass once more on it.
+
+ECO round with the parent-fed repeater and ``make signoff`` (run 23)
+--------------------------------------------------------------------
+
+``make eco`` at commit b51d132 reran the round alone (the swap stage's inputs were unchanged):
+
+.. code-block:: text
+
+   eco clock branch clknet_4_1_0_clk_regs: 2 tree inputs behind a repeater at 42.52 40.84, fed from clknet_3_0_0_clk_regs
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   eco hold round 0: 0 endpoints under 5 ps, 0 delay cells
+   eco hold round 0: 36 endpoints under 5 ps, 36 delay cells
+   eco hold round 1: 0 endpoints under 5 ps, 0 delay cells
+   eco: 183 cells added, resized or moved, 0 removed, 365 nets to reroute
+   eco: non-default rules taken off 190 nets
+   [INFO DRT-0199]   Number of violations = 470.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: routing clean
+   eco round times in s: edits 748, legalize 20, global route 0, detailed route 2628, fill and extraction 312
+   eco after
+   worst slack max 5.5
+   worst slack min 5.0
+
+The delay-cell pass on the extraction read again found 36 endpoints under the 5 ps margin that
+the resizer's estimates had passed, and put a cell in front of each. The route ended clean in four
+passes again (43.0 GB at most). On its own extraction the round ended with hold +5.0 ps and
+setup +5.5 ps at every corner, and with three slew violators, all outputs of new delay cells
+(below).
+
+``make signoff`` then ran at commit 7915bb6 (the pending list updated for the round's figures)
+on a clean working tree; the lanes and the flush took 43 minutes after the 7-minute final stage.
+Excerpt:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst u_pilot/u_store_high/hold_delay17671/Y 0.3949 ns (at most 0.32), u_pilot/u_store_high/hold_delay17664/Y 0.3386 ns (at most 0.32) [open: ...]
+         fail slew/shift/SS: 3 pins over; worst u_pilot/u_store_high/hold_delay17671/Y 0.3949 ns (at most 0.32), u_pilot/u_store_high/hold_delay17664/Y 0.3386 ns (at most 0.32) [open: ...]
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... cell_area_um2=17538 wire_length_um=6.0336e+05 power_mw=41.036 period_ns=0.97656 setup_slack_ns=0.005479 hold_slack_ns=0.00504 ...
+   SIGNOFF OPEN lesath_sync (not signed off): 27 passed; open: electrical
+
+   === clock_tree passed in 242 s
+   12 passed, 0 failed in 2567 s
+
+Class by class:
+
+* Setup: +5.5 ps at SS, +29.2 ps at TT, +42.8 ps at FF, in both modes.
+* Hold: +11.6 ps at SS, +9.2 ps at TT, +5.0 ps at FF, in both modes. The type-map SRAM data
+  pins of run 22 and ``rst_n`` to the core reset synchronizer of run 21 are met.
+* Signal slew: 3 pins over 320 ps at SS (394.9, 338.6 and 324.4 ps), each the output of a delay
+  cell in front of a pilot store SRAM data pin. The delay-cell pass placed each cell at its
+  endpoint instance's lower-left corner, which for an SRAM lies far from its pins: 7 of the 36
+  cells drive ``wd_in`` pins of the four SRAMs, 44 to 95 µm away, while the other 29 lie within
+  1.3 µm of their register pins. ``flow/eco_insert.tcl`` now places each delay cell, and each
+  clock leaf split, at its pins rather than at their instances' origins. That change has not
+  run through routing. On a copy of the round's database with placement estimates, moving the
+  seven SRAM delay cells to their pins took six of them from 241 to 323 ps of output slew at SS
+  to 104 to 106 ps; the seventh (``u_pilot/u_store_high/hold_delay17679``, 412.8 ps) read the
+  same after the move, which was not traced. It stays listed in ``signoff/pending``.
+* Clock pin slew 55.3 ps at TT, skew 70.6 ps, port skew 44.4 ps, latency 311.8 ps (sign-off's
+  measures): pass.
+* Clock tree (own check): pass. Latest sink 344.6 ps, mean 299.9 ps, skew 71.4 ps, and the west
+  port registers +15.3 ps from the mean (``u_corrector/sample_i[10]``), against +31.2 ps in
+  run 22; east -21.4 ps, north and south +21.5 ps. The parent-fed repeater closes the class, on
+  its third attempt after the on-net repeater (run 22) and the removal of balancing buffers
+  (run 18).
+* DRC, LVS (metal trace), routing, IR drop (1.16%), power (41.0 mW), equivalence, gate-level
+  bench (22 of 22), coverage (98.1% of lines, 97.8% of branches), mutants (28 of 30, 17 of 20),
+  crossings and the rest: pass. 132,675 placed cells, 57.3% utilization, 603.4 mm of wire.
+* Own checks: views, Liberty check (0 of 470 ports over 10 ps at SS, TT and FF), stack of five,
+  LEF against GDS and its fault, floorplan targets, clock insertion fault, SLVT share (2.74%),
+  four-state run and scan flush (9 of 9 chains) pass.
+
 Next
 ----
 
-* Run ``make eco`` with the round's three changes (clock branch repeater, reset pins timed for
-  hold, non-default rules taken off before routing), then ``make signoff``. The swap stage
-  reruns first (about 16 minutes), since ``flow/eco_insert.tcl`` is one of its inputs.
-* If the route still holds markers on the tree's nets, read them against the router's
-  non-default spacing and the rails at one place before changing anything else.
+* Run ``make signoff`` on the committed flow: the swap stage reruns (``flow/eco_insert.tcl``
+  changed), then the round with the delay cells at their pins, then the sign-off. The 3 slew
+  pins should then go; if the SRAM pins' delay cells stay over the limit at their pins, a
+  stronger delay cell or a buffer ahead of the delay cell is the next step.
 * Move the reset pins' hold check into the flow's constraints (the cause), with the next
-  rebuild from global placement.
+  rebuild from global placement; the round's ``unset_path_exceptions`` then becomes redundant.
+* Release 1.0 waits for ``SIGNOFF PASS``.

@@ -20,3 +20,5 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 19,closure.rst,eb8f548,5,ECO on the routed database,,276.48 x 138.24,51.9,57.1,5.5,0.0,-12.1,0,not reached,threshold swaps (99 cells to SLVT) took setup from -8.9 to +5.5 ps on the extraction; clock tree there 344.6 ps latest and 71.4 ps skew but west port registers +34.3 ps; the round of new cells (20 hold buffers and 1 slew buffer) stopped twice in its third routing pass on the same pin without access point
 20,closure.rst,eb8f548,5,ECO round (stopped),,276.48 x 138.24,51.9,,,,,0,425 router markers after passes 3 to 64,clock branch repeater + 1 slew buffer + 20 hold buffers (141 cells; 282 nets); DRT-1231 at pass 3 cleared by taking net3136's wires off and routing again; then 425 spacing markers held (153 of 210 nets carry the tree's non-default rule); stopped on its routing check after 2 h 32 min
 21,closure.rst,eb8f548,5,final (by hand) and full sign-off,132492,276.48 x 138.24,51.9,57.2,5.5,0.0,-49.9,0,0 (sign-off drc and routing pass),run 19's swapped database through flow/finish.tcl by hand; sign-off without --record: 25 checks pass; fails: hold func FF -12.1 ps (13 SRAM address endpoints); hold shift -49.9 ps (rst_n to u_core_reset/meta); 48 slew pins; stale pending rows
+22,closure.rst,eb8f548,5,ECO round and make signoff,132635,276.48 x 138.24,51.9,57.3,5.5,0.0,-2.3,0,0 (route clean in 4 passes; sign-off drc and routing pass),make eco then make signoff at 518ff6d: non-default rules off cleared run 20's 425 markers; sign-off 26 checks pass; hold FF -2.3 ps at 3 SRAM data pins; stale slew row; own clock tree check fails on west port registers +31.2 ps; every other own check passes (Liberty 0 of 470 ports over 10 ps; stack SS and FF; scan flush 9 of 9)
+23,closure.rst,eb8f548,5,ECO round and make signoff,132675,276.48 x 138.24,51.9,57.3,5.5,0.0,5.0,0,0 (route clean in 4 passes; sign-off drc and routing pass),make eco at b51d132 then make signoff at 7915bb6: SIGNOFF OPEN (27 checks pass); setup +5.5 ps and hold +5.0 ps at every corner and mode; open: 3 slew pins (394.9 ps worst) at delay cells placed at an SRAM's origin; own checks 12 of 12 pass incl. clock tree (west port registers +15.3 ps)
