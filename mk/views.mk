@@ -8,13 +8,14 @@ VIEW_CORNERS := SS TT FF
 STA := sta -no_init -no_splash -exit
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(foreach model,late early,$(VIEWS)/lesath_sync_$(corner)_$(model).lib) \
-    $(VIEWS)/lesath_sync_$(corner).clocks $(VIEWS)/lesath_sync_$(corner).spef) \
+    $(VIEWS)/lesath_sync_$(corner).clocks $(VIEWS)/lesath_sync_$(corner).spef \
+    $(foreach model,late early,$(VIEWS)/lesath_sync_$(corner)_shift_$(model).lib) $(VIEWS)/lesath_sync_$(corner)_shift.clocks) \
   $(VIEWS)/lesath_sync_func.sdc $(VIEWS)/lesath_sync_shift.sdc $(VIEWS)/lesath_sync.lef $(VIEWS)/lesath_sync.v
 ifeq ($(DB),$(BUILD)/final/lesath_sync.odb)
 VIEW_FILES += $(VIEWS)/lesath_sync.gds
 endif
 
-.PHONY: views liberty-check liberty-check-fault stack stack-fault
+.PHONY: views liberty-check liberty-check-fault stack stack-fault stack-shift-fault
 
 $(VIEWS)/inputs.md5: $(DB) FORCE
 	$(call checksum,$(DB) scripts/write_views.tcl $(SDC) $(SETTINGS))
@@ -26,6 +27,14 @@ $(VIEWS)/lesath_sync_%_late.lib: $(VIEWS)/inputs.md5
 	  $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/$*.log
 
 $(VIEWS)/lesath_sync_%_early.lib $(VIEWS)/lesath_sync_%.clocks $(VIEWS)/lesath_sync_%.spef: $(VIEWS)/lesath_sync_%_late.lib ;
+
+# the shift models, for the chip's timing in scan shift. make takes the rule
+# with the shorter stem, so these names do not fall to the func rules above.
+$(VIEWS)/lesath_sync_%_shift_late.lib: $(VIEWS)/inputs.md5
+	DB=$(DB) VIEWS=$(VIEWS) CORNER=$* WRITE=liberty TIMING_VIEW=1 SIGNOFF_MODE=shift \
+	  $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/$*_shift.log
+
+$(VIEWS)/lesath_sync_%_shift_early.lib $(VIEWS)/lesath_sync_%_shift.clocks: $(VIEWS)/lesath_sync_%_shift_late.lib ;
 
 $(VIEWS)/lesath_sync_func.sdc: $(VIEWS)/inputs.md5
 	env -u TIMING_VIEW DB=$(DB) VIEWS=$(VIEWS) CORNER=SS WRITE="sdc lef verilog" SIGNOFF_MODE=func \
@@ -49,13 +58,19 @@ LIBERTY_CHECK := $(BUILD)/liberty_check
 
 $(LIBERTY_CHECK)/%.design: $(VIEWS)/inputs.md5 scripts/liberty_check.tcl
 	@mkdir -p $(@D)
-	env -u MODELS DB=$(DB) WORK=$(LIBERTY_CHECK) CORNER=$* TIMING_VIEW=1 \
+	env -u MODELS DB=$(DB) WORK=$(LIBERTY_CHECK) CORNER=$* MODE=func TIMING_VIEW=1 \
 	  $(OPENROAD) scripts/liberty_check.tcl 2>&1 | tee $(LIBERTY_CHECK)/$*.log
 
-liberty-check: $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_CHECK)/$(corner).design $(VIEWS)/lesath_sync_$(corner)_early.lib)
-	status=0; for corner in $(VIEW_CORNERS); do \
-	  MODELS=$(VIEWS) WORK=$(LIBERTY_CHECK) CORNER=$$corner $(STA) scripts/liberty_check.tcl || status=1; \
-	done; exit $$status
+$(LIBERTY_CHECK)/%_shift.design: $(VIEWS)/inputs.md5 scripts/liberty_check.tcl
+	@mkdir -p $(@D)
+	env -u MODELS DB=$(DB) WORK=$(LIBERTY_CHECK) CORNER=$* MODE=shift TIMING_VIEW=1 \
+	  $(OPENROAD) scripts/liberty_check.tcl 2>&1 | tee $(LIBERTY_CHECK)/$*_shift.log
+
+liberty-check: $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_CHECK)/$(corner).design $(VIEWS)/lesath_sync_$(corner)_early.lib \
+    $(LIBERTY_CHECK)/$(corner)_shift.design $(VIEWS)/lesath_sync_$(corner)_shift_early.lib)
+	status=0; for corner in $(VIEW_CORNERS); do for mode in func shift; do \
+	  MODELS=$(VIEWS) WORK=$(LIBERTY_CHECK) CORNER=$$corner MODE=$$mode $(STA) scripts/liberty_check.tcl || status=1; \
+	done; done; exit $$status
 
 # the check must fail on copies of the SS models whose fft_valid clock-to-output
 # arc is 25 ps slower in both, and name that port with the difference on both
@@ -81,13 +96,15 @@ liberty-check-fault: $(LIBERTY_CHECK)/SS.design $(VIEWS)/lesath_sync_SS_early.li
 	! MODELS=$(LIBERTY_FAULT)/planted WORK=$(LIBERTY_FAULT)/planted CORNER=SS $(STA) scripts/liberty_check.tcl
 	grep -E '^FAIL +fft_valid +[0-9]+ +[1-3][0-9]\.[0-9] +[1-3][0-9]\.[0-9] ' $(LIBERTY_FAULT)/planted/SS.rpt
 
-# five abutted instances through the models, setup and hold at SS and FF
+# five abutted instances through the models, setup and hold at SS and FF, in
+# func and in shift
 STACK := $(BUILD)/stack
 
-stack: $(foreach corner,SS FF,$(VIEWS)/lesath_sync_$(corner)_early.lib $(VIEWS)/lesath_sync_$(corner).clocks)
-	status=0; for corner in SS FF; do \
-	  MODELS=$(VIEWS) WORK=$(STACK) CORNER=$$corner $(STA) scripts/stack.tcl || status=1; \
-	done; exit $$status
+stack: $(foreach corner,SS FF,$(VIEWS)/lesath_sync_$(corner)_early.lib $(VIEWS)/lesath_sync_$(corner).clocks \
+    $(VIEWS)/lesath_sync_$(corner)_shift_early.lib $(VIEWS)/lesath_sync_$(corner)_shift.clocks)
+	status=0; for corner in SS FF; do for mode in func shift; do \
+	  MODELS=$(VIEWS) WORK=$(STACK) CORNER=$$corner MODE=$$mode $(STA) scripts/stack.tcl || status=1; \
+	done; done; exit $$status
 
 # the stack must fail on a copy of the late SS model whose apb_prdata_s[0] to
 # apb_prdata_n[0] feedthrough is 1.5 ns slower, with a negative setup slack
@@ -109,6 +126,26 @@ stack-fault: $(VIEWS)/lesath_sync_SS_early.lib $(VIEWS)/lesath_sync_SS.clocks
 	! cmp -s $(VIEWS)/lesath_sync_SS_late.lib $(STACK_FAULT)/lesath_sync_SS_late.lib
 	! MODELS=$(STACK_FAULT) WORK=$(STACK_FAULT) CORNER=SS $(STA) scripts/stack.tcl
 	grep -E 'negative setup slack .* to apb_prdata\[0\]$$' $(STACK_FAULT)/SS.rpt
+
+# the stack in shift must fail on a copy of the late SS shift model whose
+# scan_en_n to scan_en_s feedthrough is 3 ns slower, with a negative setup
+# slack on the scan enable of the bottom instance, which it reaches through
+# four of them.
+stack-shift-fault: $(VIEWS)/lesath_sync_SS_shift_early.lib $(VIEWS)/lesath_sync_SS_shift.clocks
+	rm -rf $(STACK_FAULT)/shift
+	mkdir -p $(STACK_FAULT)/shift
+	cp $(VIEWS)/lesath_sync_SS_shift_early.lib $(VIEWS)/lesath_sync_SS_shift.clocks $(STACK_FAULT)/shift
+	awk '/^ *pin\(/ { inside = ($$0 ~ /pin\("scan_en_s"\)/); armed = 0 } \
+	  inside && /related_pin/ { armed = ($$0 ~ /"scan_en_n"/) } \
+	  armed && /cell_(rise|fall)/ { table = 1 } \
+	  table && /values\(/ { \
+	    match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), cells, ","); row = ""; \
+	    for (i = 1; i <= count; i++) row = row (i > 1 ? "," : "") sprintf("%.5f", cells[i] + 3000); \
+	    $$0 = substr($$0, 1, RSTART) row substr($$0, RSTART + RLENGTH - 1); table = 0 } \
+	  { print }' $(VIEWS)/lesath_sync_SS_shift_late.lib > $(STACK_FAULT)/shift/lesath_sync_SS_shift_late.lib
+	! cmp -s $(VIEWS)/lesath_sync_SS_shift_late.lib $(STACK_FAULT)/shift/lesath_sync_SS_shift_late.lib
+	! MODELS=$(STACK_FAULT)/shift WORK=$(STACK_FAULT)/shift CORNER=SS MODE=shift $(STA) scripts/stack.tcl
+	grep -E 'negative setup slack .* to channel4/scan_en_n$$' $(STACK_FAULT)/shift/SS_shift.rpt
 
 # the LEF against the GDS: outline, pins drawn, marked and named, and every
 # metal shape under the LEF's obstructions or pins

@@ -58,7 +58,7 @@ clock_tree_fault() {
 # the models of a placed design carry no clock tree, so only the planted
 # faults are judged here
 model_faults() {
-  make liberty-check-fault stack-fault DB="$CHECK_DB"
+  make liberty-check-fault stack-fault stack-shift-fault DB="$CHECK_DB"
 }
 
 # sign-off verdicts

@@ -7,6 +7,13 @@ if {[info commands set_thread_count] ne ""} {
 
 set corner $::env(CORNER)
 set work $::env(WORK)
+# MODE names the mode of the models, func unless set. The func models are named
+# by their corner alone, the shift models by their corner and mode.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "MODE must name func or shift, not $mode"
+}
+set view [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 set tolerance 10.0
 file mkdir $work
 
@@ -114,7 +121,7 @@ if {![info exists ::env(MODELS)]} {
   if {![info exists ::env(TIMING_VIEW)]} {
     error "the database is timed as the view was written, with TIMING_VIEW set"
   }
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) $mode
   read_db $::env(DB)
   set block [ord::get_db_block]
   read_libraries $corner
@@ -134,8 +141,8 @@ if {![info exists ::env(MODELS)]} {
   if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $work/$corner.spef
-    read_spef $work/$corner.spef
+    write_spef $work/$view.spef
+    read_spef $work/$view.spef
   } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
@@ -168,7 +175,7 @@ if {![info exists ::env(MODELS)]} {
       dict set buses $name [list $direction 0]
     }
   }
-  set file [open $work/$corner.wrapper.v w]
+  set file [open $work/$view.wrapper.v w]
   puts $file "module liberty_check ([join [dict keys $buses] {, }]);"
   dict for {name entry} $buses {
     lassign $entry direction width
@@ -190,37 +197,42 @@ if {![info exists ::env(MODELS)]} {
   foreach port [concat [all_inputs] [all_outputs]] {
     lappend ports [list [get_full_name $port] [get_property $port direction]]
   }
-  set file [open $work/$corner.design w]
+  set file [open $work/$view.design w]
   puts $file [list [$block getName] $::env(DB) [expr {$routed ? "routed" : "not routed"}] \
     [expr {$::clock_tree_built ? "propagated" : "ideal"}] $ports $figures]
   close $file
-  puts "[dict size $figures] port figures of $::env(DB) at $corner written to $work/$corner.design"
+  puts "[dict size $figures] port figures of $::env(DB) at $view written to $work/$view.design"
   exit 0
 }
 
 # model side
-set file [open $work/$corner.design]
+set file [open $work/$view.design]
 lassign [read $file] design database routing clocking ports expected
 close $file
 
 set models $::env(MODELS)
-set late $models/${design}_${corner}_late.lib
-set early $models/${design}_${corner}_early.lib
+set late $models/${design}_${view}_late.lib
+set early $models/${design}_${view}_early.lib
 read_liberty -max $late
 read_liberty -min $early
-read_verilog $work/$corner.wrapper.v
+read_verilog $work/$view.wrapper.v
 link_design liberty_check
 
-# constraints of the database's func mode at its periods, with port delays of
+# constraints of the database's mode at its periods, with port delays of
 # zero on both clocks, since a figure counts the port delay out again.
 # the clocks are propagated, because with ideal clocks the timer takes the
-# model's clock tree path off every arrival at the macro's outputs.
-create_clock -name clk -period 976.5625 [get_ports clk]
+# model's clock tree path off every arrival at the macro's outputs. func holds
+# scan and test mode off; shift holds test mode on and leaves scan enable free.
+create_clock -name clk -period [expr {$mode eq "shift" ? 10000.0 : 976.5625}] [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_case_analysis 0 [get_ports {scan_en_n test_mode_n}]
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode_n]
+} else {
+  set_case_analysis 0 [get_ports {scan_en_n test_mode_n}]
+}
 set_load 10 [all_outputs]
 set inputs {}
 foreach port [all_inputs] {
@@ -237,13 +249,13 @@ set figures [measure_ports $inputs [all_outputs]]
 # comparison
 # the late side holds setup and the max delays, the early side hold and the
 # min delays.
-set report [open $work/$corner.rpt w]
+set report [open $work/$view.rpt w]
 proc say {line} {
   upvar #0 report report
   puts $line
   puts $report $line
 }
-say "liberty check at $corner: $late and $early against $database ($routing, clocks $clocking)"
+say "liberty check at $view: $late and $early against $database ($routing, clocks $clocking)"
 say "figures in ps, model minus database, tolerance $tolerance ps"
 say ""
 say [format "%-6s %-18s %4s %6s %6s  %s" verdict port arcs late early "worst figure"]
@@ -267,7 +279,7 @@ foreach entry $ports {
   lassign $entry name direction
   set missing {}
   foreach model {late early} {
-    if {[llength [get_lib_pins -quiet ${design}_${corner}_$model/$design/$name]] == 0} {
+    if {[llength [get_lib_pins -quiet ${design}_${view}_$model/$design/$name]] == 0} {
       lappend missing $model
     }
   }
@@ -326,7 +338,7 @@ say "[llength $ports] ports, $compared compared, [dict size $expected] database 
   [dict size $figures] model figures, $failures failing"
 close $report
 if {$failures > 0 || $compared == 0} {
-  puts "liberty check at $corner FAILED"
+  puts "liberty check at $view FAILED"
   exit 1
 }
-puts "liberty check at $corner passed"
+puts "liberty check at $view passed"

@@ -1,5 +1,12 @@
 set corner $::env(CORNER)
 set work $::env(WORK)
+# MODE names the mode, func unless set, and so the models: the func models are
+# named by their corner alone, the shift models by their corner and mode.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "MODE must name func or shift, not $mode"
+}
+set view [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 set instances 5
 set hop_budget 150.0
 set master_budget 3400.0
@@ -153,8 +160,8 @@ puts $file "endmodule"
 close $file
 
 set models $::env(MODELS)
-read_liberty -max $models/lesath_sync_${corner}_late.lib
-read_liberty -min $models/lesath_sync_${corner}_early.lib
+read_liberty -max $models/lesath_sync_${view}_late.lib
+read_liberty -min $models/lesath_sync_${view}_early.lib
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*] 0]
 read_verilog $netlist
@@ -164,19 +171,20 @@ link_design lesath_stack
 # the chip's clocks reach every instance's clk and pclk at one time. They are
 # propagated, because with ideal clocks the timer takes the model's clock tree
 # path off every arrival at the macro's outputs.
-create_clock -name clk -period 976.5625 [get_ports clk]
+set clk_period [expr {$mode eq "shift" ? 10000.0 : 976.5625}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
 set_propagated_clock [all_clocks]
 
 # the chip balances its spine so that its own registers see each clock at the
 # macro's mean register arrival, which the block's port budgets count from. The
 # chip's ports are therefore timed on virtual clocks that lag the pins by it.
-set file [open $models/lesath_sync_$corner.clocks]
+set file [open $models/lesath_sync_$view.clocks]
 set arrivals [dict create {*}[read $file]]
 close $file
 foreach clock {clk pclk} {
   if {![dict exists $arrivals $clock]} {
-    error "no mean arrival of $clock in $models/lesath_sync_$corner.clocks"
+    error "no mean arrival of $clock in $models/lesath_sync_$view.clocks"
   }
   create_clock -name chip_$clock -period [get_property [get_clocks $clock] period]
   set_clock_latency [dict get $arrivals $clock] [get_clocks chip_$clock]
@@ -190,9 +198,19 @@ set_clock_uncertainty -hold 8 [get_clocks {clk pclk chip_clk chip_pclk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# functional mode
-# scan enable and test mode are held off, as in the block's func mode.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# test controls
+# func holds scan enable and test mode off, as the block's func mode does.
+# shift holds test mode on and times scan enable from the chip as the block's
+# shift mode does, on both clocks, down the feedthroughs of every instance.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_input_delay -clock chip_clk -max 490 [get_ports scan_en]
+  set_input_delay -clock chip_clk -min 0 [get_ports scan_en]
+  set_input_delay -clock chip_pclk -max 490 -add_delay [get_ports scan_en]
+  set_input_delay -clock chip_pclk -min 0 -add_delay [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # chip ports
 # the APB master's budget at the top is what four hops of 150 ps leave of
@@ -229,12 +247,21 @@ for {set k 0} {$k < $instances} {incr k} {
 }
 
 # resets
-# both reset pins are asynchronous and reach only their synchronizers, so
-# they keep the block's bound of one clk period and have no hold check.
-set_input_delay -clock chip_clk 0 [get_ports rst_n]
-set_input_delay -clock chip_pclk 0 [get_ports presetn]
-set_max_delay 976.5625 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# in func both reset pins are asynchronous and reach only their synchronizers,
+# so they keep the block's bound of one clk period and have no hold check. In
+# shift, test mode takes them past the synchronizers to the flip-flops, and
+# they are timed as the block's shift mode times them.
+if {$mode eq "shift"} {
+  set_input_delay -clock chip_clk -max 490 [get_ports rst_n]
+  set_input_delay -clock chip_clk -min 0 [get_ports rst_n]
+  set_input_delay -clock chip_pclk -max 490 [get_ports presetn]
+  set_input_delay -clock chip_pclk -min 0 [get_ports presetn]
+} else {
+  set_input_delay -clock chip_clk 0 [get_ports rst_n]
+  set_input_delay -clock chip_pclk 0 [get_ports presetn]
+  set_max_delay 976.5625 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}
 
 # instance id
 # the ID passed down the stack is a static strap that selects each bridge's
@@ -244,14 +271,14 @@ set_max_delay 10000.0 -ignore_clock_latency -through $id_links -to [get_clocks p
 set_false_path -hold -through $id_links -to [get_clocks pclk]
 
 # report
-set report [open $work/$corner.rpt w]
+set report [open $work/$view.rpt w]
 proc say {line} {
   upvar #0 report report
   puts $line
   puts $report $line
 }
 set failures 0
-say "stack of $instances instances at $corner through the early and late models in $models"
+say "stack of $instances instances at $corner in $mode through the early and late models in $models"
 say [format "times in ps, with 5%% derates, clocks at every instance's clk and pclk, chip ports on clk + %.1f and pclk + %.1f" \
   [dict get $arrivals clk] [dict get $arrivals pclk]]
 say ""
@@ -268,7 +295,7 @@ foreach {check slack} [list setup $setup hold $hold] {
   say [format "worst %-5s slack %9.1f  %s" $check $value [expr {$value < 0 ? "FAIL" : "ok"}]]
 }
 foreach side {max min} {
-  set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+  set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
   say [format "  worst %s path from %s to %s" [expr {$side eq "max" ? "setup" : "hold"}] \
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
@@ -360,6 +387,37 @@ if {$end eq ""} {
   }
 }
 
+# scan chains
+# each instance's nine chains continue into the instance below it, whose
+# scan_si_n meets the scan_so_s above. In shift the scan enable also passes
+# down the feedthroughs. Each hop is shown with its worst setup and hold; a
+# negative one is counted above with the worst slack.
+proc pin_slack {pins side} {
+  upvar #0 unit unit
+  set end [lindex [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+  return [expr {$end eq "" ? "none" : [format %.1f [expr {[$end slack] / $unit}]]}]
+}
+say ""
+say "scan chains from instance to instance"
+say [format "  %-10s %-12s %9s %9s" instance pins setup hold]
+for {set k 1} {$k < $instances} {incr k} {
+  set names {scan_si_n}
+  if {$mode eq "shift"} {
+    lappend names scan_en_n
+  }
+  foreach name $names {
+    set pins [get_pins channel$k/$name*]
+    set setup_slack [pin_slack $pins max]
+    set hold_slack [pin_slack $pins min]
+    if {$setup_slack eq "none" || $hold_slack eq "none"} {
+      say "  FAIL channel$k: $name has no setup or hold check"
+      incr failures
+      continue
+    }
+    say [format "  %-10s %-12s %9s %9s" channel$k $name $setup_slack $hold_slack]
+  }
+}
+
 # timestamps
 # the model must show ts_n and id_n only as register inputs on clk and ts_s
 # and id_s only as register outputs on clk, so each instance adds exactly one
@@ -440,7 +498,7 @@ say ""
 say "$failures failures"
 close $report
 if {$failures > 0} {
-  puts "stack at $corner FAILED"
+  puts "stack at $view FAILED"
   exit 1
 }
-puts "stack at $corner passed"
+puts "stack at $view passed"

@@ -22,6 +22,9 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   error "SIGNOFF_MODE must name func or shift"
 }
 set mode $::env(SIGNOFF_MODE)
+# the func models are named by their corner alone, the shift models by their
+# corner and mode.
+set view [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -61,7 +64,7 @@ if {"liberty" in $write} {
 if {"spef" in $write} {
   set spef $views/${design}_$corner.spef
 } else {
-  set spef $views/${design}_${corner}_$mode.scratch.spef
+  set spef $views/${design}_${view}_[join $write _].scratch.spef
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
@@ -87,10 +90,10 @@ if {"spef" ni $write && $routed} {
 # whose delay tables are moved down to the earliest arrival at each output.
 # The chip reads the pair as its -max and -min libraries.
 if {"liberty" in $write} {
-  set late $views/${design}_${corner}_late.lib
-  set early $views/${design}_${corner}_early.lib
+  set late $views/${design}_${view}_late.lib
+  set early $views/${design}_${view}_early.lib
   set scratch $late.scratch
-  write_timing_model -library_name ${design}_${corner}_late -cell_name $design $scratch
+  write_timing_model -library_name ${design}_${view}_late -cell_name $design $scratch
 
   set clock_ports [dict create]
   foreach clock [all_clocks] {
@@ -228,7 +231,7 @@ if {"liberty" in $write} {
   foreach line [split $text \n] {
     set early_line $line
     if {[regexp {^\s*library \(} $line]} {
-      set early_line [string map [list ${design}_${corner}_late ${design}_${corner}_early] $line]
+      set early_line [string map [list ${design}_${view}_late ${design}_${view}_early] $line]
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set related ""
       set type ""
@@ -271,10 +274,10 @@ if {"liberty" in $write} {
     puts -nonewline $file [join $lines \n]
     close $file
   }
-  puts "models of $corner: $derated checks derated, $moved delay tables of the early model moved to the earliest arrival"
+  puts "models of $view: $derated checks derated, $moved delay tables of the early model moved to the earliest arrival"
 
   # mean clock arrival at the registers, to which the chip balances its spine
-  set file [open $views/${design}_$corner.clocks w]
+  set file [open $views/${design}_$view.clocks w]
   foreach clock [lsort [dict keys $clock_ports]] {
     puts $file [format "%s %.1f" $clock [mean_clock_arrival $clock]]
   }
