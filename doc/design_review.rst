@@ -83,7 +83,7 @@ final database was not measured for them.
        and east arms. Port registers are held within 30 ps of the mean.
      - ``make clock-tree`` (``scripts/clock_tree.tcl``) at SS with nominal delays, fault
        ``clock-tree-fault``. Sign-off's clock check.
-     - Met in run 23 (``make signoff``): on the final database with extracted parasitics,
+     - Met in runs 23 and 24 (``make signoff``; run 24 is the release run): on the final database with extracted parasitics,
        counted from the ``clk`` pin, the insertion delay is 344.6 ps (within 350), the skew
        71.4 ps (within 80), and the port registers lie within 21.5 ps of the mean (west
        +15.3 ps, behind the ECO round's clock branch repeater fed from the parent tree net);
@@ -100,11 +100,13 @@ final database was not measured for them.
        and at global routing once the wires are estimated. Response selects placed on their
        pins' columns (``flow/response_column.tcl``). ``make stack`` through five Liberty models,
        fault ``stack-fault``.
-     - Open. With the selects on their columns, placement run 7 leaves 34 response arcs short,
-       165 ps at worst (WNS −15.3 ps). After the tree (run 9) the worst setup slack of any path
-       at SS is −2.9 ps, and the record does not name the arcs. The stack on the models of
-       placement run 6 closes the read of channel 4 at SS although every hop is over 150 ps. Not
-       yet run on the routed or final database.
+     - Met in run 24 (``make signoff``, the release run): sign-off's slack check, which holds
+       every APB arc to its bound, passes at SS, TT and FF, and on the models of the final
+       database the stack times each request hop at 115.1 ps and each response hop at 120.8 ps
+       (127.0 ps into the chip's 10 fF) at SS, within 150 ps, leaving the master 5,401.6 ps of
+       request slack and 5,395.1 ps of response slack on its 3,400 ps budget. Earlier, with the
+       selects on their columns, placement run 7 had left 34 response arcs short (165 ps at
+       worst), and the stack on the models of placement run 6 had every hop over 150 ps.
    * - R8
      - A cubic interpolator waits two samples for its later taps, so a 17-cycle pipeline gives
        27 cycles of latency.
@@ -173,9 +175,11 @@ final database was not measured for them.
        is held to about 50,000 by ``CNU_COUNT`` and reported by the project's own count.
      - The run table (``runs/runs.csv``) at synthesis, placement and clock tree, and
        ``scripts/count_cells.tcl`` by unit.
-     - Open. 126,397 cells placed (run 7) and 132,159 after the clock tree (run 9), 2.5 and 2.6
-       times the plan, on the pending list. The count by unit has not yet run on a database of
-       the flow.
+     - The size is stated against a corrected estimate of about 130,000 cells
+       (:doc:`floorplan`), which replaced the pending row. Run 24's final database holds 132,678
+       cells, 2.65 times the plan's 50,000, and the count by unit ran on it
+       (:doc:`verification`); earlier, 126,397 cells were placed in run 7 and 132,159 after the
+       clock tree in run 9.
    * - R16
      - With eight units and a pipelined check-node loop, a row group is issued again before its
        previous update is written, so iterations repeat and the decoder runs far fewer than

@@ -393,7 +393,7 @@ the port taken off every sink.
      - Goal
      - Clock tree run 13, estimated wires
      - Routed database of run 17 after the ECO swaps, extracted
-     - Final database of run 23, extracted
+     - Final databases of runs 23 and 24, extracted (equal figures)
    * - Insertion delay, latest sink
      - 350 ps
      - 369.4 ps
@@ -425,7 +425,7 @@ leaf buffers hang 80 µm off a level-four buffer that lies 34 µm south of its p
 leaves lie level with the parent. The ECO round (``flow/eco_clock.tcl``) gives a tree buffer
 input over 85 ps of slew at SS a repeater of the tree's own cell, fed from the parent tree net
 so that the branch keeps the tree's depth, halfway between the parent's driver and the slow
-inputs. That took the west registers to +15.3 ps in run 23; a repeater on the level-four net
+inputs. That took the west registers to +15.3 ps in runs 23 and 24; a repeater on the level-four net
 itself had given +31.2 ps in run 22. The tree builder's latency balancer gives some gated
 branches up to five root buffers and overshoots the slowest unbuffered branch by up to 30 ps; a
 pass that removes such buffers over the latest unbuffered sink (run 18, on a copy of the tree

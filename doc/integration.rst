@@ -218,8 +218,15 @@ where they cross.
 The macro's static IR drop is judged with its supply fed only at these crossings, with the SRAM
 powers of the specification added. The limit is 3% per rail for the macro, and the chip's own
 drop in M8 and above comes on top of it. A chip with another M8 pitch must have the macro's drop
-judged again with its own crossings. The static drop with these feed points has not been run
-yet.
+judged again with its own crossings.
+
+Sign-off's static IR analysis feeds each rail at exactly these 130 points, with ideal supplies
+there. On the final database of run 24 (41.0 mW in ``func``, 27.5 mW of it the SRAMs' as their Liberty views and the specification's
+per-macro figures state it)
+the worst drop is 8.09 mV on VSS (1.16% of the supply, at ``clkbuf_4_10_0_clk_regs`` near the
+south edge) and 5.37 mV on VDD (0.77%), so the macro takes 39% of its 3% budget on VSS and 26%
+on VDD. The SRAM power is an estimate, since the SRAM views are typical only.
+The chip's drop in M8 and above comes on top.
 
 APB
 ---
@@ -310,6 +317,10 @@ into ``build/views``.
      - late and early timing models in ``func`` mode, one pair for each corner
    * - ``lesath_sync_SS.clocks``, ``_TT.clocks``, ``_FF.clocks``
      - mean arrival of ``clk`` and ``pclk`` at the registers, in ps at nominal delays
+   * - ``lesath_sync_SS_shift_late.lib``, ``lesath_sync_SS_shift_early.lib``, and the same for TT
+       and FF, with ``lesath_sync_SS_shift.clocks`` and the like
+     - late and early timing models in ``shift`` mode (test mode on, scan enable free, ``clk``
+       at 10 ns), for the chip's timing in scan shift, with their mean clock arrivals
    * - ``lesath_sync_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the session that wrote each pair of models
    * - ``lesath_sync_func.sdc``, ``lesath_sync_shift.sdc``
@@ -347,12 +358,12 @@ of M1 to M9 under the LEF's obstructions or pins on its layer. ``make lef-gds-ch
 one pin of a copy of the LEF (``ts_s[5]``) by one M5 track and requires the check to fail on that
 pin. On the routed gcd example the check failed on the plain stream (54 pins not drawn in metal)
 and passed once the pins were drawn, and the kit's DRC deck gave the same findings on both. On
-the final database of run 23 (the ``make signoff`` run of commit 7915bb6), the abstract written
+the final database of run 24 (the ``make signoff`` run of commit 7af18ab), the abstract written
 from it and its GDS pass the check: the die area is
 278.64 µm by 140.4 µm in both, the 516 signal pins are drawn in metal, marked and labelled, and
 every metal shape of M1 to M7 lies under the obstructions or pins, with nothing above M7. The
 fault target fails on the moved pin. On run 21's GDS the stream before the pins were drawn
-failed on every pin. Sign-off's DRC, LVS and routing checks passed on run 23's GDS and database.
+failed on every pin. Sign-off's DRC, LVS and routing checks passed on run 24's GDS and database.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -388,7 +399,12 @@ itself:
    set_timing_derate -late 1.05
 
 With scenes, the same files are given to ``define_scene`` as ``-liberty_max`` and
-``-liberty_min``. No ``-cell_check`` derate may be set on the macro, because its checks are
+``-liberty_min``. In scan shift the chip reads the shift pair of the corner
+(``lesath_sync_SS_shift_late.lib`` and ``lesath_sync_SS_shift_early.lib``) in the same way. The
+shift models are written from the shift mode's constraints (test mode on, scan enable free,
+``clk`` at 10 ns), so they also hold the checks of ``scan_en_n`` on ``clk`` and ``pclk``, its
+feedthrough to ``scan_en_s``, and the checks of the reset pins, which test mode takes past their
+synchronizers. No ``-cell_check`` derate may be set on the macro, because its checks are
 derated already. A tool that reads the late model alone times hold at the macro's outputs against
 their latest change, which comes up to 165 ps after the earliest at SS, and passes hold paths
 that the macro fails.
@@ -403,7 +419,7 @@ each corner. The models also hold the earliest and the latest register arrival a
 lies 52.1 ps after the mean at SS (339.8 ps against 287.7 ps for ``clk``), so a chip balanced
 that way clocks its registers later than the budgets assume, which costs setup margin at the
 macro's inputs and hold margin at its outputs. Measured from the ``clk`` pin at SS and nominal
-delays on the final database of run 23, with extracted parasitics and with the clock port's
+delays on the final database of run 24, with extracted parasitics and with the clock port's
 driving cell in place and its 19.5 ps taken off, the insertion delay is 299.9 ps on average and
 273.2 to 344.6 ps over the sinks, a skew of 71.4 ps; every port register lies within 21.5 ps of
 the mean.
@@ -411,15 +427,18 @@ the mean.
 Checks of the models
 ~~~~~~~~~~~~~~~~~~~~
 
-``make liberty-check`` times the database at each corner as sign-off does, with its own
-parasitics and the SDC's derates, and the models in a wrapper at 10 fF with the chip's 5%
+``make liberty-check`` times the database at each corner and in each mode as sign-off does, with
+its own parasitics and the SDC's derates, and the models in a wrapper at 10 fF with the chip's 5%
 derates. It compares every port's setup and hold, clock-to-output and feedthrough delay. The late
 side (setup and the latest delays) is compared with the late model, and the early side (hold and
 the earliest delays) with the early model. It fails on a port missing from either model and on
 any figure that differs by more than 10 ps.
 
 ``make stack`` builds five abutted instances from the port list of ``rtl/lesath_sync.sv`` and
-times them through the SS and FF pairs in OpenSTA with 5% derates. The clocks reach the pins of
+times them through the SS and FF pairs of each mode in OpenSTA with 5% derates. In shift, ``clk``
+runs at 10 ns, test mode is on, the chip's scan enable is timed on both clocks as the block's
+shift mode times ``scan_en_n``, and the reset pins have input delays instead of the functional
+bound. The clocks reach the pins of
 every instance at one time. The chip's own ports are timed on virtual clocks that lag the pins by
 the mean arrival of the ``.clocks`` file, with the master's budgets above, the block's budgets on
 the other chip ports, a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load. The stack fails on any
@@ -429,15 +448,21 @@ that the register count or a ts hop would move.
 Results on the final database
 -----------------------------
 
-The figures below come from the final database of run 23 (``make signoff`` at commit 7915bb6,
-``runs/closure.rst``), with parasitics extracted from its wires, as written by ``make views``
-in that run. The database ended ``SIGNOFF OPEN``: its one open item is signal slew at three
-delay-cell outputs inside the macro, which no port path crosses. The delay-table and hop figures
-equal those of run 17's routed database, before the ECO stage, to within 0.1 ps.
+The figures below come from the final database of run 24 (``make signoff`` at commit 7af18ab,
+the release run, ``runs/closure.rst``), with parasitics extracted from its wires, as written by
+``make views`` in that run; the shift models were written from the same database afterwards with
+the scripts of commit 0d389c1, which wrote the func models again byte for byte. The database is signed off (``SIGNOFF PASS``). The delay-table
+moves were counted on run 24's models by comparing the first entry of each delay table of the
+late and the early model. The delay-table and hop figures equal those of run 17's routed
+database, before the ECO stage, to within 0.1 ps, and those of run 23 to within 0.1 ps except
+channel 0's ``ts`` setup slack (206.7 against 207.9 ps at SS).
 
-The Liberty check compared 470 of the 516 ports at each corner. The other 46 are the two
-clocks, the 40 feedthrough inputs compared at their outputs, and the scan enable and test mode
-ports, which carry no timing in ``func``.
+The Liberty check compared 470 of the 516 ports at each corner in ``func``. The other 46 are the
+two clocks, the 40 feedthrough inputs compared at their outputs, and the scan enable and test
+mode ports, which carry no timing in ``func``. In ``shift`` it compared 472: ``scan_en_s`` and
+the feedthrough from ``scan_en_n`` join, and test mode stays constant. The shift models passed
+at every corner too, with 0 of 472 ports over 10 ps and the same worst differences as the func
+models (late 0.8 ps, early 0.7 ps at SS and TT and 0.8 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +493,7 @@ ports, which carry no timing in ``func``.
      - 406
      - 290
    * - Mean arrival of ``clk`` and ``pclk`` (ps)
-     - 287.7, 123.2
+     - 287.7, 123.3
      - 228.1, 99.5
      - 196.6, 86.9
    * - Verdict
@@ -492,47 +517,91 @@ run 14 at SS, TT and FF, all on the early side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Stack of five
-     - SS
-     - FF
+     - SS func
+     - FF func
+     - SS shift
+     - FF shift
    * - Worst setup slack (ps)
      - 137.0
      - 273.7
+     - 307.5
+     - 3,960.8
    * - Worst hold slack (ps)
+     - 24.1
+     - 13.2
      - 24.1
      - 13.2
    * - Request hop, each of channels 0 to 3 (ps)
      - 115.1
      - 86.3
+     - 115.1
+     - 86.3
    * - Channel 4 clock to response output (ps)
+     - 538.7
+     - 314.3
      - 538.7
      - 314.3
    * - Response hop, channels 3 to 1 (ps)
      - 120.8
      - 86.9
+     - 120.8
+     - 86.9
    * - Response hop, channel 0 into 10 fF (ps)
      - 127.0
      - 90.0
+     - 127.0
+     - 90.0
    * - Read of channel 4, request slack (ps)
-     - 5,401.7
+     - 5,401.6
+     - 5,702.1
+     - 5,401.6
      - 5,702.1
    * - Read of channel 4, response slack (ps)
-     - 5,395.0
+     - 5,395.1
+     - 5,721.9
+     - 5,395.1
      - 5,721.9
    * - ``ts`` hop between instances, setup and hold slack (ps)
      - 431.8, 203.2
      - 668.0, 98.8
+     - 9,455.2, 203.2
+     - 9,691.5, 98.8
+   * - Scan chain hop into channels 1 to 4, setup and hold slack (ps)
+     - 529.7, 115.7
+     - 702.2, 55.0
+     - 9,553.2, 115.7
+     - 9,725.6, 55.0
+   * - Scan enable at channel 4, setup and hold slack (ps)
+     -
+     -
+     - 307.5, 5,011.4
+     - 3,960.8, 2,987.7
    * - Verdict
      - pass
      - pass
+     - pass
+     - pass
 
-The hop delays include the 5% derate, and every APB hop is within its 150 ps. At both corners the
-worst setup path is the ``presetn`` bound of channel 0, and the worst hold path runs from
-channel 0's ``plc_q[15]`` to the chip. The ``scan_si_n`` hold slack is that of bit 4 at both
-corners. All five channels stamp the same chip time at both corners, since every ``ts`` hop
-meets setup and hold.
+The hop delays include the 5% derate, and every APB hop is within its 150 ps. In ``func`` the
+worst setup path at both corners is the chip's ``cell_valid`` into channel 0, on its 490 ps
+budget, and the worst hold path runs from the chip's APB request (``apb_pwdata[8]`` at SS,
+``apb_paddr[3]`` at FF) into channel 0. In ``shift`` the worst setup path is the chip's scan
+enable into channel 4. All five channels stamp the same chip time at both corners and in both
+modes, since every ``ts`` hop meets setup and hold. The scan chains pass from each instance to
+the next with 115.7 ps of hold at SS and 55.0 ps at FF.
+
+The scan enable reaches each instance below the top through the ``scan_en_n`` to ``scan_en_s``
+feedthrough of every instance above it, and that arc takes 1.42 to 1.50 ns at SS (late model;
+about 0.94 ns at FF). In the routed block ``scan_en_s`` is driven from the far end of the scan
+enable's distribution, a chain of some forty repeaters that the repair built along the
+high-fanout net, rather than from the pin. The stack of five still meets shift setup at channel 4
+by 307.5 ps at SS with the chip's 490 ps budget, but a stack of six would not, and the chip must
+give the scan enable about 1.6 ns per instance of settling before the first shift edge. Taking
+``scan_en_s`` from a buffer at the pin would cut that to one buffer and the output's wire; it
+changes the flow from placement on and is not done.
 
 On the global-route database of run 14 the stack missed hold at FF by 8.4 ps on channel 0's
 ``scan_si_n[2]``, where the block's own ``func`` timing missed by 21.9 ps because the first
@@ -552,7 +621,9 @@ What the figures rest on
 * The delay arcs of the models are nominal and the chip applies its own 5% to them, while their
   checks hold the block's derates. The stack applies 5% to the model arcs and no derate to the
   chip's own clock spine.
-* The models hold the ``func`` mode only. Scan shift through the stack is not timed by them.
-* The static IR drop at the feed points above has not been run.
-* The figures of the last section come from run 23's final database, which is not signed off:
-  its sign-off ended ``SIGNOFF OPEN`` on three slew pins inside the macro.
+* The models hold ``func`` and ``shift``, the two modes of the block's sign-off.
+* The static IR drop above rests on the SRAMs' estimated power and on ideal supplies at the
+  feed points; the chip's grid above M7 is not modelled.
+* The figures of the last section come from run 24's final database, which is signed off;
+  its sign-off took the stages up to the ECO round from the build folder by input checksum
+  (``runs/closure.rst``).

@@ -539,18 +539,22 @@ fault.
      - ``make scan-flush-fault`` ties the scan input of the middle flip-flop of chain 3 low in a
        copy of the netlist (``build/scan/fault/``) and requires chain 3 alone to fail.
    * - Liberty port timing
-     - Every port of the SS, TT and FF models against the database's own timing
+     - Every port of the SS, TT and FF models of each mode (func and shift) against the
+       database's own timing in that mode
      - ``make liberty-check``, on the views of ``DB`` (the final database unless set)
      - ``make liberty-check-fault`` makes the first ``fft_valid`` delay table 25 ps slower in a
        copy of the SS model (``build/liberty_check/fault/``) and requires ``fft_valid`` to pass
        in the model as written and fail in the copy.
    * - Stack of five
-     - Setup and hold of five abutted instances through the models, the read of the bottom
-       instance and the five timestamps
-     - ``make stack``, on the SS and FF models of ``DB``
+     - Setup and hold of five abutted instances through the models in func and in shift, the
+       read of the bottom instance, the scan chains and scan enable from instance to instance,
+       and the five timestamps
+     - ``make stack``, on the SS and FF models of each mode of ``DB``
      - ``make stack-fault`` makes the ``apb_prdata_s[0]`` to ``apb_prdata_n[0]`` arc 1.5 ns
        slower in a copy of the SS model (``build/stack/fault/``) and requires a negative setup
-       slack to ``apb_prdata[0]``.
+       slack to ``apb_prdata[0]``. ``make stack-shift-fault`` makes the ``scan_en_n`` to
+       ``scan_en_s`` arc 3 ns slower in a copy of the SS shift model and requires a negative
+       setup slack to ``channel4/scan_en_n``.
    * - LEF against GDS
      - The LEF's size against the die area, every LEF pin drawn in metal, marked and labelled in
        the GDS, no GDS pin shape missing from the LEF, every metal shape under the LEF's
@@ -568,9 +572,9 @@ Latest results
 ~~~~~~~~~~~~~~
 
 The table gives the latest result of each check, each run by its own make target unless noted.
-The latest ``make signoff`` run is run 23 (``runs/closure.rst``), on the final database that the
-flow built from commit 7915bb6: the sign-off ended ``SIGNOFF OPEN``, with signal slew at three
-pins open, and each own check below ran in its lanes.
+The latest ``make signoff`` run is run 24, the release run (``runs/closure.rst``), on the final
+database that the flow built from commit 7af18ab: the sign-off ended ``SIGNOFF PASS``, and each
+own check below ran in its lanes and passed.
 
 .. list-table::
    :header-rows: 1
@@ -582,41 +586,42 @@ pins open, and each own check below ran in its lanes.
    * - Floorplan targets
      - Passed, with no wire above M7 and all nine chains. The fault run saw the check fail on
        the moved pin.
-     - Final database of run 23; the fault on the placed database of run 8
+     - Final database of run 24; the fault on the placed database of run 8
    * - Four-state reset run
      - Passes. The planted clock gate fault fails on control outputs.
-     - RTL of commit eb8f548, in run 23 and the landing checks
+     - RTL of commit eb8f548, in run 24 and the landing checks
    * - SLVT share
-     - ``SLVT PASS``, 2.74% of 132,675 cells. The plant fails at 50.00%.
-     - Final database of run 23; the plant on the placed database of run 8
+     - ``SLVT PASS``, 2.74% of 132,678 cells. The plant fails at 50.00%.
+     - Final database of run 24; the plant on the placed database of run 8
    * - Cell count
-     - ``COUNT PASS``, 83,811 standard cells
-     - A synthesis of the whole top made before the flow existed. Not yet run on a database of
-       the flow.
+     - ``COUNT PASS``, 132,678 standard cells, 1,310 of them unattributed
+     - Final database of run 24, by hand (no make target); first on a synthesis of the whole top
+       made before the flow existed (83,811 cells)
    * - Clock tree figures
      - Passes: latest sink 344.6 ps, skew 71.4 ps, every port register within 21.5 ps of the
        mean (west +15.3 ps). The insertion fault fails at 508.2 ps on its planted delay; the
        tree fault fails on the placed database, whose clocks have no tree.
-     - Final database of run 23 with its extraction; the tree fault in the landing checks
+     - Final database of run 24 with its extraction; the tree fault in the landing checks
    * - Scan flush
      - ``SCAN FLUSH PASS``, nine of nine chains after 4,773 shift cycles. The fault fails
        chain 3 alone.
-     - Final netlist of run 23; the fault on placement run 6
+     - Final netlist of run 24; the fault on placement run 6
    * - Liberty port timing
-     - Passes at SS, TT and FF (0 of 470 ports over 10 ps, worst 0.8 ps). The planted arc is
-       named by the fault run.
-     - Models and final database of run 23; the fault in the landing checks, on the
+     - Passes at SS, TT and FF in func (0 of 470 ports over 10 ps, worst 0.8 ps) and in shift
+       (0 of 472, worst 0.8 ps). The planted arc is named by the fault run.
+     - Models and final database of run 24; the fault in the landing checks, on the
        global-placement database
    * - LEF against GDS
      - ``LEF GDS PASS``: outline, 516 signal pins drawn in metal, marked and labelled, and all
        metal of M1 to M7 under the obstructions or pins. The fault target fails on the moved
        pin.
-     - Abstract and GDS of run 23's final database
+     - Abstract and GDS of run 24's final database
    * - Stack of five
-     - Passes at SS (setup 137.0 ps, hold 24.1 ps) and FF (setup 273.7 ps, hold 13.2 ps). The
-       planted arc fails the channel 4 read.
-     - Models of run 23's final database; the fault in the landing checks, on the
-       global-placement database
+     - Passes in func at SS (setup 137.0 ps, hold 24.1 ps) and FF (273.7 ps, 13.2 ps), and in
+       shift at SS (307.5 ps, 24.1 ps) and FF (3,960.8 ps, 13.2 ps). The planted arcs fail the
+       channel 4 read and the channel 4 scan enable.
+     - Models of run 24's final database, the shift pair written after the run; the faults on
+       those models and in the landing checks, on the global-placement database
 
 Sign-off run
 ~~~~~~~~~~~~
@@ -822,7 +827,7 @@ sink with no clock arrival.
 and passes only if it fails. It plants nothing, and any failure, a script error included, lets it
 pass.
 
-On the final database of run 23, with its extraction, the latest sink arrives 344.6 ps after
+On the final databases of runs 23 and 24, with their extraction, the latest sink arrives 344.6 ps after
 the ``clk`` pin, the mean 299.9 ps and the skew is 71.4 ps, and every port register lies within
 21.5 ps of the mean (west +15.3 ps, behind the ECO round's clock branch repeater), so the check
 passes. Before that repeater, on the routed database of run 17 after the threshold swaps, the
@@ -931,13 +936,22 @@ if the check fails and reports ``fft_valid`` as ``FAIL`` on both sides.
 ``make stack-fault`` copies the late SS model and adds 1.5 ns to the rise and fall delay tables of
 the ``apb_prdata_s[0]`` to ``apb_prdata_n[0]`` arc. The stack built from the copy must fail, and
 its report must give a negative setup slack on a path to ``apb_prdata[0]``, the read that crosses
-the slowed arc four times.
+the slowed arc four times. ``make stack-shift-fault`` copies the late SS shift model and adds 3 ns
+to the delay tables of the ``scan_en_n`` to ``scan_en_s`` arc; the shift stack built from the
+copy must fail with a negative setup slack to ``channel4/scan_en_n``, which the chip's scan
+enable reaches through four such arcs.
 
-On the final database of run 23, the Liberty check passes at all three corners (0 of 470 ports
-over 10 ps, worst 0.8 ps), and the stack passes at SS and FF (worst hold 24.1 and 13.2 ps). On
-the global-route database of run 14 the stack had failed hold at FF by 8.4 ps at channel 0's
-``scan_si_n[2]``. Both fault checks fail as planted on the global-placement database that CI
-uses.
+On the final database of run 24, the Liberty check passes at all three corners in both modes
+(0 of 470 ports over 10 ps in func and 0 of 472 in shift, worst 0.8 ps), and the stack passes at
+SS and FF in both modes (worst hold 24.1 and 13.2 ps). On the global-route database of run 14 the
+stack had failed hold at FF by 8.4 ps at channel 0's ``scan_si_n[2]``. The fault checks fail as
+planted on run 24's models (``stack-fault`` at -753.4 ps, ``stack-shift-fault`` at -12,292.5 ps)
+and on the global-placement database that CI uses (``stack-shift-fault`` at -9,807.7 ps).
+
+Before the shift stack was added, the stack's report named, as its worst path, the worst path of
+the first path group the timer returned rather than the worst of all groups. The slack figures
+were right, but the paths named with them in the integration chapter were not (``presetn`` for
+setup and ``plc_q[15]`` for hold); the report now sorts the groups' worst paths by slack.
 
 Cell count per unit
 ~~~~~~~~~~~~~~~~~~~
@@ -1013,6 +1027,14 @@ the NCP decoder and 3,082 in the register unit. Note that the NCP decoder's LLR 
 ``memory_map`` did not convert to flip-flops, so about 880 of its flip-flops are missing from the
 count and were cut from the netlist before it could be read.
 
+On the final database of run 24 the script gives ``COUNT PASS`` with 132,678 standard cells,
+equal to sign-off's ``placed_cells``: 33,227 in the corrector, 11,207 in the classifier, 29,724
+in the pilot engine, 15,939 in the loop controller, 2,523 in the PLC tracker, 33,793 in the NCP
+decoder, 3,191 in the register unit, 1,764 named at the top (the clock tree, the scan enable
+trunk and the port buffers among them) and 1,310 unattributed, with 12,819 flip-flops, 71 clock
+gates and 4 macros. The physical-only cells (83,711 fill, 5,082 tap, 82,316 decap) are counted
+apart.
+
 Feed points
 ~~~~~~~~~~~
 
@@ -1024,5 +1046,6 @@ that rail's M8 straps below the top of the core, at the strap pitch and offsets 
 two. The target depends on the final database, so it takes the flow there first.
 
 The lists now in the configuration hold 130 points a rail, at the M7 strap centres and M8 offsets
-that :doc:`integration` gives. The generator has not yet run on a final database, so its output
-must be compared with them once that database exists.
+that :doc:`integration` gives. On the final database of run 24 the generator printed 130 points a
+rail, equal point for point to the lists in the configuration; that comparison was made once by
+a short script outside the project, and nothing in the project repeats it.

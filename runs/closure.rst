@@ -693,13 +693,115 @@ Class by class:
   LEF against GDS and its fault, floorplan targets, clock insertion fault, SLVT share (2.74%),
   four-state run and scan flush (9 of 9 chains) pass.
 
+ECO round with delay cells at their pins and ``make signoff`` (run 24, the release run)
+--------------------------------------------------------------------------------------
+
+``make eco`` at commit 4fc011d (flow of commit 9b3777f) reran the swap stage, since
+``flow/eco_insert.tcl`` had changed, and then the round:
+
+.. code-block:: text
+
+   eco setup round 0: 15 paths under 3 ps, 99 cells to SLVT
+   eco: 99 threshold swaps
+   eco: 1 clock tree nets with a buffer input over 85.0 ps at SS, 0 clock pins over 58.0 ps at TT, 49 slew violators, 167 hold endpoints under 5 ps
+   eco clock branch clknet_4_1_0_clk_regs: 2 tree inputs behind a repeater at 42.52 40.84, fed from clknet_3_0_0_clk_regs
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   eco hold round 0: 0 endpoints under 5 ps, 0 delay cells
+   eco hold round 0: 36 endpoints under 5 ps, 36 delay cells
+   eco hold round 1: 3 endpoints under 5 ps, 3 delay cells
+   eco hold round 2: 0 endpoints under 5 ps, 0 delay cells
+   eco: 186 cells added, resized or moved, 0 removed, 368 nets to reroute
+   [INFO DRT-0199]   Number of violations = 388.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: routing clean
+   eco round times in s: edits 685, legalize 20, global route 0, detailed route 2995, fill and extraction 361
+   eco after
+   worst slack max 5.5
+   worst slack min 5.0
+   slew and capacitance violators:
+
+The swap stage gave the same 99 swaps as before. With the delay cells at their pins, the cells
+in front of SRAM data pins add less wire delay than at the SRAM's origin, so the delay-cell pass
+on the extraction needed a second round for three endpoints (39 cells against 36 in run 23).
+The route ended clean in four passes (42.4 GB at most). On the round's own extraction no pin was
+over its slew or capacitance limit. Read on that extraction at SS, the ten delay cells that
+drive SRAM data pins lie 3.3 to 3.6 µm from their pins and drive them at 106.4 to 110.6 ps
+(run 23: 44 to 95 µm away, up to 394.9 ps), ``u_pilot/u_store_high/hold_delay17679`` among
+them at 107.2 ps. The slew row was then taken off ``signoff/pending``.
+
+``make signoff`` ran at commit 7af18ab on a working tree with no local change. Its stages up to
+the ECO round were the build's own results, taken again because the checksums of their inputs
+equal those of that commit; no stage was rebuilt from an empty build folder in this run. The
+final stage took 7 minutes and the lanes and the flush 44 minutes. Excerpt
+(``runs/signoff_run24.txt`` has the verdict lines):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   figures: ... cell_area_um2=17539 wire_length_um=6.0253e+05 power_mw=41.036 period_ns=0.97656 setup_slack_ns=0.005479 hold_slack_ns=0.005025 ...
+   SIGNOFF PASS lesath_sync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   === four_state passed in 18 s
+   12 passed, 0 failed in 2613 s
+
+Class by class:
+
+* Setup: +5.5 ps at SS (APB response output budget; +8.3 ps register to register in the NCP
+  check-node update), +29.2 ps at TT, +42.8 ps at FF, in both modes.
+* Hold: +11.5 ps at SS, +9.2 ps at TT, +5.0 ps at FF, in both modes.
+* Signal slew: no pin over 320 ps. Worst 299.0 ps at SS (``u_ncp/u_layered/_31287_/A2``), 297.4
+  ps at TT and 313.2 ps at FF (``u_loop/_13835_/C``). Capacitance worst 16.7 fF against 23.0.
+* Clock pin slew 55.3 ps at TT, skew 70.5 ps, port skew 23.3 ps in ``func`` at SS (44.4 ps in
+  ``shift``), latency 311.8 ps (sign-off's measures): pass.
+* Clock tree (own check): pass. Latest sink 344.6 ps, mean 299.9 ps, skew 71.4 ps; west port
+  registers +15.3 ps, east -21.2 ps, north and south +21.5 ps from the mean.
+* DRC (0 judged markers on 84 of 420 windows), LVS (metal trace), routing (0 opens, shorts or
+  rule violations), IR drop (VSS 1.16%, VDD 0.77%), power (41.0 mW), equivalence, gate-level
+  bench (22 of 22), coverage (98.1% of lines, 97.8% of branches), mutants (28 of 30, 17 of 20),
+  crossings and the rest: pass. 132,678 placed cells, 57.3% utilization, 602.5 mm of wire.
+* Own checks: views, Liberty check (0 of 470 ports over 10 ps at SS, TT and FF, worst 0.8 ps),
+  stack of five (SS setup 137.0 ps, hold 24.1 ps; FF 273.7 ps, 13.2 ps), LEF against GDS and
+  its fault, floorplan targets, clock insertion fault, SLVT share (2.74%), four-state run and
+  scan flush (9 of 9 chains) pass.
+
+``signoff run signoff/lesath_sync.toml --release`` then ran at commit 88cacae (the run's
+recorded figures committed) on the same build: ``SIGNOFF PASS`` with 29 checks, ``record``
+among them (every figure within 2% of ``runs/signoff.csv``). The landing checks ran beside it in
+a clean clone with an empty HOME (7 of 7 in 34 min 44 s), and the clone's synthesized netlist and
+global-placement database were byte for byte those of the build folder that run 24 used.
+
+After the run, the hand-off views gained shift-mode models (commit 0d389c1), since the stack of
+five had been timed in ``func`` only. On run 24's final database the shift models pass the
+Liberty check at SS, TT and FF (0 of 472 ports over 10 ps, worst 0.8 ps), and the stack passes in
+shift at SS (setup 307.5 ps, hold 24.1 ps) and FF (3,960.8 ps, 13.2 ps). The func views written
+again by the new scripts equal run 24's byte for byte, apart from the SPEF headers' dates. The
+shift stack shows the scan enable passing each instance in 1.42 to 1.50 ns at SS, because
+``scan_en_s`` leaves from the far end of the repeater chain that the repair built along the
+scan enable net; its worst setup, 307.5 ps at channel 4, is that path. It also showed that the
+stack's report had named the worst path of the first path group rather than the overall worst
+one (the slacks were right); that is fixed. ``signoff run --release`` at commit 0d389c1, in a
+clean clone of that commit over the same build folder: ``SIGNOFF PASS`` with 29 checks. The
+landing checks passed beside it at that commit (7 of 7 in 34 min 43 s, with the new
+``stack-shift-fault`` failing as planted at -9,807.7 ps on the global-placement database).
+
 Next
 ----
 
-* Run ``make signoff`` on the committed flow: the swap stage reruns (``flow/eco_insert.tcl``
-  changed), then the round with the delay cells at their pins, then the sign-off. The 3 slew
-  pins should then go; if the SRAM pins' delay cells stay over the limit at their pins, a
-  stronger delay cell or a buffer ahead of the delay cell is the next step.
 * Move the reset pins' hold check into the flow's constraints (the cause), with the next
   rebuild from global placement; the round's ``unset_path_exceptions`` then becomes redundant.
-* Release 1.0 waits for ``SIGNOFF PASS``.
+* The round's ``repair_design`` still judges slew on the resizer's estimates; only its
+  delay-cell pass is judged again on the extraction. Run 24's worst slew at FF is 313.2 ps
+  against 320 ps.
+* A ``make signoff`` from an empty build folder (about five hours) has not been run on the
+  release commit; run 24 took its stages up to the round from the build by input checksum.
+* Take ``scan_en_s`` from a buffer at the ``scan_en_n`` pin rather than from the end of the
+  scan enable's repeater chain, with the next rebuild from placement.

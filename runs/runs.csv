@@ -22,3 +22,4 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 21,closure.rst,eb8f548,5,final (by hand) and full sign-off,132492,276.48 x 138.24,51.9,57.2,5.5,0.0,-49.9,0,0 (sign-off drc and routing pass),run 19's swapped database through flow/finish.tcl by hand; sign-off without --record: 25 checks pass; fails: hold func FF -12.1 ps (13 SRAM address endpoints); hold shift -49.9 ps (rst_n to u_core_reset/meta); 48 slew pins; stale pending rows
 22,closure.rst,eb8f548,5,ECO round and make signoff,132635,276.48 x 138.24,51.9,57.3,5.5,0.0,-2.3,0,0 (route clean in 4 passes; sign-off drc and routing pass),make eco then make signoff at 518ff6d: non-default rules off cleared run 20's 425 markers; sign-off 26 checks pass; hold FF -2.3 ps at 3 SRAM data pins; stale slew row; own clock tree check fails on west port registers +31.2 ps; every other own check passes (Liberty 0 of 470 ports over 10 ps; stack SS and FF; scan flush 9 of 9)
 23,closure.rst,eb8f548,5,ECO round and make signoff,132675,276.48 x 138.24,51.9,57.3,5.5,0.0,5.0,0,0 (route clean in 4 passes; sign-off drc and routing pass),make eco at b51d132 then make signoff at 7915bb6: SIGNOFF OPEN (27 checks pass); setup +5.5 ps and hold +5.0 ps at every corner and mode; open: 3 slew pins (394.9 ps worst) at delay cells placed at an SRAM's origin; own checks 12 of 12 pass incl. clock tree (west port registers +15.3 ps)
+24,closure.rst,eb8f548,5,ECO round and make signoff (release run),132678,276.48 x 138.24,51.9,57.3,5.5,0.0,5.0,0,0 (route clean in 4 passes; sign-off drc and routing pass),make eco at 4fc011d (delay cells at their pins, flow of 9b3777f) then make signoff at 7af18ab: SIGNOFF PASS (28 checks); setup +5.5 ps and hold +5.0 ps at every corner and mode; worst signal slew 299.0 ps at SS and 313.2 ps at FF; own checks 12 of 12 pass; signoff run --release passes at 88cacae and 0d389c1 (29 checks)

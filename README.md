@@ -7,65 +7,95 @@ frequency and sampling-rate offsets of the DDC's samples ahead of the FFT, the c
 and equalizes the FFT's cells, the pilot engine and loop controller close the frequency and
 timing loops, the PLC tracker finds the PLC frame, and the NCP decoder decodes the NCP blocks.
 
-![final cells by unit](runs/final_run23.png)
+![final cells by unit](runs/final_run24.png)
 
 Final cells by unit (corrector blue, loop controller green, pilot engine orange, classifier red,
 NCP decoder teal, PLC tracker purple, registers brown, SRAMs dark grey, top-level cells such as
-the clock tree and repair buffers grey, pins red), from the final database of run 23, the
-`make signoff` run at commit 7915bb6 (RTL of commit eb8f548; `make picture PICTURE_DB=...`).
+the clock tree and repair buffers grey, pins red), from the final database of run 24, the
+`make signoff` run at commit 7af18ab (RTL of commit eb8f548; `make picture PICTURE_DB=...`).
 Run 11's picture is `runs/route_final.png`.
 
-The design is not signed off: its latest `make signoff` run (run 23) ends `SIGNOFF OPEN`. Every
-slack item is met at SS, TT and FF in both modes (setup +5.5 ps, hold +5.0 ps), and DRC, LVS,
-routing, IR drop, clocks, the bench, coverage and mutants pass, with every own check (clock
-tree, Liberty models, stack of five, LEF against GDS, scan flush and the rest). Open is signal
-slew at three pins: delay cells that the ECO round put in front of SRAM data pins were placed at
-the SRAM's origin, up to 95 µm from the pin (`signoff/pending`). The flow now places them at
-their pins, which no run has yet taken through routing. Run 11 had first taken the design to a
-routed GDS, whose sign-off failed on slack, clock pin slew and signal slew; the closure rebuild
-(runs 12 to 23, `runs/closure.rst`) fixed those misses where they arose.
+The design is signed off: `make signoff` run 24 at commit 7af18ab ends `SIGNOFF PASS` (28
+checks pass, none open), and all 12 steps of `scripts/signoff.sh` pass with it, every own check
+included (clock tree, Liberty models, stack of five, LEF against GDS, scan flush and the rest).
+Every slack item is met at SS, TT and FF in both modes (setup +5.5 ps, hold +5.0 ps), with no
+slew or capacitance miss. `signoff run --release` passes on the same build, and release 1.0 is
+commit 0d389c1 (below). One own model check stays listed in `signoff/pending`: the
+NCP field check fails above five check-node units, and the design is built at five. Run 11 had
+first taken the design to a routed GDS, whose sign-off failed on slack, clock pin slew and
+signal slew; the closure rebuild (runs 12 to 24, `runs/closure.rst`) fixed those misses where
+they arose.
 
 ## Targets and results
 
-Recorded sign-off figures (`runs/signoff.csv`) come from `make signoff` run 23: the full
-`signoff run signoff/lesath_sync.toml --record` on the final database that the flow built from
-commit 7915bb6 (ECO round of commit b51d132), with the own checks beside it. The run's steps and
-figures are in `runs/closure.rst`, with an excerpt of its report in `runs/signoff_run23.txt`. Other figures name their run: runs 13, 14 and 18 on placement
-or global-route estimates, run 17 on its routed database, run 22 from the `make signoff` run
-before it (commit 518ff6d). Bench figures come from the sign-off's bench. The RTL is that of
+Recorded sign-off figures (`runs/signoff.csv`) come from `make signoff` run 24, the release
+run: the full `signoff run signoff/lesath_sync.toml --record` on the final database that the
+flow built from commit 7af18ab, with the own checks beside it. The run's steps and figures are
+in `runs/closure.rst`, with an excerpt of its report in `runs/signoff_run24.txt`. Other figures
+name their run: runs 13, 14 and 18 on placement or global-route estimates, run 17 on its routed
+database, runs 21 to 23 from the sign-off runs before it. Bench figures come from the sign-off's bench. The RTL is that of
 commit eb8f548 throughout, with `CNU_COUNT` 5.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, SS | 1.024 GHz, setup slack >= 0 | run 23: +5.5 ps at SS (TT +29.2, FF +42.8) in both modes; run 11: -15.4 ps | met in run 23 |
-| Hold, every corner and mode | >= 0 | run 23: SS +11.6 ps, TT +9.2 ps, FF +5.0 ps in func and shift; run 22: FF -2.3 ps (SRAM data pins); run 21: shift -49.9 ps (`rst_n`) | met in run 23 |
+| Core clock, SS | 1.024 GHz, setup slack >= 0 | run 24: +5.5 ps at SS (TT +29.2, FF +42.8) in both modes; run 11: -15.4 ps | met |
+| Hold, every corner and mode | >= 0 | run 24: SS +11.5 ps, TT +9.2 ps, FF +5.0 ps in func and shift; run 22: FF -2.3 ps (SRAM data pins); run 21: shift -49.9 ps (`rst_n`) | met |
 | Placed setup WNS | within 5% of the period (-49 ps) | -15.1 ps (runs 8 and 12) | met |
-| Signal slew | Liberty's and the SDC's limits | run 23: 3 pins over 320 ps at SS, worst 394.9 ps (delay cells placed at an SRAM's origin); run 22: none; run 21: 48 pins on one NCP select net | open (`signoff/pending`) |
-| Clock pin slew at TT | <= 60 ps | run 23: 55.3 ps worst in sign-off; run 11: 85.9 ps at 42 pins | met in run 23 |
-| Insertion delay at SS, from the clk pin | <= 350 ps | 344.6 ps latest, 299.9 ps mean (run 23, `make clock-tree` on the final database); sign-off's clock latency 311.8 ps; 369.4 ps on the estimates of run 13 | met in run 23 |
-| Skew at SS | <= 80 ps | 71.4 ps (run 23, own check); sign-off's clock_skew 70.6 ps | met in run 23 |
-| Port registers against the mean | within 30 ps | run 23: west +15.3 ps, east -21.4 ps, north and south +21.5 ps; run 22: west +31.2 ps; run 21: west +34.3 ps | met in run 23 |
+| Signal slew | Liberty's and the SDC's limits (320 ps, 23.04 fF) | run 24: no pin over, worst 299.0 ps at SS and 313.2 ps at FF; run 23: 3 pins over, worst 394.9 ps (delay cells placed at an SRAM's origin); run 21: 48 pins on one NCP select net | met |
+| Clock pin slew at TT | <= 60 ps | run 24: 55.3 ps worst in sign-off; run 11: 85.9 ps at 42 pins | met |
+| Insertion delay at SS, from the clk pin | <= 350 ps | 344.6 ps latest, 299.9 ps mean (run 24, `make clock-tree` on the final database); sign-off's clock latency 311.8 ps; 369.4 ps on the estimates of run 13 | met |
+| Skew at SS | <= 80 ps | 71.4 ps (run 24, own check); sign-off's clock_skew 70.5 ps | met |
+| Port registers against the mean | within 30 ps | run 24: west +15.3 ps, east -21.2 ps, north and south +21.5 ps; sign-off's func port skew 23.3 ps; run 22: west +31.2 ps; run 21: west +34.3 ps | met |
 | DDC-to-FFT latency | <= 24 cycles | 24 cycles | met |
 | Throughput | `cells_per_kcycle` >= 200 | 200 | met |
 | NCP decode | `ncp_decode_cycles` x units <= 384 | 73 x 5 = 365 | met |
 | Check-node units | 4 to 24 | 5 | met |
-| Placed cells | about 50,000 estimated; corrected estimate about 130,000 (`doc/floorplan.rst`) | 126,325 at synthesis, 132,675 final (run 23) | met against the corrected estimate |
+| Placed cells | about 50,000 estimated; corrected estimate about 130,000 (`doc/floorplan.rst`) | 126,325 at synthesis, 132,678 final (run 24) | met against the corrected estimate |
 | Starting utilization | 52% with scan flops | 51.9% | met |
 | Outline | rectangle, 2:1; die area <= 39,122 um2 | die 278.64 x 140.40 um (39,121 um2), core 276.48 x 138.24 um | met |
 | Feedthrough pins | north and south at identical offsets | 141 pairs equal (`make check-floorplan`) | met |
-| Signal layers | M1 to M7 | routed on M2 to M7 (484 um on M7), nothing above M7 (run 23) | met |
-| Router and deck | no violation | run 23: the round's route ended with 0 violations; sign-off `drc`, `routing`, `lvs` pass | met in run 23 |
-| SLVT share | <= 25% of cells | 2.74% of 132,675 (run 23); 2.58% (run 11) | met |
-| Static IR drop | <= 3% per rail | 1.16% worst rail at 41.0 mW (run 23); VDD 0.87%, VSS 1.25% (run 11) | met |
-| Port timing models | within 10 ps of the block's STA, early and late | 0 of 470 ports over 10 ps at SS, TT and FF, worst 0.8 ps (run 23's final database) | met in run 23 |
-| LEF against GDS | the LEF's pins, obstructions and size agree with the GDS | pass on run 23's GDS and abstract (516 signal pins drawn in metal, marked and labelled, all metal under the obstructions or pins); its fault target fails as it must | met in run 23 |
-| Stack of five | setup and hold through the models | SS: setup 137.0 ps, hold 24.1 ps; FF: setup 273.7 ps, hold 13.2 ps (models of run 23's final database) | met in run 23 |
-| Scan chains | nine chains flush at 100 MHz | 9 of 9 (run 23) | met in run 23 |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.8% branches (run 23's sign-off) | met |
+| Signal layers | M1 to M7 | routed on M2 to M7 (484 um on M7), nothing above M7 (run 24) | met |
+| Router and deck | no violation | run 24: the round's route ended with 0 violations; sign-off `drc`, `routing`, `lvs` pass | met |
+| SLVT share | <= 25% of cells | 2.74% of 132,678 (run 24); 2.58% (run 11) | met |
+| Static IR drop | <= 3% per rail | VSS 1.16%, VDD 0.77% at 41.0 mW (run 24); VDD 0.87%, VSS 1.25% (run 11) | met |
+| Port timing models | within 10 ps of the block's STA, early and late | 0 of 470 ports over 10 ps at SS, TT and FF in func and 0 of 472 in shift, worst 0.8 ps (run 24's final database) | met |
+| LEF against GDS | the LEF's pins, obstructions and size agree with the GDS | pass on run 24's GDS and abstract (516 signal pins drawn in metal, marked and labelled, all metal under the obstructions or pins); its fault target fails as it must | met |
+| Stack of five | setup and hold through the models, in func and shift | func SS: setup 137.0 ps, hold 24.1 ps; func FF: 273.7 ps, 13.2 ps; shift SS: 307.5 ps, 24.1 ps; shift FF: 3,960.8 ps, 13.2 ps (models of run 24's final database; the shift pair written from it after the run) | met |
+| Scan chains | nine chains flush at 100 MHz | 9 of 9 (run 24) | met |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.8% branches (run 24's sign-off) | met |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | met |
-| Gate-level bench | passes on both netlists | sign-off `gatesim` 22 of 22 items (run 23) | met in run 23 |
+| Gate-level bench | passes on both netlists | sign-off `gatesim` 22 of 22 items (run 24) | met |
 | Four-state reset run | no unknown output after reset | pass | met |
 | Closed-loop model run | converges within 1 ppm | 0.63 ppm worst at 10 ppm and 40 ppm offsets | met |
+
+## Release 1.0
+
+Release 1.0 is commit 0d389c1: RTL of commit eb8f548 with `CNU_COUNT` 5, the flow, constraints
+and sign-off configuration of commit 7af18ab, the figures of its sign-off run recorded in
+`runs/signoff.csv` (commit 88cacae), and the view scripts that add the shift-mode models.
+Commits after it change only the docs, the run records and the layout picture.
+
+- Sign-off run: `make signoff` run 24 at commit 7af18ab, `SIGNOFF PASS` with 28 checks and 12 of
+  12 steps of `scripts/signoff.sh` passing (`runs/signoff_run24.txt`, `runs/closure.rst`). It ran
+  in a checkout with no local change. The stages up to the ECO round were not run again in it:
+  make took them from the build folder, since the checksums of their inputs equal those of the
+  commit. No `make signoff` has been run from an empty build folder on this commit (about five
+  hours). CI's clean clone at commit 88cacae built synthesis and global placement from an empty
+  folder, and its netlist and global-placement database came out byte for byte equal to the ones
+  that run 24's stages were built on.
+- Release bars: `signoff run signoff/lesath_sync.toml --release` on the same build gave
+  `SIGNOFF PASS` with 29 checks (the 28 above and `record`, every figure within 2% of
+  `runs/signoff.csv`) at commit 88cacae, and again `SIGNOFF PASS` with 29 checks at commit
+  0d389c1, in a clean clone of that commit over the same build folder.
+- Hand-off views: `make views` writes them from the final database into `build/views/`: the GDS
+  (`lesath_sync.gds`, block pins drawn in metal), the abstract (`lesath_sync.lef`), late and
+  early Liberty at SS, TT and FF in func (`lesath_sync_<corner>_late.lib`, `_early.lib`) and in
+  shift (`lesath_sync_<corner>_shift_late.lib`, `_shift_early.lib`), each pair with the mean
+  clock arrival of its corner (`.clocks`), the final netlist (`lesath_sync.v`), SPEF per corner
+  and SDC by mode (`lesath_sync_func.sdc`, `lesath_sync_shift.sdc`). On run 24's final database
+  they were written with the scripts of commit 0d389c1; their checksums are in
+  `runs/views_run24.md5`, and the Liberty check and the stack of five pass on them in both
+  modes. `doc/integration.rst` says how a chip reads them.
 
 ## Status
 
@@ -94,7 +124,7 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   derate option (which this build of the tree builder does not read) and a pass that removes
   the balancing buffers over the latest unbuffered sink (350.7 ps, skew 67.1 ps, on a copy of
   the tree stage, not in the flow). On the extraction of the routed tree the latest sink is
-  344.6 ps, within the limit, with 71.4 ps of skew (runs 17 to 23).
+  344.6 ps, within the limit, with 71.4 ps of skew (runs 17 to 24).
 - The ECO stage repairs the routed database on its extraction in two stages. Threshold swaps
   (`flow/eco.tcl`) take setup, and a round of new cells (`flow/eco_round.tcl`,
   `flow/eco_insert.tcl`, `flow/eco_clock.tcl`) takes clock branches and clock pins, slew and
@@ -103,30 +133,32 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   17's database the swaps took setup from -8.9 ps to +5.5 ps with 99 cells moved to SLVT. The
   round's route held 425 spacing markers in run 20, between the clock tree's double-spacing nets
   (their non-default rule) and the supply rails; with the rules taken off before routing, which
-  sign-off does not apply either, it ended clean in four passes in runs 22 and 23. A pin without
+  sign-off does not apply either, it ended clean in four passes in runs 22 to 24. A pin without
   access point (`DRT-1231`) that stopped earlier tries is cleared by taking its net's wires off
   and routing again. The round's hold repair judges on the resizer's estimates, which put the
   SRAM data pins 10 ps better than the extraction (run 22: -2.3 ps at FF); it now runs its
-  delay-cell pass again on the extraction read anew (run 23: +5.0 ps). Those delay cells were
-  placed at their endpoint instance's origin, 44 to 95 µm from an SRAM's pins, which left three
-  slew pins in run 23; they now go to the pin (not yet run).
+  delay-cell pass again on the extraction read anew (runs 23 and 24: +5.0 ps). Those delay
+  cells were placed at their endpoint instance's origin, 44 to 95 µm from an SRAM's pins, which
+  left three slew pins in run 23; they now go to the pin, 3.3 to 3.6 µm from it, and drive it at
+  106 to 111 ps at SS (run 24).
 - The west port registers sat 34.3 ps after the mean because their two leaves hang 80 µm off
   their level-four buffer. A repeater on that net (run 22) took the leaves' slew from 95 to
   27 ps but the registers only to +31.2 ps, since it adds a stage. The round now feeds the
-  repeater from the parent tree net, so the branch keeps the tree's depth: +15.3 ps in run 23.
+  repeater from the parent tree net, so the branch keeps the tree's depth: +15.3 ps in runs 23 and 24.
 - Sign-off's shift mode times `rst_n` with a zero minimum input delay, while the flow's
   constraints time the reset pins as func does, with no hold check, so hold repair never saw
   `rst_n` to the reset synchronizer (-49.9 ps in run 21). The ECO round times the reset pins for
-  hold as shift does (`unset_path_exceptions -hold`), which met it in runs 22 and 23. Moving
+  hold as shift does (`unset_path_exceptions -hold`), which met it in runs 22 to 24. Moving
   the check into the flow's constraints, where the cut arises, takes the rebuild back to global
   placement and is not yet done.
 - The GDS draws each block pin on its metal as well as on the pin datatype (`flow/pin_metal.py`),
   since the stream put pins on the pin datatype only and the router's access wires end short of
   the die edge, so abutted instances would not have connected. `make lef-gds-check` compares
-  the LEF with the GDS and passes on run 23's GDS; the GDS as streamed fails it on every pin.
+  the LEF with the GDS and passes on run 24's GDS; the GDS as streamed fails it on every pin.
 - The Liberty models are now late and early pairs per corner with derated checks, and pass the
-  Liberty check on run 23's final database (worst 0.8 ps). The stack of five is timed on
-  virtual clocks that follow the models' clock arrival and passes at SS and FF on those models.
+  Liberty check on run 24's final database (worst 0.8 ps), with a second set for scan shift.
+  The stack of five is timed on virtual clocks that follow the models' clock arrival and passes
+  at SS and FF in func and in shift on those models.
 - The closed-loop ripple is closed by typing only pilots within 0.29 of the FFT size for
   tracking, the loop controller's reads for symbols shorter than an update are specified and
   modelled, and a wait-state check on `PRDATA` kills one more mutant.
@@ -135,41 +167,52 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   clone with an empty HOME the landing checks passed 7 of 7 steps in 18 min 50 s at commit
   5f3cfa7 beside the ECO swap stage, in 26 min 31 s at commit f1c340f beside the ECO round's
   detailed route on twelve threads, and in 26 min 21 s at commit 8865ca2 with the machine
-  otherwise idle, and in 25 min 18 s at commit 9b3777f. Later commits change only the docs,
-  the run records and the layout picture.
+  otherwise idle, in 25 min 18 s at commit 9b3777f, in 34 min 44 s at commit 88cacae beside
+  the release run of sign-off and the views, and in 34 min 43 s at commit 0d389c1 beside the
+  second release run. CI's netlist and global-placement database at commit 88cacae were byte
+  for byte those of the build folder.
+  Later commits change only the docs, the run records and the layout picture.
 
-What stays open is listed in `signoff/pending` with its figure: the three slew pins of run 23
-at the SRAM data pins' delay cells, whose fix is committed and not yet run, and the NCP field
-check above five check-node units.
+What stays listed in `signoff/pending`: the NCP field check of the model
+(`tests/model/ncp_field.py`) fails at every `CNU_COUNT` from 6 to 24, since the decode time
+misses 384 / `CNU_COUNT`; only 4 and 5 units meet it, and the design is built at 5. It is the
+project's own row and does not enter the sign-off's verdict.
 
 The project's own checks and where they last ran:
 
 | Check | Result |
 |---|---|
-| Floorplan and scan targets (`make check-floorplan`) | pass on run 23's final database |
-| Clock tree (`make clock-tree`) | pass on run 23's final database: latest 344.6 ps, mean 299.9 ps, skew 71.4 ps, port registers within 21.5 ps of the mean (west +15.3 ps) |
-| Clock insertion fault (`make clock-tree-insertion-fault`) | fails on the planted delay as it must: `FAIL insertion 508.2 ps over 350 ps` on a copy of run 23's final database |
-| Scan flush (`make scan-flush DB=...`) | pass on run 23: 9 of 9 chains |
-| SLVT share (`make slvt-share`) | pass on run 23: 2.74% of 132,675 cells |
-| LEF against GDS (`make lef-gds-check`) | pass on run 23's GDS and abstract; the fault target fails on the moved pin as it must |
-| Liberty models (`make liberty-check`) | pass on run 23's final database: 0 of 470 ports over 10 ps at SS, TT and FF, worst 0.8 ps |
-| Stack of five (`make stack`) | pass on run 23's models: worst hold 24.1 ps at SS and 13.2 ps at FF |
+| Floorplan and scan targets (`make check-floorplan`) | pass on run 24's final database |
+| Clock tree (`make clock-tree`) | pass on run 24's final database: latest 344.6 ps, mean 299.9 ps, skew 71.4 ps, port registers within 21.5 ps of the mean (west +15.3 ps) |
+| Clock insertion fault (`make clock-tree-insertion-fault`) | fails on the planted delay as it must: `FAIL insertion 508.2 ps over 350 ps` on a copy of run 24's final database |
+| Scan flush (`make scan-flush DB=...`) | pass on run 24: 9 of 9 chains |
+| SLVT share (`make slvt-share`) | pass on run 24: 2.74% of 132,678 cells |
+| LEF against GDS (`make lef-gds-check`) | pass on run 24's GDS and abstract; the fault target fails on the moved pin as it must |
+| Liberty models (`make liberty-check`) | pass on run 24's final database: 0 of 470 ports over 10 ps at SS, TT and FF in func, 0 of 472 in shift, worst 0.8 ps |
+| Stack of five (`make stack`) | pass on run 24's models in func and shift: worst hold 24.1 ps at SS and 13.2 ps at FF; worst shift setup 307.5 ps at SS, on the scan enable of channel 4 |
 | Estimate against extraction (`make rc-correlation`) | run on run 17's routed database: the platform's RC overstates the extraction (median net capacitance 1.80 times on the guides, 1.01 times on the routed lengths), so the flow's per-layer RC is unchanged |
-| Four-state reset run (`make -C tests/xcheck xcheck`) | pass (RTL, in run 23's sign-off steps) |
+| Four-state reset run (`make -C tests/xcheck xcheck`) | pass (RTL, in run 24's sign-off steps) |
 
 `make signoff` runs the whole flow, then the full sign-off with `--record` beside the views and
-the own checks, and the scan flush alone at the end. Run 23 (commit 7915bb6) passed its 12 steps
-in 43 minutes after the 7-minute final stage, with the sign-off at `SIGNOFF OPEN`; run 22
-(commit 518ff6d) failed the sign-off on hold at FF and the clock tree check.
+the own checks, and the scan flush alone at the end. Run 24 (commit 7af18ab) passed its 12 steps
+in 44 minutes after the 7-minute final stage, with the sign-off at `SIGNOFF PASS`; run 23
+(commit 7915bb6) ended `SIGNOFF OPEN` on three slew pins, and run 22 (commit 518ff6d) failed
+the sign-off on hold at FF and the clock tree check.
 
 Known weaknesses are listed in the unit chapters and in `doc/verification.rst`. Among them, two
 mutants survive in the all-modules set and three in the control set, and the testbench chapter
 argues why none of them can change an output under the interface's rules; loop updates that
 mix symbols shorter than 2,024 cycles are specified rather than prevented; the SRAM views are
 typical only, so SRAM-dependent timing, power and drop are estimates; the ECO round's repair
-works on the resizer's estimates and needs the extraction read again to see what sign-off sees;
+works on the resizer's estimates and needs the extraction read again to see what sign-off sees
+(only its delay-cell pass does so; slew repair does not, and run 24's worst slew at FF is
+313.2 ps against 320 ps); the reset pins' hold check is kept by the ECO round rather than by the
+flow's constraints, where it was cut;
 the abstract's obstruction covers the pins on every layer, which a chip router reaching the
-column's end pins has not been tried against.
+column's end pins has not been tried against; the scan enable leaves each instance at the far
+end of its repeater chain, 1.42 to 1.50 ns after it enters at SS, so a stack of five meets
+shift setup at the bottom instance by 307.5 ps and a sixth instance would not
+(`doc/integration.rst`).
 
 ## Layout of the repository
 
