@@ -208,11 +208,12 @@ report_worst_slack -min -digits 1
 # reaches the flop, so delay cells go on the trunk behind the port buffer,
 # where they serve every load but the south feedthrough, until the worst
 # hold slack from the port at either corner clears the margin. Hold repair
-# then sees only what is left at single pins.
+# then sees only what is left at single pins. The south feedthrough's tap
+# shares the port's net with the port buffer (flow/global_place.tcl).
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 set enable_buffer {}
 foreach iterm [[[$block findBTerm scan_en_n] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "feedthrough_tap_scan_en_n"} {
     set enable_buffer [$iterm getInst]
   }
 }

@@ -130,6 +130,135 @@ proc eco_repair_slew {margin} {
   repair_design -slew_margin $margin -cap_margin $margin
 }
 
+# slew and capacitance on the extraction
+# repair_design sizes by the resizer's own wire estimates, and run 24 ended at
+# 313.2 ps of slew at FF on the extraction against the 320 ps limit, where the
+# margin asked for 288. This pass reads the pins that the timer reports within
+# the margin of their slew or capacitance limit, with the extraction loaded, at
+# each corner: the driver of each such net moves up one drive strength of its
+# own family and threshold flavour, and a driver with no stronger size, or a
+# net that stays within the margin after a resize, gets a buffer of the
+# strongest kind in front of its loads. Nets changed here are estimated until
+# the round's closing extraction.
+proc eco_margin_pins {kind margin corners} {
+  set pins {}
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_check_types -$kind -scenes $corner -max_count 2000 -digits 3
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+        if {$limit > 0 && $value > $limit * (1.0 - $margin / 100.0)} {
+          dict set pins $pin [expr {max([dict exists $pins $pin] ? [dict get $pins $pin] : 0.0, $value / $limit)}]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc eco_stronger_cell {master} {
+  if {![regexp {^(.*)x([0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_[LRS]L?)$} $master -> family size flavor]} {
+    return {}
+  }
+  set area [get_property [get_lib_cells */$master] area]
+  set best {}
+  foreach cell [get_lib_cells */${family}x*_$flavor] {
+    set name [get_property $cell name]
+    if {[regexp {x[0-9]+p|xp} $name] || $name eq $master} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && ($best eq {} || $cell_area < [lindex $best 1])} {
+      set best [list $name $cell_area]
+    }
+  }
+  return [lindex $best 0]
+}
+
+proc eco_slew_on_extraction {margin corners buffer_cell {rounds 3}} {
+  set block [ord::get_db_block]
+  set report {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [dict merge [eco_margin_pins max_slew $margin $corners] [eco_margin_pins max_capacitance $margin $corners]]
+    set drivers {}
+    foreach name [dict keys $pins] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq {}} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] [get_full_name $net]
+      }
+    }
+    puts "eco slew round $round: [dict size $pins] pins within $margin% of their slew or capacitance limit, [dict size $drivers] drivers"
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set resized 0
+    set buffered 0
+    dict for {driver net} $drivers {
+      set db_pin [sta::sta_to_db_pin [get_pins $driver]]
+      set inst [$db_pin getInst]
+      set master [[$inst getMaster] getName]
+      set stronger [eco_stronger_cell $master]
+      if {$stronger ne {} && ![dict exists $report $driver]} {
+        replace_cell [$inst getName] $stronger
+        dict set report $driver $stronger
+        incr resized
+        continue
+      }
+      set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+      if {$loads eq {}} {
+        continue
+      }
+      set box [$db_pin getBBox]
+      insert_buffer -load_pins $loads -buffer_cell $buffer_cell -buffer_name slew_buffer -net_name slew_buffer_net \
+        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      incr buffered
+    }
+    puts "eco slew round $round: $resized drivers one size up, $buffered nets buffered"
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $::eco_spef
+    }
+  }
+}
+
+# the worst slew and capacitance of each corner on the extraction, with the
+# margin to the pin's limit
+proc eco_report_slew {corners reports} {
+  set file [open $reports/eco_slew.rpt w]
+  foreach corner $corners {
+    foreach kind {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -$kind -scenes $corner -max_count 1 -digits 1
+      set text [sta::redirect_string_end]
+      set found 0
+      foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+          set line [format "%-7s %-15s worst %7.1f limit %7.1f margin %6.1f (%.1f%%) at %s" $corner $kind $value $limit \
+            $slack [expr {100.0 * $slack / $limit}] $pin]
+          puts "eco: $line"
+          puts $file $line
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        close $file
+        error "eco: no $kind figure at $corner in: $text"
+      }
+    }
+  }
+  close $file
+}
+
 # clock leaf split
 # the register, gate and macro clock pins of a clock net whose slew at the
 # given corner is over the limit get a clock buffer at their centre, which

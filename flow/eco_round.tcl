@@ -27,12 +27,6 @@ foreach corner {slow typical fast} {
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 set_propagated_clock [all_clocks]
-# the flow's constraints time the reset pins as func does, bounded to a period
-# with no hold check, while shift mode times them with a zero minimum input
-# delay. Sign-off's shift mode found rst_n to the core reset synchronizer's
-# first stage 49.9 ps short of hold (run 21), so the round times the reset
-# pins for hold as shift does and repairs them with the rest.
-unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
 report_stage before
 
 # cells added on the routed database
@@ -45,6 +39,8 @@ set clock_slew_limit 58.0
 set clock_split_buffer BUFx6f_ASAP7_75t_SL
 set hold_delay_cell HB4xp67_ASAP7_75t_L
 set setup_guard 25.0
+set slew_buffer_cell BUFx12f_ASAP7_75t_L
+set ::eco_spef $spef
 # a tree buffer input over 85 ps at SS (every other one is within 77 ps on run
 # 17's extraction) marks a branch wire long enough to delay its subtree; it
 # gets a repeater of the tree's cell halfway along (flow/eco_clock.tcl).
@@ -52,11 +48,13 @@ set clock_branch_slew_limit 85.0
 set clock_branch_buffer BUFx12f_ASAP7_75t_SL
 set branch_misses [dict size [eco_clock_branch_misses clk slow $clock_branch_slew_limit]]
 set clock_misses [eco_clock_slew_misses typical $clock_slew_limit]
-set slew_misses [llength [slew_violators]]
+set slew_misses [dict size [dict merge [eco_margin_pins max_slew $eco_slew_margin {slow typical fast}] \
+  [eco_margin_pins max_capacitance $eco_slew_margin {slow typical fast}]]]
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
   -slack_max $hold_margin]]
 puts "eco: $branch_misses clock tree nets with a buffer input over $clock_branch_slew_limit ps at SS,\
-  $clock_misses clock pins over $clock_slew_limit ps at TT, $slew_misses slew violators,\
+  $clock_misses clock pins over $clock_slew_limit ps at TT, $slew_misses pins within $eco_slew_margin% of a slew\
+  or capacitance limit,\
   $hold_misses hold endpoints under $hold_margin ps"
 if {$branch_misses + $clock_misses + $slew_misses + $hold_misses > 0} {
   eco_open $spef {slow typical fast}
@@ -74,7 +72,9 @@ if {$branch_misses + $clock_misses + $slew_misses + $hold_misses > 0} {
     read_spef -corner $corner $spef
   }
   eco_hold_delay_cells $hold_margin $hold_delay_cell $setup_guard
+  eco_slew_on_extraction $eco_slew_margin {slow typical fast} $slew_buffer_cell
   eco_close $threads $reports $spef {slow typical fast}
 }
+eco_report_slew {slow typical fast} $reports
 report_stage after
 write_db $::env(OUTPUT)

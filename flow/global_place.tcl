@@ -21,4 +21,62 @@ source $flow_dir/scan_stitch.tcl
 
 # ports are buffered once the chains exist, so that the scan ports get theirs too.
 buffer_ports
+
+# test feedthroughs
+# scan_en_s and test_mode_s are wired to their north pins in the RTL, so the
+# port buffers left them on their enable's tree: scan_en_s came out at the far
+# end of the scan enable's repeater chain, about 1.45 ns after scan_en_n at SS.
+# Each gets a tap here on the north pin's own net, beside the pin, which drives
+# a net of its own to a buffer beside the south pin. Placement repairs that
+# net into a straight repeater run, and the enable's tree and hold delay cells
+# stay behind the port buffer. Test mode's net is held by case analysis until
+# global routing, which repairs both then.
+proc tap_feedthrough {north south} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set north_bterm [$block findBTerm $north]
+  set south_bterm [$block findBTerm $south]
+  set port_net [$north_bterm getNet]
+  set old_net [$south_bterm getNet]
+  set feed_net [odb::dbNet_create $block feedthrough_$north]
+  # the port buffer on the south pin, if it has one, is kept and moved to the
+  # feedthrough's net; otherwise the pin gets a buffer of its own
+  set out_buffer {}
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal] && [llength [$old_net getITerms]] == 1 && \
+        [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer ne {}} {
+    foreach iterm [$out_buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $feed_net
+      }
+    }
+  } else {
+    $south_bterm disconnect
+    set south_net [odb::dbNet_create $block feedthrough_$south]
+    $south_bterm connect $south_net
+    set out_buffer [odb::dbInst_create $block $master feedthrough_out_$south]
+    [$out_buffer findITerm A] connect $feed_net
+    [$out_buffer findITerm Y] connect $south_net
+  }
+  set tap [odb::dbInst_create $block $master feedthrough_tap_$north]
+  [$tap findITerm A] connect $port_net
+  [$tap findITerm Y] connect $feed_net
+  foreach {inst bterm} [list $tap $north_bterm $out_buffer $south_bterm] {
+    set box [$bterm getBBox]
+    set margin [ord::microns_to_dbu 1.0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "feedthrough $north to $south: tap [$tap getName], south buffer [$out_buffer getName]"
+}
+tap_feedthrough scan_en_n scan_en_s
+tap_feedthrough test_mode_n test_mode_s
 write_db $::env(OUTPUT)

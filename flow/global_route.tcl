@@ -33,6 +33,11 @@ proc inside_core {bterm} {
 # slew limit. It gets its buffer here, and its repair below with the case lifted.
 insert_buffer -net test_mode_n -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name test_mode_buffer \
   -location [inside_core [$block findBTerm test_mode_n]]
+# the buffer takes every load of the port's net, the south feedthrough's tap
+# too, which goes back onto the port's net so that it stays ahead of the tree.
+set tap_input [[$block findInst feedthrough_tap_test_mode_n] findITerm A]
+$tap_input disconnect
+$tap_input connect [[$block findBTerm test_mode_n] getNet]
 
 # feedthrough wires
 # buffer_ports leaves a net that joins an input pin straight to an output pin,

@@ -126,19 +126,31 @@ if {$mode eq "flow"} {
 }
 
 # resets
+# each reset pin reaches the D pin of its synchronizer's first stage, and in
+# test mode also, through the synchronizer's bypass, the reset logic of every
+# register in its domain.
+# - shift holds test mode on, so both routes are timed like any scan input:
+#   490 ps of setup budget, a zero minimum delay and a hold check.
+# - func holds test mode off, where the pins are asynchronous to both clocks
+#   and reach only the first stages, which resolve metastability; they are
+#   bounded to one clk period with no hold check. The zero input delays only
+#   keep the first stages from counting as unconstrained.
+# - the flow times the first stages as func does for setup and as shift does
+#   for hold (a zero minimum delay), so that every stage from placement on
+#   repairs the hold that shift's sign-off checks there. The bypass routes
+#   stay under the flow's case analysis on test mode; shift sign-off times them.
 if {$mode eq "shift"} {
   set_input_delay {*}$core -max 490 [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
   set_input_delay {*}$apb -max 490 [get_ports presetn]
   set_input_delay {*}$apb -min 0 [get_ports presetn]
 } else {
-  # both reset pins are asynchronous and reach only their synchronizer's first
-  # stage, so they are bounded to one clk period with no hold check. The zero
-  # input delays only keep the first stages from counting as unconstrained.
   set_input_delay {*}$core 0 [get_ports rst_n]
   set_input_delay {*}$apb 0 [get_ports presetn]
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
-  set_false_path -hold -from [get_ports {rst_n presetn}]
+  if {$mode eq "func"} {
+    set_false_path -hold -from [get_ports {rst_n presetn}]
+  }
 }
 
 # clock domain crossings
