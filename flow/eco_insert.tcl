@@ -161,7 +161,11 @@ proc eco_stronger_cell {master} {
   if {![regexp {^(.*)x([0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_[LRS]L?)$} $master -> family size flavor]} {
     return {}
   }
-  set area [get_property [get_lib_cells */$master] area]
+  set cells [get_lib_cells -quiet */$master]
+  if {$cells eq {}} {
+    return {}
+  }
+  set area [get_property [lindex $cells 0] area]
   set best {}
   foreach cell [get_lib_cells */${family}x*_$flavor] {
     set name [get_property $cell name]

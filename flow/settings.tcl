@@ -19,7 +19,11 @@ set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set feedthrough_layer M5
 set feedthrough_pitch 0.384
 set feedthrough_start 12.0
-set side_layers {M4 M6}
+# the west and east pins lie on M4 alone: the column stacks the macro every
+# 140.40 um, a whole number of M4 tracks (0.048 um) but not of M6 tracks
+# (0.064 um), so M6 pins of channels 1 to 3 fell off the chip's M6 tracks and
+# the chip-level route trial found no access point on them (DRT-0073).
+set side_layers {M4}
 set clock_pin_pitch 0.96
 
 # power grid

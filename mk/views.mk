@@ -18,7 +18,7 @@ endif
 .PHONY: views liberty-check liberty-check-fault stack stack-fault stack-shift-fault
 
 $(VIEWS)/inputs.md5: $(DB) FORCE
-	$(call checksum,$(DB) scripts/write_views.tcl $(SDC) $(SETTINGS))
+	$(call checksum,$(DB) scripts/write_views.tcl scripts/abstract_pins.py $(SDC) $(SETTINGS))
 
 # the early model, the mean clock arrivals and the parasitics come from the
 # session that writes the late model.
@@ -170,3 +170,42 @@ lef-gds-check-fault: $(VIEWS)/lesath_sync.lef $(VIEWS)/lesath_sync.gds
 	  --report $(LEF_GDS)/fault/lef_gds.rpt
 	grep -E '^FAIL pin rectangle not drawn in metal in the GDS: ts_s\[5\] M5' $(LEF_GDS)/fault/lef_gds.rpt
 	grep -E '^FAIL GDS pin shape on M5 that no LEF pin holds' $(LEF_GDS)/fault/lef_gds.rpt
+
+# checksums of the views with their write dates blanked (scripts/views_md5.py),
+# so that the views of a rebuild compare with a recorded release. make
+# views-compare checks the views against RECORD.
+VIEWS_RECORD := $(VIEWS)/views.md5
+RECORD ?= runs/views.md5
+.PHONY: views-record views-compare views-compare-fault
+
+views-record: views
+	$${PYTHON_EXE:-python3} scripts/views_md5.py --views $(VIEWS) --write $(VIEWS_RECORD) \
+	  --header "written from $(DB)"
+
+views-compare: views
+	$${PYTHON_EXE:-python3} scripts/views_md5.py --views $(VIEWS) --check $(RECORD)
+
+# the comparison must pass on copies of the views whose GDS and SS SPEF carry
+# other write dates, and fail on copies whose SS SPEF has one capacitance
+# doubled, naming that file.
+VIEWS_FAULT := $(BUILD)/views_fault
+
+views-compare-fault: views-record
+	rm -rf $(VIEWS_FAULT)
+	for copy in dated changed; do \
+	  mkdir -p $(VIEWS_FAULT)/$$copy; \
+	  for view in $(VIEWS)/lesath_sync*; do ln -s $(abspath $(VIEWS))/$$(basename $$view) $(VIEWS_FAULT)/$$copy/; done; \
+	  rm $(VIEWS_FAULT)/$$copy/lesath_sync_SS.spef; \
+	done
+	rm $(VIEWS_FAULT)/dated/lesath_sync.gds
+	$${PYTHON_EXE:-python3} scripts/views_plant.py dates $(VIEWS)/lesath_sync.gds $(VIEWS_FAULT)/dated/lesath_sync.gds
+	$${PYTHON_EXE:-python3} scripts/views_plant.py dates $(VIEWS)/lesath_sync_SS.spef $(VIEWS_FAULT)/dated/lesath_sync_SS.spef
+	$${PYTHON_EXE:-python3} scripts/views_plant.py value $(VIEWS)/lesath_sync_SS.spef $(VIEWS_FAULT)/changed/lesath_sync_SS.spef
+	! cmp -s $(VIEWS)/lesath_sync.gds $(VIEWS_FAULT)/dated/lesath_sync.gds
+	! cmp -s $(VIEWS)/lesath_sync_SS.spef $(VIEWS_FAULT)/dated/lesath_sync_SS.spef
+	$${PYTHON_EXE:-python3} scripts/views_md5.py --views $(VIEWS_FAULT)/dated --check $(VIEWS_RECORD)
+	! $${PYTHON_EXE:-python3} scripts/views_md5.py --views $(VIEWS_FAULT)/changed --check $(VIEWS_RECORD) \
+	  > $(VIEWS_FAULT)/changed.log
+	cat $(VIEWS_FAULT)/changed.log
+	grep -E '^FAIL lesath_sync_SS.spef: ' $(VIEWS_FAULT)/changed.log
+	grep -E '1 failures$$' $(VIEWS_FAULT)/changed.log

@@ -61,6 +61,12 @@ model_faults() {
   make liberty-check-fault stack-fault stack-shift-fault DB="$CHECK_DB"
 }
 
+# the chip-level route trial on the placed design's abstract, whose pins and
+# obstructions are laid as the final one's, and its planted off-track pin
+chip_trial() {
+  make chip-trial chip-trial-fault DB="$CHECK_DB"
+}
+
 # sign-off verdicts
 # signoff prints its verdict on the last line and exits 0 on an open item too
 front_end_verdict() {
@@ -86,7 +92,8 @@ placement_lane() {
     step early early &
     { step floorplan_targets floorplan_targets
       step clock_tree_fault clock_tree_fault
-      step model_faults model_faults; } &
+      step model_faults model_faults
+      step chip_trial chip_trial; } &
     wait
   fi
 }
@@ -100,7 +107,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in front_end global_placement early floorplan_targets four_state clock_tree_fault model_faults; do
+for name in front_end global_placement early floorplan_targets four_state clock_tree_fault model_faults chip_trial; do
   echo "=== $name"
   [ -f "$LOGS/$name.log" ] && cat "$LOGS/$name.log"
   result="FAILED (not run)"

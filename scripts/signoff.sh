@@ -8,7 +8,27 @@ LOGS=build/signoff_steps
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
+flow_start=$(date +%s)
 make final || { echo "the flow did not reach the final database"; exit 1; }
+
+# wall time of each flow stage, from the time its product was written; a
+# product older than this run was taken from the cache
+previous=$flow_start
+{
+  echo "flow stages of this run (wall time from the previous stage's end, or from the start for the first)"
+  for stage in synth/lesath_sync.v floorplan/lesath_sync.odb global_place/lesath_sync.odb place/lesath_sync.odb \
+      cts/lesath_sync.odb grt/lesath_sync.odb route/lesath_sync.odb eco_swap/lesath_sync.odb eco/lesath_sync.odb \
+      final/lesath_sync.odb final/lesath_sync.gds; do
+    written=$(stat -c %Y "build/$stage")
+    if [ "$written" -lt "$flow_start" ]; then
+      printf '  %-30s cached\n' "$stage"
+    else
+      printf '  %-30s %6d s\n' "$stage" $((written - previous))
+      previous=$written
+    fi
+  done
+  printf '  %-30s %6d s\n' "make final" $(($(date +%s) - flow_start))
+} | tee "$LOGS/stage_times.txt"
 
 # each step logs to a file of its own and leaves its verdict beside it, since
 # the steps run in parallel lanes
@@ -43,6 +63,10 @@ signoff_lane() {
 
 check_lane() {
   step views views
+  step views_record make views-record
+  step views_compare_fault make views-compare-fault
+  step chip_trial make chip-trial
+  step chip_trial_fault make chip-trial-fault
   step liberty_check make -j 3 liberty-check
   step lef_gds make lef-gds-check
   step lef_gds_fault make lef-gds-check-fault
@@ -64,7 +88,7 @@ step scan_flush make scan-flush DB=$final
 passed=0
 failed=0
 failures=()
-for name in signoff views floorplan_targets clock_tree clock_tree_insertion_fault scan_flush liberty_check lef_gds lef_gds_fault stack slvt_share four_state; do
+for name in signoff views views_record views_compare_fault chip_trial chip_trial_fault floorplan_targets clock_tree clock_tree_insertion_fault scan_flush liberty_check lef_gds lef_gds_fault stack slvt_share four_state; do
   echo "=== $name"
   [ -f "$LOGS/$name.log" ] && cat "$LOGS/$name.log"
   result="FAILED (not run)"

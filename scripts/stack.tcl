@@ -418,6 +418,36 @@ for {set k 1} {$k < $instances} {incr k} {
   }
 }
 
+# scan enable down the column
+# in shift the enable reaches each instance through the feedthroughs of the
+# ones above it. The step in its latest arrival from one instance's
+# scan_en_n to the next is one instance's feedthrough; the setup slack left at
+# the bottom instance, over the worst step, tells how many more instances one
+# shift period would carry.
+if {$mode eq "shift"} {
+  say ""
+  say "scan enable feedthrough per instance"
+  set arrivals {}
+  for {set k 0} {$k < $instances} {incr k} {
+    set pin [get_pins channel$k/scan_en_n]
+    lappend arrivals [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  }
+  set worst_step 0.0
+  for {set k 1} {$k < $instances} {incr k} {
+    set step [expr {[lindex $arrivals $k] - [lindex $arrivals [expr {$k - 1}]]}]
+    set worst_step [expr {max($worst_step, $step)}]
+    say [format "  channel%d to channel%d %7.1f ps" [expr {$k - 1}] $k $step]
+  }
+  set bottom_slack [pin_slack [get_pins channel[expr {$instances - 1}]/scan_en_n] max]
+  if {$bottom_slack eq "none" || $worst_step <= 0} {
+    say "  FAIL no scan enable setup check at the bottom instance or no feedthrough delay"
+    incr failures
+  } else {
+    say [format "  worst step %.1f ps, setup slack at channel%d %.1f ps: one shift period carries %d instances" \
+      $worst_step [expr {$instances - 1}] $bottom_slack [expr {$instances + int(floor($bottom_slack / $worst_step))}]]
+  }
+}
+
 # timestamps
 # the model must show ts_n and id_n only as register inputs on clk and ts_s
 # and id_s only as register outputs on clk, so each instance adds exactly one

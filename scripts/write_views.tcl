@@ -288,8 +288,26 @@ if {"liberty" in $write} {
 }
 
 # abstract and netlist
+# the abstract writer lays one obstruction over the whole outline on every
+# occupied layer, the pins included, which leaves a chip's router no access
+# to them (DRT-0073). That abstract is kept as abstract_bloated.lef, and the
+# hand-off LEF has the obstruction cut back on each signal pin's layer over
+# the pin and a gap on either side of it along its edge (scripts/abstract_pins.py).
+# The gap is the spacing that the layers' tables ask beside a wide shape,
+# 0.072 um on M4 to M6. This machine's detailed router reached M4 and M5 pins
+# under the whole obstruction as well as with the gap (make chip-trial on
+# both), since it does not hold an instance's own obstruction against its
+# pins; the gap is there for a router that does.
+set abstract_pin_cut {M4 0.072 M5 0.072 M6 0.072}
 if {"lef" in $write} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/abstract_bloated.lef
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  set cut {}
+  foreach {layer gap} $abstract_pin_cut {
+    lappend cut $layer=$gap
+  }
+  puts [exec $python [file dirname [info script]]/abstract_pins.py --lef $views/abstract_bloated.lef \
+    --out $views/$design.lef --cut [join $cut ,]]
 }
 if {"verilog" in $write} {
   write_verilog $views/$design.v
