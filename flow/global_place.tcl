@@ -79,4 +79,9 @@ proc tap_feedthrough {north south} {
 }
 tap_feedthrough scan_en_n scan_en_s
 tap_feedthrough test_mode_n test_mode_s
+# hold repair would otherwise put its delay cells on the scan enable port's
+# own net, ahead of the tap, where they delay the feedthrough too (two cells,
+# 169 ps at SS, on the global-route database of the first build with the
+# tap); with the net kept as it is they go behind the port buffer.
+[[[ord::get_db_block] findBTerm scan_en_n] getNet] setDoNotTouch 1
 write_db $::env(OUTPUT)
