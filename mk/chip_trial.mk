@@ -3,26 +3,28 @@
 # connects, the chip's M8 straps over the M7 supply pins, global and detailed
 # routing. It reads only the kit's LEFs and the abstract.
 CHIP_TRIAL := $(BUILD)/chip_trial
+# mk/views.mk, read after this file, writes the abstract here
+CHIP_TRIAL_VIEWS := $(BUILD)/views
 CHIP_TRIAL_THREADS ?= 4
 CHIP_TRIAL_RUN = THREADS=$(CHIP_TRIAL_THREADS) openroad -no_init -no_splash -threads $(CHIP_TRIAL_THREADS) -exit scripts/chip_trial.tcl
 .PHONY: chip-trial chip-trial-fault
 
-chip-trial: $(VIEWS)/lesath_sync.lef
+chip-trial: $(CHIP_TRIAL_VIEWS)/lesath_sync.lef
 	rm -rf $(CHIP_TRIAL)/abstract
 	mkdir -p $(CHIP_TRIAL)
-	LEF=$(VIEWS)/lesath_sync.lef WORK=$(CHIP_TRIAL)/abstract $(CHIP_TRIAL_RUN) 2>&1 | tee $(CHIP_TRIAL)/abstract.log
+	LEF=$(CHIP_TRIAL_VIEWS)/lesath_sync.lef WORK=$(CHIP_TRIAL)/abstract $(CHIP_TRIAL_RUN) 2>&1 | tee $(CHIP_TRIAL)/abstract.log
 
 # the trial must fail on a copy of the hand-off abstract whose pin ddc_i[0]
 # lies half an M4 track (0.024 um) north of where the macro draws it, off the
 # chip's tracks as release 1.0's M6 pins of channels 1 to 3 were, and name it.
-chip-trial-fault: $(VIEWS)/lesath_sync.lef
+chip-trial-fault: $(CHIP_TRIAL_VIEWS)/lesath_sync.lef
 	rm -rf $(CHIP_TRIAL)/fault
 	mkdir -p $(CHIP_TRIAL)/fault
 	awk '/^ *PIN ddc_i\[0\]$$/ { inside = 1 } \
 	  inside && /^ *RECT / && !done { $$3 = sprintf("%.3f", $$3 + 0.024); $$5 = sprintf("%.3f", $$5 + 0.024); \
 	    $$0 = "        " $$0; done = 1 } \
-	  { print }' $(VIEWS)/lesath_sync.lef > $(CHIP_TRIAL)/fault/lesath_sync.lef
-	! cmp -s $(VIEWS)/lesath_sync.lef $(CHIP_TRIAL)/fault/lesath_sync.lef
+	  { print }' $(CHIP_TRIAL_VIEWS)/lesath_sync.lef > $(CHIP_TRIAL)/fault/lesath_sync.lef
+	! cmp -s $(CHIP_TRIAL_VIEWS)/lesath_sync.lef $(CHIP_TRIAL)/fault/lesath_sync.lef
 	! LEF=$(CHIP_TRIAL)/fault/lesath_sync.lef WORK=$(CHIP_TRIAL)/fault $(CHIP_TRIAL_RUN) > $(CHIP_TRIAL)/fault.log 2>&1
 	grep -E '^chip trial: FAIL' $(CHIP_TRIAL)/fault/chip_trial.rpt
 	grep -E 'No access point for ch[0-4]/ddc_i\[0\]' $(CHIP_TRIAL)/fault/chip_trial.rpt
