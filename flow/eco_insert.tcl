@@ -137,8 +137,8 @@ proc eco_repair_slew {margin} {
 # the margin of their slew or capacitance limit, with the extraction loaded, at
 # each corner: the driver of each such net moves up one drive strength of its
 # own family and threshold flavour, and a driver with no stronger size, or a
-# net that stays within the margin after a resize, gets a buffer of the
-# strongest kind in front of its loads. Nets changed here are estimated until
+# net that stays within the margin after a resize, gets a strong buffer beside
+# the driver in front of its loads. Nets changed here are estimated until
 # the round's closing extraction.
 proc eco_margin_pins {kind margin corners} {
   set pins {}
@@ -203,31 +203,39 @@ proc eco_slew_on_extraction {margin corners buffer_cell {rounds 3}} {
     if {[dict size $drivers] == 0} {
       break
     }
+    # resizes first, then the new estimate of the nets they touched, since a
+    # buffer insertion refuses to start on nets left unestimated (EST-0104)
     set resized 0
-    set buffered 0
+    set to_buffer {}
     dict for {driver net} $drivers {
-      set db_pin [sta::sta_to_db_pin [get_pins $driver]]
-      set inst [$db_pin getInst]
-      set master [[$inst getMaster] getName]
-      set stronger [eco_stronger_cell $master]
+      set cell [get_cells -of_objects [get_pins $driver]]
+      set stronger [eco_stronger_cell [get_property $cell ref_name]]
       if {$stronger ne {} && ![dict exists $report $driver]} {
-        replace_cell [$inst getName] $stronger
+        replace_cell $cell $stronger
         dict set report $driver $stronger
         incr resized
-        continue
+      } else {
+        dict set to_buffer $driver $net
       }
+    }
+    if {$resized > 0} {
+      estimate_parasitics -placement
+    }
+    set buffered 0
+    dict for {driver net} $to_buffer {
       set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
       if {$loads eq {}} {
         continue
       }
-      set box [$db_pin getBBox]
+      set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
       insert_buffer -load_pins $loads -buffer_cell $buffer_cell -buffer_name slew_buffer -net_name slew_buffer_net \
         -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
           [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
       incr buffered
     }
     puts "eco slew round $round: $resized drivers one size up, $buffered nets buffered"
-    estimate_parasitics -placement
+    # the resizer estimates the nets it changed; the extraction is read again
+    # over every net that kept its pins, a resized driver's among them
     foreach corner $corners {
       read_spef -corner $corner $::eco_spef
     }
