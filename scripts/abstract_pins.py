@@ -2,9 +2,10 @@
 """Cut the abstract's obstructions back at its signal pins.
 
 write_abstract_lef -bloat_occupied_layers writes one obstruction over the
-whole outline on every occupied layer, the pins included, and a router that
-reaches a pin from outside the macro then finds no access point on it. This
-script rewrites the OBS section so that, on each signal pin's own layer, the
+block's extent on every occupied layer, the pins included, which a router that
+holds a macro's obstruction against that macro's own pins cannot reach. This
+script rewrites the OBS section so that every obstruction ends at the macro's
+outline and, on each signal pin's own layer, the
 obstruction leaves the pin itself free and a gap beside it along the edge that
 it touches: the pin's rectangle is widened by CUT on both sides parallel to
 that edge and subtracted from the obstruction, from the die edge to the pin's
@@ -13,8 +14,8 @@ remains under an obstruction; make lef-gds-check judges that on the GDS.
 
   abstract_pins.py --lef IN --out OUT --cut M4=0.072,M5=0.072,M6=0.072 [--keep PIN]
 
---keep names a pin whose obstruction is left whole (for the route trial's
-fault target). The output says how many pins were freed on each layer.
+--keep names a pin whose obstruction is left whole. The output says how many
+pins were freed on each layer and on how many layers an obstruction was clipped.
 """
 import argparse
 import re
@@ -125,6 +126,18 @@ def main():
     (width, height), pins, obs_start, obs_end = parse_macro(lines)
     obstructions = parse_obs(lines[obs_start:obs_end + 1])
 
+    # the writer bloats the obstructions over the block's extent, which on an
+    # unlegalized database reaches past the die (0.17 um on the global
+    # placement database) and would block a router coming to the pins from
+    # outside; an obstruction ends at the outline
+    outline = kdb.Region(kdb.Box(0, 0, width, height))
+    clipped = []
+    for layer in obstructions:
+        inside = obstructions[layer] & outline
+        if (obstructions[layer] - outline).area() > 0:
+            clipped.append(layer)
+        obstructions[layer] = inside
+
     freed = {}
     for name in args.keep:
         if name not in pins:
@@ -158,7 +171,8 @@ def main():
     with open(args.out, 'w') as handle:
         handle.write('\n'.join(lines))
     summary = ', '.join(f'{layer} {count} pins ({to_microns(cuts[layer])} um)' for layer, count in sorted(freed.items()))
-    print(f'abstract: obstructions cut back at {summary}; {len(args.keep)} pins kept covered')
+    print(f'abstract: obstructions cut back at {summary}; {len(args.keep)} pins kept covered; '
+          f'obstructions clipped to the outline on {len(clipped)} layers')
     return 0
 
 
