@@ -28,3 +28,13 @@ chip-trial-fault: $(CHIP_TRIAL_VIEWS)/lesath_sync.lef
 	! LEF=$(CHIP_TRIAL)/fault/lesath_sync.lef WORK=$(CHIP_TRIAL)/fault $(CHIP_TRIAL_RUN) > $(CHIP_TRIAL)/fault.log 2>&1
 	grep -E '^chip trial: FAIL' $(CHIP_TRIAL)/fault/chip_trial.rpt
 	grep -E 'No access point for ch[0-4]/ddc_i\[0\]' $(CHIP_TRIAL)/fault/chip_trial.rpt
+
+# delay of every feedthrough arc at SS and FF, with the database's extraction
+# when it has one (scripts/feedthrough_delays.tcl)
+FEED_DB ?= $(FINAL_DB)
+.PHONY: feedthrough-delays
+feedthrough-delays: $(FEED_DB)
+	for corner in SS FF; do \
+	  DB=$(FEED_DB) CORNER=$$corner $(if $(wildcard $(basename $(FEED_DB)).spef),SPEF=$(basename $(FEED_DB)).spef) \
+	    $(OPENROAD) scripts/feedthrough_delays.tcl || exit 1; \
+	done
