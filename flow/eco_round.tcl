@@ -3,6 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/eco_insert.tcl
+source $flow_dir/eco_route.tcl
 source $flow_dir/eco_clock.tcl
 set_thread_count $threads
 
