@@ -249,17 +249,24 @@ Pins
      - from 1 µm below the core top at 0.96 µm pitch
    * - West
      - ``ddc_valid``, ``ddc_i``, ``ddc_q``
-     - M4, M6
+     - M4
      - spread over 20% to 60% of the height
    * - East
      - ``ncp_*``, ``plc_*``, ``cell_*``, ``fft_*``, north to south
-     - M4, M6
-     - spread over the core height, layers alternating
+     - M4
+     - spread over the core height
 
 Every north feedthrough pin has its south partner at the same x and on the same layer
 (``scan_si_n[k]`` pairs with ``scan_so_s[k]``), so stacked instances abut without top-level
 routing. The clock and reset pins sit at the northwest corner, where the chip's clock spine
 ends. Signals use M1 to M7 only, since M8 and M9 carry the chip's power.
+
+The west and east pins lie on M4 alone. The column repeats the macro every 140.40 µm, which is
+2,925 M4 tracks of 0.048 µm, so the pins of all five instances lie on the chip's M4 tracks once
+the column's origin does. Release 1.0 put every second west and east pin on M6, whose 0.064 µm
+pitch does not divide 140.40 µm: in channels 1 to 3 those pins fell 0.016 to 0.032 µm off the
+chip's M6 tracks, and the chip-level route trial found no access point on them
+(``doc/integration.rst``).
 
 Power grid
 ----------

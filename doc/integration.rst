@@ -148,7 +148,13 @@ south edge and leaves on the north edge.
 
 The clock and reset pins sit on the west edge at the northwest corner, on M4, where the chip's
 clock spine ends. The DDC inputs are spread over the west edge from 20% to 60% of the height,
-and the FFT, cell, PLC and NCP ports over the whole east edge on M4 and M6.
+and the FFT, cell, PLC and NCP ports over the whole east edge, all on M4. The column repeats the
+macro every 140.40 µm, which is 2,925 M4 tracks of 0.048 µm, so every west and east pin of all
+five instances lies on the chip's M4 tracks once the column's origin does; release 1.0 had every
+second one on M6, whose 0.064 µm pitch does not divide 140.40 µm, and the chip-level route trial
+below found no access point on those pins in channels 1 to 3. The trial places the column's
+origin at (10.368 µm, 4.992 µm), a whole number of the M3, M5 and M7 pitches in x and of the
+M2, M4 and M6 pitches in y.
 
 .. list-table::
    :header-rows: 1
@@ -344,12 +350,21 @@ rectangle on its metal as well (50/0 on M5), so that each feedthrough pin's meta
 edge and meets its partner's in the instance above or below. The pin shape overlaps only its
 own net's access wire, which the router had already kept clear of every other net.
 
-The LEF is written by ``write_abstract_lef -bloat_occupied_layers``: the pins as placed, the M7
-supply pins, and on every occupied layer one obstruction over the whole outline, the pins
-included. The stack joins its feedthrough pins by abutment and needs no route into them. A chip
-router that connects to the pins of the column's end instances and treats an obstruction over
-a pin of the same macro as blocking it would need the obstruction cut back at those pins; that
-case has not been tried.
+The LEF holds the pins as placed, the M7 supply pins and the obstructions. OpenROAD's
+``write_abstract_lef -bloat_occupied_layers`` lays one obstruction over the block's extent on
+every occupied layer, the pins included; ``make views`` keeps that abstract as
+``abstract_bloated.lef`` and rewrites its obstructions with ``scripts/abstract_pins.py``. Each
+obstruction is clipped to the outline, since on an unlegalized database the block's extent
+reaches past the die (0.17 µm on the global placement database, where the route trial then found
+no access point on the edge pins), and on each signal pin's own layer the pin and a gap of
+0.072 µm on either side of it along its edge are taken out of the obstruction, from the die edge
+to the pin's inner end. 0.072 µm is the spacing
+that the M4 to M6 spacing tables ask beside a wide shape. Everything else stays covered, and
+``make lef-gds-check`` judges that every metal shape of the layout still lies under an
+obstruction or a pin. The supply pins stay under the M7 obstruction. On this machine the
+detailed router reached M4 and M5 pins under the whole obstruction as well as with the cut
+(route trial below), since it does not hold a macro's own obstruction against that macro's
+pins; the cut is there for a router that does.
 
 ``make lef-gds-check`` compares the LEF with the GDS: the LEF's size against the die area, no
 layout shape outside it, every LEF pin rectangle drawn in metal, marked on the pin datatype and
@@ -364,6 +379,63 @@ from it and its GDS pass the check: the die area is
 every metal shape of M1 to M7 lies under the obstructions or pins, with nothing above M7. The
 fault target fails on the moved pin. On run 21's GDS the stream before the pins were drawn
 failed on every pin. Sign-off's DRC, LVS and routing checks passed on run 24's GDS and database.
+
+Chip-level route trial
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make chip-trial`` (``scripts/chip_trial.tcl``) routes a small top that reads only what a chip
+team gets: the kit's technology LEF, its three cell LEFs and the macro's abstract. The top holds
+the five instances in ``R0``, abutted north to south as placed above, with the column's origin
+at (10.368 µm, 4.992 µm). Every pin that the chip connects has a top-level port on the die edge
+beside it, on the pin's layer, on the chip's track nearest to the pin and as long as the pin:
+the 234 west and east pins of each instance (clock and reset pins among them), the 141 north
+pins of channel 0 and the 141 south pins of channel 4, 1,452 nets in all. Each south pin of
+channels 0 to 3 shares a net with the north pin below it, 564 nets, which are marked special so
+that the routers leave them. The chip's M8 straps of 1.6 µm run east to west at the y values of
+the power table, and a macro grid joins each to every M7 supply pin of its rail that it crosses.
+Global and detailed routing then run on M2 to M7. The trial passes when every instance has M7 to
+M8 vias on both rails, detailed routing stops on no pin-access error (DRT-0069, DRT-0073,
+DRT-1231) and ends with no violation, every one of the 1,452 nets has wires, and every abutted
+pair touches on its layer with no wire. ``make chip-trial-fault`` moves ``ddc_i[0]`` of a copy of
+the abstract by half an M4 track (0.024 µm) and requires the trial to fail on that pin. Both run
+in ``make signoff`` on the final database, and in CI on the abstract of the global placement
+database, whose pins and obstructions are laid the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Abstract
+     - Outcome
+   * - Release 1.0's pin plan, whole obstruction (written by release 1.0's writer from the
+       floorplan database of commit 2821166, whose pins equal release 1.0's)
+     - fail: pin access stops with DRT-0073 on ``cell_coef_i[0]`` of channels 1, 2 and 3, the
+       first M6 pin of each; no M6 track passes through the 114 M6 pins of channel 2 (DRT-0418)
+       nor through the centre of the 228 of channels 1 and 3 (DRT-0419)
+   * - The same with the obstruction cut back by 0.072 µm
+     - fail, as above
+   * - The same with the M6 pins drawn 0.16 µm tall (a copy of the abstract)
+     - fail: DRT-0073 on ``cell_coef_i[0]`` of channel 0 as well; not pursued
+   * - The same with the west and east pins moved to M4 (a copy of the abstract), whole
+       obstruction
+     - pass: 0 violations, 1,452 nets routed, 564 pairs abutted, 130 vias on each rail of each
+       instance
+   * - The same with the obstruction cut back by 0.072 µm
+     - pass, as above
+   * - The M4 pin plan's abstract of the global placement database (CI dry run at commit
+       f738d7b), cut back but not clipped: the writer's obstruction reached 278.81 µm by
+       140.57 µm, past the die
+     - fail: DRT-0073 on ``apb_paddr_n[0]`` of channel 0 and ``cell_coef_i[0]`` of channels 1
+       to 3
+   * - The same, clipped to the outline (commit ecf0a5e, ``make chip-trial``)
+     - pass: 0 violations, 1,452 nets routed, 564 pairs abutted, 130 vias on each rail of each
+       instance
+   * - The same with ``ddc_i[0]`` moved by 0.024 µm (``make chip-trial-fault``)
+     - fail as required: DRT-0073 on ``ddc_i[0]`` of all four instance classes
+
+The copies in rows 3 to 5 were written from row 1's abstract by a one-off script for these runs
+and are not kept; ``runs/chip_trial_run25.txt`` holds the log excerpts of every row. The trial
+has not yet run on a final database of release 1.1 (run 25 stopped in the ECO round).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -447,6 +519,10 @@ that the register count or a ts hop would move.
 
 Results on the final database
 -----------------------------
+
+These are release 1.0's figures. Release 1.1 (M4 side pins, the taps of ``scan_en_s`` and
+``test_mode_s``, the abstract cut back at the pins) has no final database yet: its first
+``make signoff`` (run 25) stopped in the ECO round (``runs/closure.rst``).
 
 The figures below come from the final database of run 24 (``make signoff`` at commit 7af18ab,
 the release run, ``runs/closure.rst``), with parasitics extracted from its wires, as written by
@@ -594,14 +670,20 @@ modes, since every ``ts`` hop meets setup and hold. The scan chains pass from ea
 the next with 115.7 ps of hold at SS and 55.0 ps at FF.
 
 The scan enable reaches each instance below the top through the ``scan_en_n`` to ``scan_en_s``
-feedthrough of every instance above it, and that arc takes 1.42 to 1.50 ns at SS (late model;
-about 0.94 ns at FF). In the routed block ``scan_en_s`` is driven from the far end of the scan
-enable's distribution, a chain of some forty repeaters that the repair built along the
-high-fanout net, rather than from the pin. The stack of five still meets shift setup at channel 4
-by 307.5 ps at SS with the chip's 490 ps budget, but a stack of six would not, and the chip must
-give the scan enable about 1.6 ns per instance of settling before the first shift edge. Taking
-``scan_en_s`` from a buffer at the pin would cut that to one buffer and the output's wire; it
-changes the flow from placement on and is not done.
+feedthrough of every instance above it. In release 1.0 (the figures above) that arc takes 1.42 to
+1.50 ns at SS (late model; about 0.94 ns at FF), because ``scan_en_s`` is driven from the far
+end of the scan enable's distribution, a chain of some forty repeaters that the repair built
+along the high-fanout net. The stack of five still meets shift setup at channel 4 by 307.5 ps at
+SS with the chip's 490 ps budget, but a stack of six would not. Release 1.1 takes ``scan_en_s``
+and ``test_mode_s`` from a tap on the north pin's own net, beside the pin, which drives its own
+net to a buffer beside the south pin, with the scan enable tree and its hold delay cells behind
+the port buffer. On the global-route database of the first build with the tap (commit 2821166,
+before the port's net was kept from repair), with wires estimated from placement,
+``scripts/feedthrough_delays.tcl`` gave 313.9 ps from
+``scan_en_n`` to ``scan_en_s`` and 143.2 ps from ``test_mode_n`` to ``test_mode_s`` at SS, of the
+former 169 ps in two hold cells that repair had put ahead of the tap and that now go behind the
+port buffer. The stack's per-instance step and the number of instances that one shift period
+carries (``make stack`` prints both) wait for a final database of release 1.1.
 
 On the global-route database of run 14 the stack missed hold at FF by 8.4 ps on channel 0's
 ``scan_si_n[2]``, where the block's own ``func`` timing missed by 21.9 ps because the first

@@ -563,9 +563,26 @@ fault.
      - ``make lef-gds-check-fault`` moves ``ts_s[5]`` one M5 track east in a copy of the LEF
        (``build/lef_gds/fault/``) and requires that pin to be reported as not drawn and its GDS
        shape as missing from the LEF.
+   * - Chip-level route trial
+     - Five abutted instances of the abstract, with a port beside every pin the chip connects
+       and the chip's M8 straps on the M7 supply pins, routed globally and in detail: supply
+       vias in every instance, no pin-access error, no router violation, every net wired, and
+       every abutted feedthrough pair touching with no wire
+     - ``make chip-trial``, on the abstract of the views
+     - ``make chip-trial-fault`` moves ``ddc_i[0]`` half an M4 track north in a copy of the
+       abstract (``build/chip_trial/fault/``) and requires the trial to fail with no access
+       point on that pin.
+   * - Views against a record
+     - Checksums of every view with the GDS record dates and the SPEF and Liberty date fields
+       blanked, against a recorded release
+     - ``make views-record`` writes ``build/views/views.md5``; ``make views-compare
+       RECORD=...`` compares
+     - ``make views-compare-fault`` requires copies of the views whose GDS and SS SPEF carry
+       other dates to pass against the record, and copies whose SS SPEF has one capacitance
+       doubled to fail on that file alone.
 
 Note that the floorplan and clock tree faults pass on any failure of the check, a script error
-included, and do not look for the item that failed. The other five require the failure they
+included, and do not look for the item that failed. The other seven require the failure they
 plant.
 
 Latest results
@@ -622,6 +639,20 @@ own check below ran in its lanes and passed.
        channel 4 read and the channel 4 scan enable.
      - Models of run 24's final database, the shift pair written after the run; the faults on
        those models and in the landing checks, on the global-placement database
+   * - Chip-level route trial
+     - Passes on the abstract of the global placement database with release 1.1's pin plan (0
+       router violations, 1,452 nets routed, 564 abutted pairs with no wire). The fault fails
+       with no access point on the moved ``ddc_i[0]``. Release 1.0's pin plan fails the trial
+       (DRT-0073 on M6 pins off the chip's tracks in channels 1 to 3).
+     - Landing checks at commit ecf0a5e; release 1.0's plan on the floorplan database of commit
+       2821166 (``runs/chip_trial_run25.txt``). Not yet run on a final database.
+   * - Views against a record
+     - Passes on a copy with another SPEF date, fails on the copy with one capacitance doubled,
+       naming that file alone (``runs/views_compare_fault.txt``). The GDS part has been seen only
+       on two small GDS files written a second apart, which compare equal once their dates are
+       blanked.
+     - Views of the global placement database at commit ecf0a5e, by hand; not yet run by
+       ``make signoff`` on final views
 
 Sign-off run
 ~~~~~~~~~~~~

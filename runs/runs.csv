@@ -23,3 +23,4 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 22,closure.rst,eb8f548,5,ECO round and make signoff,132635,276.48 x 138.24,51.9,57.3,5.5,0.0,-2.3,0,0 (route clean in 4 passes; sign-off drc and routing pass),make eco then make signoff at 518ff6d: non-default rules off cleared run 20's 425 markers; sign-off 26 checks pass; hold FF -2.3 ps at 3 SRAM data pins; stale slew row; own clock tree check fails on west port registers +31.2 ps; every other own check passes (Liberty 0 of 470 ports over 10 ps; stack SS and FF; scan flush 9 of 9)
 23,closure.rst,eb8f548,5,ECO round and make signoff,132675,276.48 x 138.24,51.9,57.3,5.5,0.0,5.0,0,0 (route clean in 4 passes; sign-off drc and routing pass),make eco at b51d132 then make signoff at 7915bb6: SIGNOFF OPEN (27 checks pass); setup +5.5 ps and hold +5.0 ps at every corner and mode; open: 3 slew pins (394.9 ps worst) at delay cells placed at an SRAM's origin; own checks 12 of 12 pass incl. clock tree (west port registers +15.3 ps)
 24,closure.rst,eb8f548,5,ECO round and make signoff (release run),132678,276.48 x 138.24,51.9,57.3,5.5,0.0,5.0,0,0 (route clean in 4 passes; sign-off drc and routing pass),make eco at 4fc011d (delay cells at their pins, flow of 9b3777f) then make signoff at 7af18ab: SIGNOFF PASS (28 checks); setup +5.5 ps and hold +5.0 ps at every corner and mode; worst signal slew 299.0 ps at SS and 313.2 ps at FF; own checks 12 of 12 pass; signoff run --release passes at 88cacae and 0d389c1 (29 checks)
+25,closure.rst,eb8f548,5,ECO round (stopped),,276.48 x 138.24,51.9,,4.2,,-2.3,0,354 then 2389 (ECO round route did not converge),"make signoff from an empty build folder, started at 34e88d1 and moved forward to ea939f4: release 1.1 flow (M4 side pins, scan enable and test mode taps, reset hold in the flow constraints, slew on the extraction); synthesis 126,329 cells; detailed route clean in 63 min; swaps +4.2 ps (19 SLVT); the ECO round stopped twice on DRT-1231 at u_classifier/u_equalizer/iq_high[17] SI and its in-session retry did not converge; no final database"

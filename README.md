@@ -15,7 +15,12 @@ the clock tree and repair buffers grey, pins red), from the final database of ru
 `make signoff` run at commit 7af18ab (RTL of commit eb8f548; `make picture PICTURE_DB=...`).
 Run 11's picture is `runs/route_final.png`.
 
-The design is signed off: `make signoff` run 24 at commit 7af18ab ends `SIGNOFF PASS` (28
+Release 1.0 (commit 0d389c1) is the signed-off design. The main branch carries release 1.1's
+flow, constraint and view changes (below), whose first `make signoff` from an empty build folder
+(run 25) stopped in the ECO round, so 1.1 is not yet signed off and every figure in the table
+below is still release 1.0's (run 24) unless it names run 25.
+
+Release 1.0 is signed off: `make signoff` run 24 at commit 7af18ab ends `SIGNOFF PASS` (28
 checks pass, none open), and all 12 steps of `scripts/signoff.sh` pass with it, every own check
 included (clock tree, Liberty models, stack of five, LEF against GDS, scan flush and the rest).
 Every slack item is met at SS, TT and FF in both modes (setup +5.5 ps, hold +5.0 ps), with no
@@ -97,6 +102,34 @@ Commits after it change only the docs, the run records and the layout picture.
   `runs/views_run24.md5`, and the Liberty check and the stack of five pass on them in both
   modes. `doc/integration.rst` says how a chip reads them.
 
+## Release 1.1 (open)
+
+Release 1.1 is to keep the RTL of release 1.0 and change only the flow, the constraints and the
+views, for what a chip team meets at its first top-level route and in scan. None of it is
+signed off yet. Release 1.0 is rebuilt from commit 0d389c1.
+
+| Change against 1.0 | Reason | State (run 25 unless named) |
+|---|---|---|
+| West and east pins on M4 alone (`flow/settings.tcl`) | the chip-level route trial found no access point (DRT-0073) on 1.0's M6 pins in channels 1 to 3, which the 140.40 µm stacking pitch puts 0.016 to 0.032 µm off the chip's 0.064 µm M6 tracks | the trial passes on the abstract of the global placement database (CI dry run, commit ecf0a5e): 0 router violations, 1,452 nets routed, 564 feedthrough pairs abutted with no wire, 130 M7 to M8 vias on each rail of each instance; 1.0's pin plan fails it (`runs/chip_trial_run25.txt`) |
+| Abstract obstructions clipped to the outline and cut back at the signal pins (`scripts/abstract_pins.py`) | a router that holds a macro's obstruction against its own pins could not reach them; on an unlegalized database the writer's obstruction reached 0.17 µm past the die and blocked the trial | in `make views`; `make lef-gds-check` on a final GDS has not run with it |
+| Chip-level route trial `make chip-trial`, fault `chip-trial-fault` | item of the integration chapter | in `make signoff` and CI; the fault fails on its off-track pin |
+| `scan_en_s` and `test_mode_s` tapped at their north pins, the scan enable port's net kept from repair | `scan_en_s` left each instance at the end of a forty-buffer chain, 1.42 to 1.50 ns after `scan_en_n` at SS | on estimates (global route, commit 2821166): 313.9 ps from `scan_en_n` to `scan_en_s` at SS, of it 169 ps in two hold cells that the kept net now moves behind the port buffer; stack figures wait for a final database |
+| Reset pins' hold timed by the flow's constraints from placement on; the ECO round's override removed | the flow cut hold where only func should | two hold cells put ahead of `u_core_reset/meta` by the flow's repair (global route, commit 2821166: +105.6 ps at SS, +35.0 ps at FF on estimates) |
+| ECO round judges slew and capacitance on the extraction and reports each corner's worst | run 24 ended at 313.2 ps at FF against 320 ps, judged on estimates | ran in run 25's round (4 drivers one size up, 4 nets buffered, no pin left within 10%); the round then stopped in routing |
+| View checksums with the dates blanked (`make views-record`, `views-compare`, `views-compare-fault`) | `runs/views_run24.md5` held plain checksums of a GDS and SPEF files that carry their write date | the comparison passes on a copy with another SPEF date and fails on a changed SPEF (`runs/views_compare_fault.txt`, views of the global placement database); no record of 1.1's final views yet |
+| `make signoff` reports each stage's wall time; `make feedthrough-delays` | record of the release run | run 25's stage times are in `runs/closure.rst` |
+
+Run 25, `make signoff` from an empty build folder in a clean clone (started at commit 34e88d1,
+moved forward to ea939f4 before the stages that read each change), reached the ECO round in
+1 h 58 min: synthesis 126,329 cells, placement -27.9 ps on estimates, clock tree -0.5 ps,
+global route -4.1 ps, detailed route clean in 63 min (602.6 mm), threshold swaps +4.2 ps with
+19 cells to SLVT. The ECO round then stopped twice on DRT-1231 at the SI pin of
+`u_classifier/u_equalizer/iq_high[17]$_DFF_P_`, and both retries in the same session started
+from more violations than the first try (845 against 490, and 5,700 against 3,310 once the
+neighbours' nets were rerouted too) and did not converge, so the flow did not reach a final
+database. What stays open for 1.1, with its cause, is listed in `runs/closure.rst` (Next) and
+`signoff/pending`.
+
 ## Status
 
 The RTL, the reference model, the testbench and the constraints are complete at full size, and
@@ -170,13 +203,17 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   otherwise idle, in 25 min 18 s at commit 9b3777f, in 34 min 44 s at commit 88cacae beside
   the release run of sign-off and the views, and in 34 min 43 s at commit 0d389c1 beside the
   second release run. CI's netlist and global-placement database at commit 88cacae were byte
-  for byte those of the build folder.
-  Later commits change only the docs, the run records and the layout picture.
+  for byte those of the build folder. CI now has an eighth step, the chip-level route trial and
+  its fault on the global placement database's abstract; a clean-clone run with an empty HOME
+  passed 8 of 8 in 13 min 5 s at commit ea939f4 (the first, at commit f738d7b, failed the trial
+  on the unclipped obstruction, which led to the clip). Later commits change only the docs, the
+  run records and the pending list.
 
-What stays listed in `signoff/pending`: the NCP field check of the model
+What stays listed in `signoff/pending`: release 1.1's ECO round, which stops in detailed
+routing (`eco_round_route`, above and in `runs/closure.rst`), and the NCP field check of the model
 (`tests/model/ncp_field.py`) fails at every `CNU_COUNT` from 6 to 24, since the decode time
-misses 384 / `CNU_COUNT`; only 4 and 5 units meet it, and the design is built at 5. It is the
-project's own row and does not enter the sign-off's verdict.
+misses 384 / `CNU_COUNT`; only 4 and 5 units meet it, and the design is built at 5. Both are the
+project's own rows and do not enter the sign-off's verdict.
 
 The project's own checks and where they last ran:
 
@@ -203,16 +240,16 @@ Known weaknesses are listed in the unit chapters and in `doc/verification.rst`. 
 mutants survive in the all-modules set and three in the control set, and the testbench chapter
 argues why none of them can change an output under the interface's rules; loop updates that
 mix symbols shorter than 2,024 cycles are specified rather than prevented; the SRAM views are
-typical only, so SRAM-dependent timing, power and drop are estimates; the ECO round's repair
-works on the resizer's estimates and needs the extraction read again to see what sign-off sees
-(only its delay-cell pass does so; slew repair does not, and run 24's worst slew at FF is
-313.2 ps against 320 ps); the reset pins' hold check is kept by the ECO round rather than by the
-flow's constraints, where it was cut;
-the abstract's obstruction covers the pins on every layer, which a chip router reaching the
-column's end pins has not been tried against; the scan enable leaves each instance at the far
-end of its repeater chain, 1.42 to 1.50 ns after it enters at SS, so a stack of five meets
-shift setup at the bottom instance by 307.5 ps and a sixth instance would not
-(`doc/integration.rst`).
+typical only, so SRAM-dependent timing, power and drop are estimates. Release 1.0 (run 24) has
+these weaknesses, which release 1.1's changes address but which no final database of 1.1 has
+yet shown gone: the ECO round's slew repair judged on the resizer's estimates (run 24's worst
+slew at FF is 313.2 ps against 320 ps); the reset pins' hold check kept by the ECO round rather
+than by the flow's constraints; west and east pins on M6 that a chip's router cannot reach in
+channels 1 to 3 of the column (the chip-level route trial fails on them); the scan enable
+leaving each instance at the far end of its repeater chain, 1.42 to 1.50 ns after it enters at
+SS, so a stack of five meets shift setup at the bottom instance by 307.5 ps and a sixth instance
+would not (`doc/integration.rst`). Release 1.1's own open item is its ECO round, which stops on
+DRT-1231 and whose retry in the same session does not converge (`runs/closure.rst`).
 
 ## Layout of the repository
 
@@ -258,7 +295,7 @@ so that results repeat.
 | `make route` | detailed routing with antenna rounds |
 | `make eco` | threshold swaps for setup, then a round of new cells (clock branch repeaters, slew, hold) with incremental routing, on extracted wires at SS, TT and FF |
 | `make final` | fill, final database, netlist, DEF, SPEF and the GDS |
-| `make views` | hand-off views: late and early Liberty at SS, TT and FF, LEF, netlist, SPEF, SDC by mode, GDS |
+| `make views` | hand-off views: late and early Liberty at SS, TT and FF in func and shift, LEF, netlist, SPEF, SDC by mode, GDS |
 | `make signoff` | every result, the full sign-off and the own checks (`scripts/signoff.sh`) |
 | `make check-floorplan` | floorplan and scan targets |
 | `make clock-tree` | insertion delay from the clk pin, skew and port registers at SS |
@@ -266,6 +303,10 @@ so that results repeat.
 | `make scan-flush` | a pattern through all nine scan chains at 100 MHz |
 | `make liberty-check` | Liberty port timing against the database's own STA |
 | `make stack` | five abutted instances timed through the models |
+| `make chip-trial` | chip-level route trial: five abutted instances of the abstract routed to ports on every pin the chip connects, with the chip's M8 straps |
+| `make feedthrough-delays` | the delay of every feedthrough arc at SS and FF (`FEED_DB` names the database) |
+| `make views-record` | checksums of the views with their write dates blanked (`build/views/views.md5`) |
+| `make views-compare RECORD=...` | the views against a recorded release |
 | `make slvt-share` | SLVT share of the placed cells |
 | `make early` | `signoff run --early` on the placed database (`CHECK_DB` names another) |
 | `python3 tests/cases/generate.py` | regenerate the bench vectors |
