@@ -115,7 +115,7 @@ signed off yet. Release 1.0 is rebuilt from commit 0d389c1.
 | Chip-level route trial `make chip-trial`, fault `chip-trial-fault` | item of the integration chapter | in `make signoff` and CI; the fault fails on its off-track pin |
 | `scan_en_s` and `test_mode_s` tapped at their north pins, the scan enable port's net kept from repair | `scan_en_s` left each instance at the end of a forty-buffer chain, 1.42 to 1.50 ns after `scan_en_n` at SS | on estimates (global route, commit 2821166): 313.9 ps from `scan_en_n` to `scan_en_s` at SS, of it 169 ps in two hold cells that the kept net now moves behind the port buffer; stack figures wait for a final database |
 | Reset pins' hold timed by the flow's constraints from placement on; the ECO round's override removed | the flow cut hold where only func should | two hold cells put ahead of `u_core_reset/meta` by the flow's repair (global route, commit 2821166: +105.6 ps at SS, +35.0 ps at FF on estimates) |
-| ECO round judges slew and capacitance on the extraction and reports each corner's worst | run 24 ended at 313.2 ps at FF against 320 ps, judged on estimates | ran in run 25's round (4 drivers one size up, 4 nets buffered, no pin left within 10%); the round then stopped in routing |
+| ECO round judges slew and capacitance on the extraction and reports each corner's worst | run 24 ended at 313.2 ps at FF against 320 ps, judged on estimates | ran in run 25's round: 140 pins within 10% of a limit on 4 nets, whose drivers went one size up and then got a buffer each, after which no pin was within 10% on the extraction read again (new nets on estimates); the round stopped in routing before its own extraction |
 | View checksums with the dates blanked (`make views-record`, `views-compare`, `views-compare-fault`) | `runs/views_run24.md5` held plain checksums of a GDS and SPEF files that carry their write date | the comparison passes on a copy with another SPEF date and fails on a changed SPEF (`runs/views_compare_fault.txt`, views of the global placement database); no record of 1.1's final views yet |
 | `make signoff` reports each stage's wall time; `make feedthrough-delays` | record of the release run | run 25's stage times are in `runs/closure.rst` |
 
@@ -127,8 +127,11 @@ global route -4.1 ps, detailed route clean in 63 min (602.6 mm), threshold swaps
 `u_classifier/u_equalizer/iq_high[17]$_DFF_P_`, and both retries in the same session started
 from more violations than the first try (845 against 490, and 5,700 against 3,310 once the
 neighbours' nets were rerouted too) and did not converge, so the flow did not reach a final
-database. What stays open for 1.1, with its cause, is listed in `runs/closure.rst` (Next) and
-`signoff/pending`.
+database. A replica of the round's database, routed in fresh sessions, stopped on the same pin
+and then routed clean in four passes once that pin's net was taken off the database as it was
+before the route (`scripts/eco_replica.tcl`, `scripts/eco_route_fresh.tcl`): the round's retry
+has to start in a session of its own. What stays open for 1.1, with its cause, is listed in
+`runs/closure.rst` (Next) and `signoff/pending`.
 
 ## Status
 
