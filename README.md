@@ -114,13 +114,14 @@ signed off yet. Release 1.0 is rebuilt from commit 0d389c1.
 | Abstract obstructions clipped to the outline and cut back at the signal pins (`scripts/abstract_pins.py`) | a router that holds a macro's obstruction against its own pins could not reach them; on an unlegalized database the writer's obstruction reached 0.17 µm past the die and blocked the trial | in `make views`; `make lef-gds-check` on a final GDS has not run with it |
 | Chip-level route trial `make chip-trial`, fault `chip-trial-fault` | item of the integration chapter | in `make signoff` and CI; the fault fails on its off-track pin |
 | `scan_en_s` and `test_mode_s` tapped at their north pins, the scan enable port's net kept from repair | `scan_en_s` left each instance at the end of a forty-buffer chain, 1.42 to 1.50 ns after `scan_en_n` at SS | on estimates (global route, commit 2821166): 313.9 ps from `scan_en_n` to `scan_en_s` at SS, of it 169 ps in two hold cells that the kept net now moves behind the port buffer; stack figures wait for a final database |
-| Reset pins' hold timed by the flow's constraints from placement on; the ECO round's override removed | the flow cut hold where only func should | two hold cells put ahead of `u_core_reset/meta` by the flow's repair (global route, commit 2821166: +105.6 ps at SS, +35.0 ps at FF on estimates) |
+| Reset pins' hold timed by the flow's constraints from placement on; the ECO round's override removed | the flow's constraints cut the reset pins' hold as func does, so no stage before the ECO round repaired the hold that shift's sign-off checks (run 21: -49.9 ps) | two hold cells put ahead of `u_core_reset/meta` by the flow's repair (global route, commit 2821166: +105.6 ps at SS, +35.0 ps at FF on estimates) |
 | ECO round judges slew and capacitance on the extraction and reports each corner's worst | run 24 ended at 313.2 ps at FF against 320 ps, judged on estimates | ran in run 25's round: 140 pins within 10% of a limit on 4 nets, whose drivers went one size up and then got a buffer each, after which no pin was within 10% on the extraction read again (new nets on estimates); the round stopped in routing before its own extraction |
 | View checksums with the dates blanked (`make views-record`, `views-compare`, `views-compare-fault`) | `runs/views_run24.md5` held plain checksums of a GDS and SPEF files that carry their write date | the comparison passes on a copy with another SPEF date and fails on a changed SPEF (`runs/views_compare_fault.txt`, views of the global placement database); no record of 1.1's final views yet |
 | `make signoff` reports each stage's wall time; `make feedthrough-delays` | record of the release run | run 25's stage times are in `runs/closure.rst` |
 
 Run 25, `make signoff` from an empty build folder in a clean clone (started at commit 34e88d1,
-moved forward to ea939f4 before the stages that read each change), reached the ECO round in
+moved forward to 12bf97d before the stages that read each change, and started again at ea939f4
+over the same build folder for a second ECO round), reached the ECO round in
 1 h 58 min: synthesis 126,329 cells, placement -27.9 ps on estimates, clock tree -0.5 ps,
 global route -4.1 ps, detailed route clean in 63 min (602.6 mm), threshold swaps +4.2 ps with
 19 cells to SLVT. The ECO round then stopped twice on DRT-1231 at the SI pin of
@@ -208,9 +209,9 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   second release run. CI's netlist and global-placement database at commit 88cacae were byte
   for byte those of the build folder. CI now has an eighth step, the chip-level route trial and
   its fault on the global placement database's abstract; a clean-clone run with an empty HOME
-  passed 8 of 8 in 13 min 5 s at commit ea939f4 (the first, at commit f738d7b, failed the trial
-  on the unclipped obstruction, which led to the clip). Later commits change only the docs, the
-  run records and the pending list.
+  passed 8 of 8 in 13 min 5 s at commit ea939f4 and in 13 min 7 s at commit 3a03c74 (the first,
+  at commit f738d7b, failed the trial on the unclipped obstruction, which led to the clip). Later
+  commits change only the docs.
 
 What stays listed in `signoff/pending`: release 1.1's ECO round, which stops in detailed
 routing (`eco_round_route`, above and in `runs/closure.rst`), and the NCP field check of the model
