@@ -128,10 +128,11 @@ $(ECO_SWAP_DB): $(BUILD)/eco_swap/inputs.md5
 	THREADS=$(ROUTE_THREADS) INPUT=$(ROUTED_DB) OUTPUT=$@ openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/eco_swap/eco.log
 
 $(BUILD)/eco/inputs.md5: $(ECO_SWAP_DB) FORCE
-	$(call checksum,$(ECO_SWAP_DB) flow/eco_round.tcl flow/eco_insert.tcl flow/eco_route.tcl flow/eco_clock.tcl $(BACKEND) $(SDC))
+	$(call checksum,$(ECO_SWAP_DB) flow/eco_stage.sh flow/eco_round.tcl flow/eco_finish.tcl flow/eco_insert.tcl flow/eco_clock.tcl $(BACKEND) $(SDC))
 
+# the round's edits and its route sessions (logs eco.log and eco_route_N.log)
 $(ECO_DB): $(BUILD)/eco/inputs.md5
-	THREADS=$(ROUTE_THREADS) INPUT=$(ECO_SWAP_DB) OUTPUT=$@ openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_round.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+	THREADS=$(ROUTE_THREADS) INPUT=$(ECO_SWAP_DB) OUTPUT=$@ bash flow/eco_stage.sh
 
 eco: $(ECO_DB)
 

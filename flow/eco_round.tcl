@@ -3,9 +3,11 @@ source $flow_dir/settings.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/eco_insert.tcl
-source $flow_dir/eco_route.tcl
 source $flow_dir/eco_clock.tcl
 set_thread_count $threads
+# INPUT      swapped database, its extraction beside it
+# OUTPUT     the stage's database, written here when the round has nothing to do
+# PRE_ROUTE  the round's database before detailed routing, written when it has
 
 read_db $::env(INPUT)
 read_corners {slow SS typical TT fast FF}
@@ -74,8 +76,13 @@ if {$branch_misses + $clock_misses + $slew_misses + $hold_misses > 0} {
   }
   eco_hold_delay_cells $hold_margin $hold_delay_cell $setup_guard
   eco_slew_on_extraction $eco_slew_margin {slow typical fast} $slew_buffer_cell
-  eco_close $threads $reports $spef {slow typical fast}
+  # the round's routing, refill, extraction and closing reports run in
+  # sessions of their own (flow/eco_finish.tcl) from this database
+  eco_prepare_route $reports
+  write_db $::env(PRE_ROUTE)
+  puts "eco: pre-route database written to $::env(PRE_ROUTE)"
+} else {
+  eco_report_slew {slow typical fast} $reports
+  report_stage after
+  write_db $::env(OUTPUT)
 }
-eco_report_slew {slow typical fast} $reports
-report_stage after
-write_db $::env(OUTPUT)
