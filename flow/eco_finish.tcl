@@ -88,12 +88,17 @@ check_placement -verbose
 eco_check_routing $violations
 
 # extraction and the closing reports
+# the constraints read the tree's arrivals when they are read (the port
+# budgets' mean arrivals, the APB arcs' reference register), so the extraction
+# is read first, as in the round's session and in sign-off. Read the other way
+# round (the first version of this script), the APB feedthrough arcs showed
+# -62.3 ps at SS on run 25's routed round.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+eco_extract $spef {slow typical fast}
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 set_propagated_clock [all_clocks]
-eco_extract $spef {slow typical fast}
 eco_report_slew {slow typical fast} $reports
 report_stage after
 write_db $::env(OUTPUT)
