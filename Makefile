@@ -130,7 +130,7 @@ $(ECO_SWAP_DB): $(BUILD)/eco_swap/inputs.md5
 $(BUILD)/eco/inputs.md5: $(ECO_SWAP_DB) FORCE
 	$(call checksum,$(ECO_SWAP_DB) flow/eco_stage.sh flow/eco_round.tcl flow/eco_finish.tcl flow/eco_insert.tcl flow/eco_clock.tcl $(BACKEND) $(SDC))
 
-# the round's edits and its route sessions (logs eco.log and eco_route_N.log)
+# the rounds of edits and their route sessions (logs roundN/eco.log and roundN/eco_route_M.log)
 $(ECO_DB): $(BUILD)/eco/inputs.md5
 	THREADS=$(ROUTE_THREADS) INPUT=$(ECO_SWAP_DB) OUTPUT=$@ bash flow/eco_stage.sh
 

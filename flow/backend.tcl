@@ -21,7 +21,10 @@ set antenna_rounds 3
 
 # repair on extracted wires
 set eco_slew_margin 10
-set eco_setup_margin 3
+# the threshold swaps take every path under this setup slack at SS. With 3 ps,
+# run 25's swaps stopped at +4.2 ps and sign-off read +4.7 ps after the round,
+# against release 1.0's +5.5 ps; 7 ps leaves the round's small moves room.
+set eco_setup_margin 7
 
 # finishing
 # the filler placer matches each gap to its neighbours' threshold implant, so

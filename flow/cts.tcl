@@ -139,52 +139,144 @@ write_db [file dirname $::env(OUTPUT)]/built.odb
 
 # skew trim
 # the tree builder leaves the leaves of some gated branches well ahead of the
-# rest at SS. Each leaf whose latest sink is more than the trim goal ahead of
-# the latest sink in clk gets one buffer for each trim step it lies further
-# ahead, up to four. The buffers go ahead of the leaf's driver, which keeps
-# driving its registers, so the trim adds delay without weakening the slew
-# at the clock pins.
+# rest at SS. Each leaf (a net that drives registers or SRAM clock pins) whose
+# subtree's latest sink is more than the trim goal ahead of the latest sink in
+# clk gets one buffer for each trim step it lies further ahead, up to four. The
+# buffers go ahead of the leaf's driver, which keeps driving its registers, so
+# the trim adds delay without weakening the slew at the clock pins.
+# The nets are visited from the root down, and a net counts the steps already
+# put ahead of the nets above it. Up to release 1.1 each leaf was judged on its
+# own registers alone, so a net that drives registers and further leaf buffers
+# was trimmed for its early registers on top of its trimmed leaves: run 25's
+# tree stacked seven buffers ahead of u_pilot/u_product/qq_pair[21], whose clock
+# pin ended at 393.8 ps of insertion and 120.2 ps of skew on the extraction.
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set leaves {}
+set arrivals {}
 foreach pin [concat [all_registers -clock clk -rise_clock clk -clock_pins] [get_pins -hierarchical */u_macro/clk]] {
-  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
-set latest 0.0
-dict for {net times} $leaves {
-  set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
-}
-set trimmed 0
-dict for {net times} $leaves {
-  set ahead [expr {$latest - $skew_trim_goal - [tcl::mathfunc::max {*}$times]}]
-  if {$ahead <= 0} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-  set input_pin {}
-  if {[llength $driver] == 1} {
-    set cell [get_full_name [get_cells -of_objects $driver]]
-    foreach name {A CLK} {
-      set input_pin [get_pins -quiet $cell/$name]
-      if {$input_pin ne {}} {
-        break
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+# the tree from the clk port: each net's sinks (register and SRAM clock pins),
+# the nets below it (through buffers, inverters and clock gates), the latest
+# sink of its subtree
+set tree {}
+proc trim_walk {net} {
+  global tree arrivals
+  set name [get_full_name $net]
+  dict set tree $name {}
+  set latest_below {}
+  set children {}
+  set sinks 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set pin_name [get_full_name $pin]
+    if {[dict exists $arrivals $pin_name]} {
+      incr sinks
+      set time [dict get $arrivals $pin_name]
+      if {$latest_below eq {} || $time > $latest_below} {
+        set latest_below $time
+      }
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set child [get_nets -quiet -of_objects $out]
+      if {$child eq {} || [dict exists $tree [get_full_name $child]]} {
+        continue
+      }
+      trim_walk $child
+      lappend children [get_full_name $child]
+      set below [lindex [dict get $tree [get_full_name $child]] 2]
+      if {$below ne {} && ($latest_below eq {} || $below > $latest_below)} {
+        set latest_below $below
       }
     }
   }
-  if {$input_pin eq {}} {
-    puts "skew trim: leaf $net has no buffer or gate driver, left as it is"
+  dict set tree $name [list $sinks $children $latest_below]
+}
+set root [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
+trim_walk $root
+
+set trimmed 0
+set trim_buffers 0
+set net_added {}
+set pending [list [list [get_full_name $root] 0.0]]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net added
+  set pending [lrange $pending 1 end]
+  lassign [dict get $tree $net] sinks children latest_below
+  if {$latest_below eq {}} {
     continue
   }
-  set steps [expr {min($skew_trim_steps, int(ceil($ahead / $skew_trim_step)))}]
-  for {set step 0} {$step < $steps} {incr step} {
-    insert_buffer -net [get_full_name [get_nets -of_objects $input_pin]] -load_pins $input_pin \
-      -buffer_cell $skew_trim_buffer -buffer_name skew_trim
+  set ahead [expr {$latest - $skew_trim_goal - $latest_below - $added}]
+  if {$sinks > 0 && $ahead > 0} {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    set input_pin {}
+    if {[llength $driver] == 1} {
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      foreach name {A CLK} {
+        set input_pin [get_pins -quiet $cell/$name]
+        if {$input_pin ne {}} {
+          break
+        }
+      }
+    }
+    if {$input_pin eq {}} {
+      puts "skew trim: leaf $net has no buffer or gate driver, left as it is"
+    } else {
+      set steps [expr {min($skew_trim_steps, int(ceil($ahead / $skew_trim_step)))}]
+      for {set step 0} {$step < $steps} {incr step} {
+        insert_buffer -net [get_full_name [get_nets -of_objects $input_pin]] -load_pins $input_pin \
+          -buffer_cell $skew_trim_buffer -buffer_name skew_trim
+      }
+      set added [expr {$added + $steps * $skew_trim_step}]
+      incr trimmed
+      incr trim_buffers $steps
+    }
   }
-  incr trimmed
+  dict set net_added $net $added
+  foreach child $children {
+    lappend pending [list $child $added]
+  }
 }
-puts [format "skew trim: %d leaves more than %.0f ps ahead of %.1f ps" $trimmed $skew_trim_goal $latest]
+
+# a register well ahead of the rest of its own leaf (run 25: the register
+# file's data registers, 36 ps ahead of their leaf's latest on estimates and
+# 48 ps ahead of the mean on the final extraction) gets trim buffers of its
+# own in front of its clock pin, once it lies more than one trim step beyond
+# the goal after its leaf's trim.
+set sink_trims 0
+dict for {net entry} $tree {
+  lassign $entry sinks
+  if {$sinks == 0 || ![dict exists $net_added $net]} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $arrivals $pin_name]} {
+      continue
+    }
+    set ahead [expr {$latest - $skew_trim_goal - $skew_trim_step - [dict get $arrivals $pin_name] - [dict get $net_added $net]}]
+    if {$ahead <= 0} {
+      continue
+    }
+    set steps [expr {min($skew_trim_steps, int(ceil($ahead / $skew_trim_step)))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -buffer_cell $skew_trim_buffer -buffer_name skew_trim
+    }
+    incr sink_trims
+    incr trim_buffers $steps
+  }
+}
+puts [format "skew trim: %d leaves and %d registers more than %.0f ps ahead of %.1f ps, %d buffers" $trimmed \
+  $sink_trims $skew_trim_goal $latest $trim_buffers]
 
 # timing after the tree
 # the constraints are read again with the tree built, so that the port budgets

@@ -89,13 +89,24 @@ proc eco_hold_delay_cells {margin delay_cell setup_guard {rounds 4}} {
     }
     set added 0
     dict for {name pin} $endpoints {
-      if {[get_property $pin direction] ne "input"} {
+      set port [expr {[get_property $pin direction] eq "output" && [get_ports -quiet $name] ne {}}]
+      if {!$port && [get_property $pin direction] ne "input"} {
         continue
       }
       set setup [eco_worst_slack $pin max]
       if {$setup ne {} && $setup < $setup_guard} {
         puts "eco hold: $name left at $setup ps of setup slack"
         continue
+      }
+      # an output port's delay cell goes in front of the buffer that drives
+      # it alone (run 26: scan_en_s, whose feedthrough is now short, ended
+      # 0.5 ps under its hold at FF in shift, since ports were skipped here)
+      if {$port} {
+        set pin [eco_port_buffer_input $name]
+        if {$pin eq {}} {
+          puts "eco hold: $name has no buffer of its own in front of it"
+          continue
+        }
       }
       # the cell goes to the pin itself, not to its instance's origin, which
       # for an SRAM lies up to 67 um from its data pins (run 23: 3 delay cells
@@ -112,6 +123,35 @@ proc eco_hold_delay_cells {margin delay_cell setup_guard {rounds 4}} {
       break
     }
   }
+}
+
+# the input pin of the one-input cell that drives an output port and nothing
+# else, or nothing
+proc eco_port_buffer_input {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1 || [llength [[$bterm getNet] getBTerms]] != 1} {
+    return {}
+  }
+  set driver [lindex $iterms 0]
+  if {![$driver isOutputSignal]} {
+    return {}
+  }
+  set inputs {}
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1} {
+    return {}
+  }
+  set iterm [lindex $inputs 0]
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 proc eco_worst_slack {pin side} {

@@ -5,7 +5,7 @@ source $flow_dir/libraries.tcl
 source $flow_dir/eco_insert.tcl
 source $flow_dir/eco_clock.tcl
 set_thread_count $threads
-# INPUT      swapped database, its extraction beside it
+# INPUT      swapped database, or the previous round's, its extraction beside it
 # OUTPUT     the stage's database, written here when the round has nothing to do
 # PRE_ROUTE  the round's database before detailed routing, written when it has
 

@@ -14,11 +14,14 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(foreach model,late early,$(VIEW
 ifeq ($(DB),$(BUILD)/final/lesath_sync.odb)
 VIEW_FILES += $(VIEWS)/lesath_sync.gds
 endif
+# the layout whose metal the abstract keeps covered beside its pins: the GDS
+# streamed beside the database, which only the final database has
+LAYOUT_GDS := $(if $(filter $(BUILD)/final/lesath_sync.odb,$(DB)),$(BUILD)/final/lesath_sync.gds)
 
 .PHONY: views liberty-check liberty-check-fault stack stack-fault stack-shift-fault
 
-$(VIEWS)/inputs.md5: $(DB) FORCE
-	$(call checksum,$(DB) scripts/write_views.tcl scripts/abstract_pins.py $(SDC) $(SETTINGS))
+$(VIEWS)/inputs.md5: $(DB) $(LAYOUT_GDS) FORCE
+	$(call checksum,$(DB) $(LAYOUT_GDS) scripts/write_views.tcl scripts/abstract_pins.py $(SDC) $(SETTINGS))
 
 # the early model, the mean clock arrivals and the parasitics come from the
 # session that writes the late model.
@@ -37,7 +40,7 @@ $(VIEWS)/lesath_sync_%_shift_late.lib: $(VIEWS)/inputs.md5
 $(VIEWS)/lesath_sync_%_shift_early.lib $(VIEWS)/lesath_sync_%_shift.clocks: $(VIEWS)/lesath_sync_%_shift_late.lib ;
 
 $(VIEWS)/lesath_sync_func.sdc: $(VIEWS)/inputs.md5
-	env -u TIMING_VIEW DB=$(DB) VIEWS=$(VIEWS) CORNER=SS WRITE="sdc lef verilog" SIGNOFF_MODE=func \
+	env -u TIMING_VIEW DB=$(DB) LAYOUT_GDS=$(LAYOUT_GDS) VIEWS=$(VIEWS) CORNER=SS WRITE="sdc lef verilog" SIGNOFF_MODE=func \
 	  $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/func.log
 
 $(VIEWS)/lesath_sync.lef $(VIEWS)/lesath_sync.v: $(VIEWS)/lesath_sync_func.sdc ;

@@ -9,10 +9,12 @@ outline and, on each signal pin's own layer, the
 obstruction leaves the pin itself free and a gap beside it along the edge that
 it touches: the pin's rectangle is widened by CUT on both sides parallel to
 that edge and subtracted from the obstruction, from the die edge to the pin's
-inner end. Everything else stays covered, so every internal metal shape
-remains under an obstruction; make lef-gds-check judges that on the GDS.
+inner end. Everything else stays covered, and so does every metal shape of
+the layout (--gds, metal on layer n/0 of the platform's map for Mn) that lies in
+such a gap: run 26's abstract left a wire on the track beside an M5 pin free,
+which make lef-gds-check found. make lef-gds-check judges the result on the GDS.
 
-  abstract_pins.py --lef IN --out OUT --cut M4=0.072,M5=0.072,M6=0.072 [--keep PIN]
+  abstract_pins.py --lef IN [--gds LAYOUT] --out OUT --cut M4=0.072,M5=0.072,M6=0.072 [--keep PIN]
 
 --keep names a pin whose obstruction is left whole. The output says how many
 pins were freed on each layer and on how many layers an obstruction was clipped.
@@ -111,6 +113,7 @@ def cut_box(box, width, height, cut):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('--lef', required=True)
+    parser.add_argument('--gds', help='the layout whose metal stays covered (none before routing)')
     parser.add_argument('--out', required=True)
     parser.add_argument('--cut', required=True, help='LAYER=MICRONS,...')
     parser.add_argument('--keep', action='append', default=[])
@@ -138,7 +141,25 @@ def main():
             clipped.append(layer)
         obstructions[layer] = inside
 
+    # metal of the layout, read where the gaps lie
+    layout = kdb.Layout()
+    if args.gds:
+        layout.read(args.gds)
+    scale = layout.dbu * SCALE
+
+    def layout_metal(layer, box):
+        if not args.gds:
+            return kdb.Region()
+        top = layout.top_cell()
+        index = layout.find_layer(int(layer[1:]) * 10, 0)
+        if index is None:
+            raise ValueError(f'{args.gds}: no metal layer {int(layer[1:]) * 10}/0 for {layer}')
+        search = kdb.Box(int(box.left / scale), int(box.bottom / scale), int(box.right / scale), int(box.top / scale))
+        region = kdb.Region(top.begin_shapes_rec_touching(index, search))
+        return region.transformed(kdb.ICplxTrans(scale)) & kdb.Region(box)
+
     freed = {}
+    covered = 0
     for name in args.keep:
         if name not in pins:
             raise ValueError(f'--keep {name}: no such pin')
@@ -153,6 +174,10 @@ def main():
                 raise ValueError(f'pin {name} touches no edge of the macro')
             if layer in obstructions:
                 obstructions[layer] -= kdb.Region(cut)
+                metal = layout_metal(layer, cut) - kdb.Region(box)
+                if not metal.is_empty():
+                    obstructions[layer] += metal
+                    covered += 1
             freed[layer] = freed.get(layer, 0) + 1
 
     indent = re.match(r'\s*', lines[obs_start]).group(0)
@@ -172,7 +197,8 @@ def main():
         handle.write('\n'.join(lines))
     summary = ', '.join(f'{layer} {count} pins ({to_microns(cuts[layer])} um)' for layer, count in sorted(freed.items()))
     print(f'abstract: obstructions cut back at {summary}; {len(args.keep)} pins kept covered; '
-          f'obstructions clipped to the outline on {len(clipped)} layers')
+          f'obstructions clipped to the outline on {len(clipped)} layers; '
+          f'layout metal kept covered in the gaps of {covered} pins')
     return 0
 
 

@@ -306,8 +306,16 @@ if {"lef" in $write} {
   foreach {layer gap} $abstract_pin_cut {
     lappend cut $layer=$gap
   }
+  # the layout's metal stays covered in the gaps; a database without a
+  # streamed layout (one before routing) has no routed metal to cover there
+  set layout {}
+  if {[info exists ::env(LAYOUT_GDS)] && $::env(LAYOUT_GDS) ne {}} {
+    set layout [list --gds $::env(LAYOUT_GDS)]
+  } else {
+    puts "abstract: no layout given, the gaps are cut without looking at metal (database before routing)"
+  }
   puts [exec $python [file dirname [info script]]/abstract_pins.py --lef $views/abstract_bloated.lef \
-    --out $views/$design.lef --cut [join $cut ,]]
+    {*}$layout --out $views/$design.lef --cut [join $cut ,]]
 }
 if {"verilog" in $write} {
   write_verilog $views/$design.v
