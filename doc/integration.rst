@@ -359,9 +359,13 @@ reaches past the die (0.17 µm on the global placement database, where the route
 no access point on the edge pins), and on each signal pin's own layer the pin and a gap of
 0.072 µm on either side of it along its edge are taken out of the obstruction, from the die edge
 to the pin's inner end. 0.072 µm is the spacing
-that the M4 to M6 spacing tables ask beside a wide shape. Everything else stays covered, and
-``make lef-gds-check`` judges that every metal shape of the layout still lies under an
-obstruction or a pin. The supply pins stay under the M7 obstruction. On this machine the
+that the M4 to M6 spacing tables ask beside a wide shape. Everything else stays covered, and so
+does every metal shape of the layout that lies in such a gap: ``make views`` gives the script the
+final GDS, and it puts an obstruction back over the metal it finds there (run 26's abstract,
+written before this, left a wire on the track beside ``apb_paddr_n[3]`` on M5 free, 0.024 µm from
+the pin, and ``make lef-gds-check`` failed on it; with the metal covered the check passes on run
+26's views, one gap affected). ``make lef-gds-check`` judges that every metal shape of the
+layout still lies under an obstruction or a pin. The supply pins stay under the M7 obstruction. On this machine the
 detailed router reached M4 and M5 pins under the whole obstruction as well as with the cut
 (route trial below), since it does not hold a macro's own obstruction against that macro's
 pins; the cut is there for a router that does.
@@ -432,10 +436,14 @@ database, whose pins and obstructions are laid the same way.
        instance
    * - The same with ``ddc_i[0]`` moved by 0.024 µm (``make chip-trial-fault``)
      - fail as required: DRT-0073 on ``ddc_i[0]`` of all four instance classes
+   * - The abstract of run 26's final database (``make chip-trial`` in ``make signoff``)
+     - pass in 72 s: 0 violations, 1,452 nets routed, 564 pairs abutted; its fault fails as
+       required
 
 The copies in rows 3 to 5 were written from row 1's abstract by a one-off script for these runs
-and are not kept; ``runs/chip_trial_run25.txt`` holds the log excerpts of every row. The trial
-has not yet run on a final database of release 1.1 (run 25 stopped in the ECO round).
+and are not kept; ``runs/chip_trial_run25.txt`` holds the log excerpts of rows 1 to 8, and
+``runs/run26_preview.txt`` those of the last. Run 26's abstract was cut without the layout's
+metal covered; the trial has not run on an abstract written with it (run 28).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -520,9 +528,10 @@ that the register count or a ts hop would move.
 Results on the final database
 -----------------------------
 
-These are release 1.0's figures. Release 1.1 (M4 side pins, the taps of ``scan_en_s`` and
-``test_mode_s``, the abstract cut back at the pins) has no final database yet: its first
-``make signoff`` (run 25) stopped in the ECO round (``runs/closure.rst``).
+These are release 1.0's figures, but for the scan enable paragraphs below, which give release
+1.1's first complete build (run 26) as well. Release 1.1 (M4 side pins, the taps of
+``scan_en_s`` and ``test_mode_s``, the abstract cut back at the pins) is not signed off
+(``runs/closure.rst``).
 
 The figures below come from the final database of run 24 (``make signoff`` at commit 7af18ab,
 the release run, ``runs/closure.rst``), with parasitics extracted from its wires, as written by
@@ -682,8 +691,23 @@ before the port's net was kept from repair), with wires estimated from placement
 ``scripts/feedthrough_delays.tcl`` gave 313.9 ps from
 ``scan_en_n`` to ``scan_en_s`` and 143.2 ps from ``test_mode_n`` to ``test_mode_s`` at SS, of the
 former 169 ps in two hold cells that repair had put ahead of the tap and that now go behind the
-port buffer. The stack's per-instance step and the number of instances that one shift period
-carries (``make stack`` prints both) wait for a final database of release 1.1.
+port buffer.
+
+On the models of run 26's final database (release 1.1's first complete build, not signed off:
+``runs/closure.rst``, ``runs/run26_preview.txt``), the stack passes at SS and FF in both modes.
+The scan enable steps 226.3 ps from one instance to the next at SS (225.6 ps from channel 0 to
+1) and 126.6 ps at FF, against 1.42 to 1.50 ns in release 1.0, and reaches channel 4 with
+6,210.3 ps of shift setup at SS and 7,514.8 ps at FF; one 10 ns shift period carries 32
+instances at SS and 64 at FF (``make stack`` counts them from the worst step and the slack at
+channel 4). Its hold at channel 4 is 895.5 ps at SS. ``make feedthrough-delays`` on the same
+database, with its extraction and nominal delays, gives 242.7 ps from ``scan_en_n`` to
+``scan_en_s`` and 100.8 ps from ``test_mode_n`` to ``test_mode_s`` at SS (135.0 and 63.2 ps at
+FF), and 88.6 to 138.4 ps for the APB feedthroughs at SS (``runs/feedthrough_run26.txt``). The stack's worst setup slack in ``func``
+is 184.2 ps at SS and 315.7 ps at FF, its worst hold 23.0 ps at SS and 12.8 ps at FF (release
+1.0: 24.1 and 13.2 ps), and the APB request hop 113.5 ps at SS. The block's own sign-off on the
+same database missed hold in shift at FF by 0.5 ps on the new, short ``scan_en_n`` to
+``scan_en_s`` arc, which the ECO round had left at 0.0 ps because its delay-cell pass skipped
+output ports; it now takes them (commit a6f05d4), so these figures move with the next build.
 
 On the global-route database of run 14 the stack missed hold at FF by 8.4 ps on channel 0's
 ``scan_si_n[2]``, where the block's own ``func`` timing missed by 21.9 ps because the first

@@ -589,9 +589,11 @@ Latest results
 ~~~~~~~~~~~~~~
 
 The table gives the latest result of each check, each run by its own make target unless noted.
-The latest ``make signoff`` run is run 24, the release run (``runs/closure.rst``), on the final
-database that the flow built from commit 7af18ab: the sign-off ended ``SIGNOFF PASS``, and each
-own check below ran in its lanes and passed.
+The latest signed-off ``make signoff`` run is run 24, release 1.0's release run
+(``runs/closure.rst``), on the final database that the flow built from commit 7af18ab: the
+sign-off ended ``SIGNOFF PASS``, and each own check below ran in its lanes and passed. Release
+1.1's first complete build, run 26 (``runs/run26_preview.txt``), ran the lanes on its own final
+database; where it gave a result, the table names it beside run 24's.
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +620,9 @@ own check below ran in its lanes and passed.
      - Passes: latest sink 344.6 ps, skew 71.4 ps, every port register within 21.5 ps of the
        mean (west +15.3 ps). The insertion fault fails at 508.2 ps on its planted delay; the
        tree fault fails on the placed database, whose clocks have no tree.
-     - Final database of run 24 with its extraction; the tree fault in the landing checks
+     - Final database of run 24 with its extraction; the tree fault in the landing checks.
+       Run 26 failed it (393.8 ps latest, 120.2 ps skew; seven trim buffers stacked on one
+       branch), and so did run 25's swapped database (393.3 ps, 119.7 ps)
    * - Scan flush
      - ``SCAN FLUSH PASS``, nine of nine chains after 4,773 shift cycles. The fault fails
        chain 3 alone.
@@ -627,32 +631,39 @@ own check below ran in its lanes and passed.
      - Passes at SS, TT and FF in func (0 of 470 ports over 10 ps, worst 0.8 ps) and in shift
        (0 of 472, worst 0.8 ps). The planted arc is named by the fault run.
      - Models and final database of run 24; the fault in the landing checks, on the
-       global-placement database
+       global-placement database. Run 26: passes at every corner in both modes (0 of 470 and
+       0 of 472 ports over 10 ps)
    * - LEF against GDS
      - ``LEF GDS PASS``: outline, 516 signal pins drawn in metal, marked and labelled, and all
        metal of M1 to M7 under the obstructions or pins. The fault target fails on the moved
        pin.
-     - Abstract and GDS of run 24's final database
+     - Abstract and GDS of run 24's final database. Run 26 failed it on one M5 wire in the
+       gap cut beside ``apb_paddr_n[3]``; the abstract of run 26's views written with the
+       layout's metal kept covered passes (by hand, commit a6f05d4), and the fault fails
    * - Stack of five
      - Passes in func at SS (setup 137.0 ps, hold 24.1 ps) and FF (273.7 ps, 13.2 ps), and in
        shift at SS (307.5 ps, 24.1 ps) and FF (3,960.8 ps, 13.2 ps). The planted arcs fail the
        channel 4 read and the channel 4 scan enable.
      - Models of run 24's final database, the shift pair written after the run; the faults on
-       those models and in the landing checks, on the global-placement database
+       those models and in the landing checks, on the global-placement database. Run 26:
+       passes in both modes at SS and FF (hold 23.0 and 12.8 ps; scan enable 226.3 ps per
+       instance at SS, shift setup at channel 4 6,210.3 ps)
    * - Chip-level route trial
      - Passes on the abstract of the global placement database with release 1.1's pin plan (0
        router violations, 1,452 nets routed, 564 abutted pairs with no wire). The fault fails
        with no access point on the moved ``ddc_i[0]``. Release 1.0's pin plan fails the trial
        (DRT-0073 on M6 pins off the chip's tracks in channels 1 to 3).
      - Landing checks at commit ecf0a5e; release 1.0's plan on the floorplan database of commit
-       2821166 (``runs/chip_trial_run25.txt``). Not yet run on a final database.
+       2821166 (``runs/chip_trial_run25.txt``). Run 26: passes on its final abstract in 72 s,
+       and its fault fails
    * - Views against a record
      - Passes on a copy with another SPEF date, fails on the copy with one capacitance doubled,
        naming that file alone (``runs/views_compare_fault.txt``). The GDS part has been seen only
        on two small GDS files written a second apart, which compare equal once their dates are
        blanked.
-     - Views of the global placement database at commit ecf0a5e, by hand; not yet run by
-       ``make signoff`` on final views
+     - Views of the global placement database at commit ecf0a5e, by hand; run 26's
+       ``make signoff`` lanes ran ``views-record`` and ``views-compare-fault`` on its final
+       views and passed
 
 Sign-off run
 ~~~~~~~~~~~~

@@ -16,9 +16,11 @@ the clock tree and repair buffers grey, pins red), from the final database of ru
 Run 11's picture is `runs/route_final.png`.
 
 Release 1.0 (commit 0d389c1) is the signed-off design. The main branch carries release 1.1's
-flow, constraint and view changes (below), whose first `make signoff` from an empty build folder
-(run 25) stopped in the ECO round, so 1.1 is not yet signed off and every figure in the table
-below is still release 1.0's (run 24) unless it names run 25.
+flow, constraint and view changes (below). Release 1.1 is not signed off: its first complete
+build (run 26) ran most of the sign-off and the own steps and missed hold by 0.5 ps on the scan
+enable feedthrough, the clock tree targets and the abstract check, and the from-empty run of the
+flow that answers them (run 28) is the open item. Every figure in the table below is still
+release 1.0's (run 24) unless it names a later run.
 
 Release 1.0 is signed off: `make signoff` run 24 at commit 7af18ab ends `SIGNOFF PASS` (28
 checks pass, none open), and all 12 steps of `scripts/signoff.sh` pass with it, every own check
@@ -108,31 +110,25 @@ Release 1.1 is to keep the RTL of release 1.0 and change only the flow, the cons
 views, for what a chip team meets at its first top-level route and in scan. None of it is
 signed off yet. Release 1.0 is rebuilt from commit 0d389c1.
 
-| Change against 1.0 | Reason | State (run 25 unless named) |
+| Change against 1.0 | Reason | State (run named) |
 |---|---|---|
-| West and east pins on M4 alone (`flow/settings.tcl`) | the chip-level route trial found no access point (DRT-0073) on 1.0's M6 pins in channels 1 to 3, which the 140.40 µm stacking pitch puts 0.016 to 0.032 µm off the chip's 0.064 µm M6 tracks | the trial passes on the abstract of the global placement database (CI dry run, commit ecf0a5e): 0 router violations, 1,452 nets routed, 564 feedthrough pairs abutted with no wire, 130 M7 to M8 vias on each rail of each instance; 1.0's pin plan fails it (`runs/chip_trial_run25.txt`) |
-| Abstract obstructions clipped to the outline and cut back at the signal pins (`scripts/abstract_pins.py`) | a router that holds a macro's obstruction against its own pins could not reach them; on an unlegalized database the writer's obstruction reached 0.17 µm past the die and blocked the trial | in `make views`; `make lef-gds-check` on a final GDS has not run with it |
-| Chip-level route trial `make chip-trial`, fault `chip-trial-fault` | item of the integration chapter | in `make signoff` and CI; the fault fails on its off-track pin |
-| `scan_en_s` and `test_mode_s` tapped at their north pins, the scan enable port's net kept from repair | `scan_en_s` left each instance at the end of a forty-buffer chain, 1.42 to 1.50 ns after `scan_en_n` at SS | on estimates (global route, commit 2821166): 313.9 ps from `scan_en_n` to `scan_en_s` at SS, of it 169 ps in two hold cells that the kept net now moves behind the port buffer; stack figures wait for a final database |
-| Reset pins' hold timed by the flow's constraints from placement on; the ECO round's override removed | the flow's constraints cut the reset pins' hold as func does, so no stage before the ECO round repaired the hold that shift's sign-off checks (run 21: -49.9 ps) | two hold cells put ahead of `u_core_reset/meta` by the flow's repair (global route, commit 2821166: +105.6 ps at SS, +35.0 ps at FF on estimates) |
-| ECO round judges slew and capacitance on the extraction and reports each corner's worst | run 24 ended at 313.2 ps at FF against 320 ps, judged on estimates | ran in run 25's round: 140 pins within 10% of a limit on 4 nets, whose drivers went one size up and then got a buffer each, after which no pin was within 10% on the extraction read again (new nets on estimates); the round stopped in routing before its own extraction |
-| View checksums with the dates blanked (`make views-record`, `views-compare`, `views-compare-fault`) | `runs/views_run24.md5` held plain checksums of a GDS and SPEF files that carry their write date | the comparison passes on a copy with another SPEF date and fails on a changed SPEF (`runs/views_compare_fault.txt`, views of the global placement database); no record of 1.1's final views yet |
-| `make signoff` reports each stage's wall time; `make feedthrough-delays` | record of the release run | run 25's stage times are in `runs/closure.rst` |
+| West and east pins on M4 alone (`flow/settings.tcl`) | the chip-level route trial found no access point (DRT-0073) on 1.0's M6 pins in channels 1 to 3, which the 140.40 µm stacking pitch puts 0.016 to 0.032 µm off the chip's 0.064 µm M6 tracks | run 26: the trial passes on the final abstract in 72 s (0 router violations, 1,452 nets, 564 feedthrough pairs abutted with no wire); 1.0's pin plan fails it (`runs/chip_trial_run25.txt`) |
+| Abstract obstructions clipped to the outline and cut back by 0.072 µm beside the signal pins, with the layout's metal in those gaps kept covered (`scripts/abstract_pins.py`) | a router that holds a macro's obstruction against its own pins could not reach them; run 26's abstract left a wire on the track beside an M5 pin free, which `make lef-gds-check` found | run 26: `lef-gds-check` failed on that wire; with the metal kept covered it passes on run 26's views (by hand, commit a6f05d4) |
+| Chip-level route trial `make chip-trial`, fault `chip-trial-fault` | item of the integration chapter | in `make signoff` and CI; passes on run 26's final abstract, the fault fails on its off-track pin |
+| `scan_en_s` and `test_mode_s` tapped at their north pins, the scan enable port's net kept from repair | `scan_en_s` left each instance at the end of a forty-buffer chain, 1.42 to 1.50 ns after `scan_en_n` at SS | run 26's models: 226.3 ps per instance at SS and 126.6 ps at FF, so one shift period carries 32 instances; shift setup at channel 4 6,210.3 ps at SS (1.0: 307.5 ps); sign-off's shift hold at FF missed by 0.5 ps on `scan_en_n` to `scan_en_s`, which the ECO round's delay cells now reach (output ports were skipped) |
+| Reset pins' hold timed by the flow's constraints from placement on; the ECO round's override removed | the flow's constraints cut the reset pins' hold as func does, so no stage before the ECO round repaired the hold that shift's sign-off checks (run 21: -49.9 ps) | done; no reset path among run 26's hold misses |
+| ECO round judges slew and capacitance on the extraction and reports each corner's worst | run 24 ended at 313.2 ps at FF against 320 ps, judged on estimates | run 26: worst slew 279.8 ps at SS (12.6% margin) and 286.0 ps at FF (10.6%) on the round's own extraction |
+| ECO routing in sessions of its own, with a new session from the pre-route database on DRT-1231 (`flow/eco_stage.sh`, `flow/eco_finish.tcl`) | run 25's round stopped on DRT-1231 and its retry in the same session did not converge | run 26: the first session stopped on the same pin, the second routed clean in 12 min 35 s |
+| ECO stage in rounds until one finds nothing to repair (at most three); hold delay cells for output ports; swaps to 7 ps of setup | run 26 ended at +1.5 ps of hold at FF (the round's hold cells judged on estimates before routing), -0.5 ps on `scan_en_s`, and +4.7 ps of setup (1.0: +5.5 ps) | in run 28 |
+| Clock tree trim judged per subtree from the root down, with trim buffers of its own for a register far ahead of its leaf (`flow/cts.tcl`) | run 26's tree stacked seven trim buffers ahead of one register: 393.8 ps insertion and 120.2 ps skew at SS (limits 350 ps and 80 ps) | on run 25's tree on estimates: sink spread 122.3 to 73.2 ps, latest unchanged; in run 28 |
+| View checksums with the dates blanked (`make views-record`, `views-compare`, `views-compare-fault`) | `runs/views_run24.md5` held plain checksums of a GDS and SPEF files that carry their write date | passed on run 26's views (record, and the fault that must fail) |
+| `make signoff` reports each stage's wall time; `make feedthrough-delays` | record of the release run | run 26's stage times in `runs/run26_preview.txt` |
 
-Run 25, `make signoff` from an empty build folder in a clean clone (started at commit 34e88d1,
-moved forward to 12bf97d before the stages that read each change, and started again at ea939f4
-over the same build folder for a second ECO round), reached the ECO round in
-1 h 58 min: synthesis 126,329 cells, placement -27.9 ps on estimates, clock tree -0.5 ps,
-global route -4.1 ps, detailed route clean in 63 min (602.6 mm), threshold swaps +4.2 ps with
-19 cells to SLVT. The ECO round then stopped twice on DRT-1231 at the SI pin of
-`u_classifier/u_equalizer/iq_high[17]$_DFF_P_`, and both retries in the same session started
-from more violations than the first try (845 against 490, and 5,700 against 3,310 once the
-neighbours' nets were rerouted too) and did not converge, so the flow did not reach a final
-database. A replica of the round's database, routed in fresh sessions, stopped on the same pin
-and then routed clean in four passes once that pin's net was taken off the database as it was
-before the route (`scripts/eco_replica.tcl`, `scripts/eco_route_fresh.tcl`): the round's retry
-has to start in a session of its own. What stays open for 1.1, with its cause, is listed in
-`runs/closure.rst` (Next) and `signoff/pending`.
+Run 25 (`make signoff` from an empty build folder, moved forward from commit 34e88d1 to ea939f4)
+stopped in the ECO round on DRT-1231. Run 26 continued its build folder at commit 8a1d5e1 with
+the ECO stage in sessions of its own and reached the final database; its findings, with the
+excerpts, are in `runs/closure.rst` and `runs/run26_preview.txt`. Run 28 is `make signoff` from
+an empty build folder in a clean clone of commit a6f05d4, the flow that answers them.
 
 ## Status
 
