@@ -290,10 +290,10 @@ so that results repeat.
 | `make floorplan` | floorplan, scan swap, power grid |
 | `make global-place` | global placement, response column, scan stitching, port buffers |
 | `make place` | repair and detailed placement |
-| `make cts` | clock gates at their loads, clock tree, SRAM clock pins on the register tree, leaf trim, scan enable trunk, repair at SS and FF |
+| `make cts` | clock gates at their loads, clock tree, SRAM clock pins on the register tree, trim by subtree and by register, scan enable trunk, repair at SS and FF |
 | `make global-route` | global routing, repair on its wires, antenna repair |
 | `make route` | detailed routing with antenna rounds |
-| `make eco` | threshold swaps for setup, then a round of new cells (clock branch repeaters, slew, hold) with incremental routing, on extracted wires at SS, TT and FF |
+| `make eco` | threshold swaps for setup, then rounds of new cells (clock branch repeaters, clock splits, slew, hold) on extracted wires at SS, TT and FF, each routed in sessions of its own, until a round finds nothing to repair (at most three; `flow/eco_stage.sh`) |
 | `make final` | fill, final database, netlist, DEF, SPEF and the GDS |
 | `make views` | hand-off views: late and early Liberty at SS, TT and FF in func and shift, LEF, netlist, SPEF, SDC by mode, GDS |
 | `make signoff` | every result, the full sign-off and the own checks (`scripts/signoff.sh`) |
