@@ -436,7 +436,12 @@ inputs. That took the west registers to +15.3 ps in runs 23 and 24; a repeater o
 itself had given +31.2 ps in run 22. The tree builder's latency balancer gives some gated
 branches up to five root buffers and overshoots the slowest unbuffered branch by up to 30 ps; a
 pass that removes such buffers over the latest unbuffered sink (run 18, on a copy of the tree
-stage) is not in the flow. ``scripts/clock_tree.tcl`` (``make clock-tree``) measures these figures, and
+stage) is not in the flow. Release 1.1's trim (commit a6f05d4) judges each leaf on the latest
+sink of its whole subtree less the trim already put above it, and gives a register far ahead of
+its own leaf trim buffers in front of its clock pin; in run 28 (``make signoff`` from an empty
+build folder at that commit) the final tree's skew is 74.2 ps, but the latest sink is 368.1 ps
+(against 350 ps), at a register that the ECO round split off the leaf carrying both ``u_pilot``
+SRAM clock pins (``runs/closure.rst``). ``scripts/clock_tree.tcl`` (``make clock-tree``) measures these figures, and
 ``make clock-tree-fault`` runs it on the placed database, whose clocks have no tree, where it
 must fail.
 

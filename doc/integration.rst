@@ -442,7 +442,10 @@ database, whose pins and obstructions are laid the same way.
 
 The copies in rows 3 to 5 were written from row 1's abstract by a one-off script for these runs
 and are not kept; ``runs/chip_trial_run25.txt`` holds the log excerpts of rows 1 to 8, and
-``runs/run26_preview.txt`` those of the last. Run 26's abstract was cut without the layout's
+``runs/run26_preview.txt`` those of the ninth. Run 28's final abstract, written with the
+layout's metal kept covered in the pin gaps, passes the trial in 78 s inside ``make signoff``
+(0 violations, 1,452 nets, 564 pairs), and its fault fails as required
+(``runs/signoff_run28.txt``). Run 26's abstract was cut without the layout's
 metal covered; rewritten from the same bloated abstract and GDS with the metal covered (commit
 a6f05d4's ``scripts/abstract_pins.py``, by hand), it passes the trial as well (0 violations,
 1,452 nets, 564 pairs).
@@ -709,7 +712,18 @@ is 184.2 ps at SS and 315.7 ps at FF, its worst hold 23.0 ps at SS and 12.8 ps a
 1.0: 24.1 and 13.2 ps), and the APB request hop 113.5 ps at SS. The block's own sign-off on the
 same database missed hold in shift at FF by 0.5 ps on the new, short ``scan_en_n`` to
 ``scan_en_s`` arc, which the ECO round had left at 0.0 ps because its delay-cell pass skipped
-output ports; it now takes them (commit a6f05d4), so these figures move with the next build.
+output ports; it now takes them (commit a6f05d4).
+
+Run 28, ``make signoff`` from an empty build folder at commit a6f05d4 (``SIGNOFF PASS``, but
+its own clock tree check fails on insertion, so release 1.1 is not released:
+``runs/closure.rst``, ``runs/signoff_run28.txt``), gives the figures that now stand for release
+1.1. The ECO round's delay cell in front of the ``scan_en_s`` output buffer lengthens the
+feedthrough, so the scan enable steps 364.0 ps per instance at SS and 197.5 ps at FF; one shift
+period carries 20 instances at SS and 41 at FF, with 5,650.7 ps of shift setup at channel 4 at
+SS (hold 1,357.5 ps) and 7,225.1 ps at FF (hold 691.0 ps). The stack passes in both modes: in
+``func`` worst setup 134.3 ps at SS and 276.2 ps at FF, worst hold 23.6 ps at SS and 13.3 ps at
+FF (release 1.0: 137.0, 273.7, 24.1 and 13.2 ps); the APB request hop is 116.8 ps at SS and
+89.1 ps at FF. The block's own sign-off passes hold in shift at FF on this database.
 
 On the global-route database of run 14 the stack missed hold at FF by 8.4 ps on channel 0's
 ``scan_si_n[2]``, where the block's own ``func`` timing missed by 21.9 ps because the first

@@ -593,7 +593,14 @@ The latest signed-off ``make signoff`` run is run 24, release 1.0's release run
 (``runs/closure.rst``), on the final database that the flow built from commit 7af18ab: the
 sign-off ended ``SIGNOFF PASS``, and each own check below ran in its lanes and passed. Release
 1.1's first complete build, run 26 (``runs/run26_preview.txt``), ran the lanes on its own final
-database; where it gave a result, the table names it beside run 24's.
+database; where it gave a result, the table names it beside run 24's. Release 1.1's run 28,
+``make signoff`` from an empty build folder at commit a6f05d4 (``runs/signoff_run28.txt``), ended
+``SIGNOFF PASS`` with 15 of its 16 steps passing: the clock tree check failed on insertion
+(368.1 ps at SS against 350 ps; skew 74.2 ps passes), and every other check in the table passed
+on its final database (Liberty 0 of 470 and 0 of 472 ports over 10 ps; LEF against GDS and its
+fault; the stack at SS and FF in both modes; the route trial and its fault; the views record
+and its fault; scan flush, SLVT share at 3.30% of 133,791 cells, floorplan targets, clock
+insertion fault, four-state run).
 
 .. list-table::
    :header-rows: 1

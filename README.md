@@ -13,14 +13,15 @@ Final cells by unit (corrector blue, loop controller green, pilot engine orange,
 NCP decoder teal, PLC tracker purple, registers brown, SRAMs dark grey, top-level cells such as
 the clock tree and repair buffers grey, pins red), from the final database of run 24, the
 `make signoff` run at commit 7af18ab (RTL of commit eb8f548; `make picture PICTURE_DB=...`).
-Run 11's picture is `runs/route_final.png`.
+Run 11's picture is `runs/route_final.png`; release 1.1's run 28 (commit a6f05d4) is
+`runs/final_run28.png`.
 
 Release 1.0 (commit 0d389c1) is the signed-off design. The main branch carries release 1.1's
-flow, constraint and view changes (below). Release 1.1 is not signed off: its first complete
-build (run 26) ran most of the sign-off and the own steps and missed hold by 0.5 ps on the scan
-enable feedthrough, the clock tree targets and the abstract check, and the from-empty run of the
-flow that answers them (run 28) is the open item. Every figure in the table below is still
-release 1.0's (run 24) unless it names a later run.
+flow, constraint and view changes (below). Release 1.1 is not released: `make signoff` from an
+empty build folder at commit a6f05d4 (run 28) ends `SIGNOFF PASS` with 28 checks, but one of its
+16 own steps fails: the clock tree's insertion delay is 368.1 ps at SS against 350 ps
+(`signoff/pending`), and `signoff run --release` has not run on 1.1. Every figure in the table
+below is still release 1.0's (run 24) unless it names a later run.
 
 Release 1.0 is signed off: `make signoff` run 24 at commit 7af18ab ends `SIGNOFF PASS` (28
 checks pass, none open), and all 12 steps of `scripts/signoff.sh` pass with it, every own check
@@ -119,8 +120,8 @@ signed off yet. Release 1.0 is rebuilt from commit 0d389c1.
 | Reset pins' hold timed by the flow's constraints from placement on; the ECO round's override removed | the flow's constraints cut the reset pins' hold as func does, so no stage before the ECO round repaired the hold that shift's sign-off checks (run 21: -49.9 ps) | done; no reset path among run 26's hold misses |
 | ECO round judges slew and capacitance on the extraction and reports each corner's worst | run 24 ended at 313.2 ps at FF against 320 ps, judged on estimates | run 26: worst slew 279.8 ps at SS (12.6% margin) and 286.0 ps at FF (10.6%) on the round's own extraction |
 | ECO routing in sessions of its own, with a new session from the pre-route database on DRT-1231 (`flow/eco_stage.sh`, `flow/eco_finish.tcl`) | run 25's round stopped on DRT-1231 and its retry in the same session did not converge | run 26: the first session stopped on the same pin, the second routed clean in 12 min 35 s |
-| ECO stage in rounds until one finds nothing to repair (at most three); hold delay cells for output ports; swaps to 7 ps of setup | run 26 ended at +1.5 ps of hold at FF (the round's hold cells judged on estimates before routing), -0.5 ps on `scan_en_s`, and +4.7 ps of setup (1.0: +5.5 ps) | in run 28 |
-| Clock tree trim judged per subtree from the root down, with trim buffers of its own for a register far ahead of its leaf (`flow/cts.tcl`) | run 26's tree stacked seven trim buffers ahead of one register: 393.8 ps insertion and 120.2 ps skew at SS (limits 350 ps and 80 ps) | on run 25's tree on estimates: sink spread 122.3 to 73.2 ps, latest unchanged; in run 28 |
+| ECO stage in rounds until one finds nothing to repair (at most three); hold delay cells for output ports; swaps to 7 ps of setup | run 26 ended at +1.5 ps of hold at FF (the round's hold cells judged on estimates before routing), -0.5 ps on `scan_en_s`, and +4.7 ps of setup (1.0: +5.5 ps) | run 28: three rounds (221, 13 and 1 cells), each routed in its first session; sign-off setup +7.6 ps at SS, hold +5.0 ps at FF |
+| Clock tree trim judged per subtree from the root down, with trim buffers of its own for a register far ahead of its leaf (`flow/cts.tcl`) | run 26's tree stacked seven trim buffers ahead of one register: 393.8 ps insertion and 120.2 ps skew at SS (limits 350 ps and 80 ps) | run 28: skew 74.2 ps (passes); insertion 368.1 ps still over 350 ps, at a register that the ECO round's clock split put behind a buffer on the leaf that carries both `u_pilot` SRAM clock pins (open) |
 | View checksums with the dates blanked (`make views-record`, `views-compare`, `views-compare-fault`) | `runs/views_run24.md5` held plain checksums of a GDS and SPEF files that carry their write date | passed on run 26's views (record, and the fault that must fail) |
 | `make signoff` reports each stage's wall time; `make feedthrough-delays` | record of the release run | run 26's stage times in `runs/run26_preview.txt` |
 
@@ -128,7 +129,19 @@ Run 25 (`make signoff` from an empty build folder, moved forward from commit 34e
 stopped in the ECO round on DRT-1231. Run 26 continued its build folder at commit 8a1d5e1 with
 the ECO stage in sessions of its own and reached the final database; its findings, with the
 excerpts, are in `runs/closure.rst` and `runs/run26_preview.txt`. Run 28 is `make signoff` from
-an empty build folder in a clean clone of commit a6f05d4, the flow that answers them.
+an empty build folder in a clean clone of commit a6f05d4, not moved forward: the flow took
+2 h 36 min to the final database (detailed route 42 min, ECO stage 82 min) and the steps 29 min.
+Sign-off: `SIGNOFF PASS` with 28 checks; setup +7.6 ps at SS (TT +28.5, FF +41.2), hold +5.0 ps
+at FF (SS +10.6, TT +8.4), worst signal slew 278.4 ps at SS and 282.3 ps at FF, clock pin slew
+57.6 ps at TT, static drop VSS 1.12% and VDD 0.98% at 41.2 mW, 133,791 cells with 3.30% SLVT.
+Own steps: 15 of 16 pass (the chip-level trial on the final abstract, the LEF against GDS check,
+the Liberty check, the stack, the views and their record, the scan flush among them);
+`make clock-tree` fails on insertion (368.1 ps; skew 74.2 ps passes). Against release 1.0, run 28
+betters setup at SS, the signal slew and the VSS drop, keeps hold at FF, and gives back setup at
+TT and FF, hold at SS and TT (under 1.6 ps each), the VDD drop, clock pin slew and insertion
+(`runs/closure.rst`). The scan enable steps 364.0 ps per instance at SS, so one shift period
+carries 20 instances. Records: `runs/signoff_run28.txt`, `runs/signoff_run28.csv` (its
+`--record` figures; `runs/signoff.csv` stays release 1.0's), `runs/views_run28.md5`.
 
 ## Status
 
@@ -209,8 +222,8 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   at commit f738d7b, failed the trial on the unclipped obstruction, which led to the clip). Later
   commits change only the docs.
 
-What stays listed in `signoff/pending`: release 1.1's ECO round, which stops in detailed
-routing (`eco_round_route`, above and in `runs/closure.rst`), and the NCP field check of the model
+What stays listed in `signoff/pending`: release 1.1's clock insertion delay (`clock_insertion_1_1`:
+368.1 ps in run 28 against 350 ps; release 1.0 meets it), and the NCP field check of the model
 (`tests/model/ncp_field.py`) fails at every `CNU_COUNT` from 6 to 24, since the decode time
 misses 384 / `CNU_COUNT`; only 4 and 5 units meet it, and the design is built at 5. Both are the
 project's own rows and do not enter the sign-off's verdict.
@@ -248,8 +261,9 @@ than by the flow's constraints; west and east pins on M6 that a chip's router ca
 channels 1 to 3 of the column (the chip-level route trial fails on them); the scan enable
 leaving each instance at the far end of its repeater chain, 1.42 to 1.50 ns after it enters at
 SS, so a stack of five meets shift setup at the bottom instance by 307.5 ps and a sixth instance
-would not (`doc/integration.rst`). Release 1.1's own open item is its ECO round, which stops on
-DRT-1231 and whose retry in the same session does not converge (`runs/closure.rst`).
+would not (`doc/integration.rst`). Run 28 of release 1.1 shows these gone (slew 282.3 ps at FF,
+the trial passing on the final abstract, 20 instances per shift period at SS), and its own open
+item is the clock insertion delay (`runs/closure.rst`).
 
 ## Layout of the repository
 
