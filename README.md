@@ -219,8 +219,10 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   for byte those of the build folder. CI now has an eighth step, the chip-level route trial and
   its fault on the global placement database's abstract; a clean-clone run with an empty HOME
   passed 8 of 8 in 13 min 5 s at commit ea939f4 and in 13 min 7 s at commit 3a03c74 (the first,
-  at commit f738d7b, failed the trial on the unclipped obstruction, which led to the clip). Later
-  commits change only the docs.
+  at commit f738d7b, failed the trial on the unclipped obstruction, which led to the clip), and
+  with release 1.1's run-28 flow in 13 min 34 s at commit 78547f3 and in 12 min 36 s at commit
+  99c1085 (the abstract written without a layout on the global placement database). Later
+  commits change only the docs and the run records.
 
 What stays listed in `signoff/pending`: release 1.1's clock insertion delay (`clock_insertion_1_1`:
 368.1 ps in run 28 against 350 ps; release 1.0 meets it), and the NCP field check of the model
