@@ -441,7 +441,11 @@ sink of its whole subtree less the trim already put above it, and gives a regist
 its own leaf trim buffers in front of its clock pin; in run 28 (``make signoff`` from an empty
 build folder at that commit) the final tree's skew is 74.2 ps, but the latest sink is 368.1 ps
 (against 350 ps), at a register that the ECO round split off the leaf carrying both ``u_pilot``
-SRAM clock pins (``runs/closure.rst``). ``scripts/clock_tree.tcl`` (``make clock-tree``) measures these figures, and
+SRAM clock pins (``runs/closure.rst``). Commit f45e95c gives each SRAM clock pin a leaf of its
+own and takes the tree builder's delay buffers off the latest branches before the trim; in run
+31 (``make signoff`` from an empty build folder at commit 2854875, release 1.1) the final
+tree's insertion is 345.9 ps latest and 305.1 ps mean at SS, skew 73.7 ps, the SRAM clock pins
+within +2.9 ps of the mean and the port registers within 20.2 ps. ``scripts/clock_tree.tcl`` (``make clock-tree``) measures these figures, and
 ``make clock-tree-fault`` runs it on the placed database, whose clocks have no tree, where it
 must fail.
 

@@ -725,6 +725,18 @@ SS (hold 1,357.5 ps) and 7,225.1 ps at FF (hold 691.0 ps). The stack passes in b
 FF (release 1.0: 137.0, 273.7, 24.1 and 13.2 ps); the APB request hop is 116.8 ps at SS and
 89.1 ps at FF. The block's own sign-off passes hold in shift at FF on this database.
 
+Run 31, release 1.1's release run (``make signoff`` from an empty build folder at commit
+2854875, ``SIGNOFF PASS`` with all own steps passing: ``runs/closure.rst``,
+``runs/signoff_run31.txt``), gives the figures that stand for release 1.1. The scan enable steps
+228.9 ps per instance at SS and 125.6 ps at FF; one shift period carries 32 instances at SS and
+65 at FF, with 6,275.8 ps of shift setup at channel 4 at SS and 7,560.9 ps at FF. The stack
+passes in both modes: in ``func`` worst setup 184.9 ps at SS and 318.0 ps at FF, worst hold
+24.6 ps at SS and 15.5 ps at FF (release 1.0: 137.0, 273.7, 24.1 and 13.2 ps); in ``shift``
+worst setup 5,365.4 ps at SS and 5,684.5 ps at FF, with the same hold. The chip-level route
+trial passes on run 31's final abstract (0 router violations, 1,452 nets routed to their ports,
+564 feedthrough pairs abutted with no wire). Its static IR drop is VSS 1.10% and VDD 1.05% at
+41.1 mW in ``func``. Runs 26 and 28 above are earlier builds of release 1.1.
+
 On the global-route database of run 14 the stack missed hold at FF by 8.4 ps on channel 0's
 ``scan_si_n[2]``, where the block's own ``func`` timing missed by 21.9 ps because the first
 flip-flop of chain 2 (``u_pilot/u_product/square_part[66]``) was clocked 54 ps after the register

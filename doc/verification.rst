@@ -589,8 +589,12 @@ Latest results
 ~~~~~~~~~~~~~~
 
 The table gives the latest result of each check, each run by its own make target unless noted.
-The latest signed-off ``make signoff`` run is run 24, release 1.0's release run
-(``runs/closure.rst``), on the final database that the flow built from commit 7af18ab: the
+The latest signed-off ``make signoff`` run is run 31, release 1.1's release run from an empty
+build folder at commit 2854875 (``runs/signoff_run31.txt``): ``SIGNOFF PASS`` with 28 checks
+and all 16 own steps passing, the clock tree check at 345.9 ps insertion and 73.7 ps skew
+among them. The rows below still name run 24, release 1.0's release run, where their figures
+were taken; run 31's 16 own steps (listed in ``runs/signoff_run31.txt``) all passed. Release
+1.0's run is run 24 (``runs/closure.rst``), on the final database that the flow built from commit 7af18ab: the
 sign-off ended ``SIGNOFF PASS``, and each own check below ran in its lanes and passed. Release
 1.1's first complete build, run 26 (``runs/run26_preview.txt``), ran the lanes on its own final
 database; where it gave a result, the table names it beside run 24's. Release 1.1's run 28,

@@ -29,3 +29,4 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 28,closure.rst,eb8f548,5,make signoff from an empty build folder,133791,276.48 x 138.24,51.9,,7.6,0.0,5.0,0,0 (route clean; ECO rounds routed in their first sessions; sign-off drc and routing pass),"make signoff at a6f05d4 from an empty build folder, not moved forward: SIGNOFF PASS (28 checks), setup +7.6 ps SS, hold +5.0 ps FF, worst slew 278.4 ps SS and 282.3 ps FF, IR VSS 1.12% VDD 0.98%; 15 of 16 steps: make clock-tree failed on insertion 368.1 ps over 350 ps (skew 74.2 ps passes) (runs/signoff_run28.txt)"
 29,closure.rst,eb8f548,5,ECO round 1 (stopped),,276.48 x 138.24,51.9,,-11.7,,4.0,0,0 (route clean; ECO round 1 clean in its third session after DRT-1231 twice),"make signoff from an empty build folder at f45e95c (SRAM clock leaves, clock pull-in): swaps +7.0 ps; the first ECO round rerouted an APB feedthrough net (13.1 to 21.5 fF) and setup fell to -11.7 ps; stopped in round 2; make clock-tree on round 1's extraction passes: insertion 346.8 ps, mean 305.5 ps, skew 74.2 ps"
 30,closure.rst,eb8f548,5,ECO round 2 (stopped in round 3),,276.48 x 138.24,51.9,,6.8,,5.0,0,0 (ECO round 2 clean in one session),"run 29's build folder continued at 8ebc163 (setup on the extraction in the ECO round); round 1 as run 29; round 2 put a repeater on the feedthrough wire: setup +6.8 ps, hold +5.0 ps, slew 281.7 ps SS and 288.1 ps FF on its extraction; make clock-tree passes on it (346.8 ps, skew 74.2 ps); no final database"
+31,closure.rst,eb8f548,5,make signoff from an empty build folder,132692,276.48 x 138.24,51.9,,7.1,0.0,5.0,0,0 (route clean; ECO round 1 clean in its second session after DRT-1231; round 2 in its first; round 3 nothing to repair),"make signoff at 2854875 from an empty build folder in a clean clone, release 1.1: SIGNOFF PASS (28 checks), 16 of 16 own steps pass, 2 h 45 min; setup +7.1 ps SS, hold +5.0 ps FF, worst slew 279.1 ps SS and 287.5 ps FF, IR VSS 1.10% VDD 1.05%, make clock-tree 345.9 ps insertion and 73.7 ps skew; signoff run --release passes (29 checks) at 5442cd3 (runs/signoff_run31.txt)"

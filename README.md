@@ -7,25 +7,24 @@ frequency and sampling-rate offsets of the DDC's samples ahead of the FFT, the c
 and equalizes the FFT's cells, the pilot engine and loop controller close the frequency and
 timing loops, the PLC tracker finds the PLC frame, and the NCP decoder decodes the NCP blocks.
 
-![final cells by unit](runs/final_run24.png)
+![final cells by unit](runs/final_run31.png)
 
 Final cells by unit (corrector blue, loop controller green, pilot engine orange, classifier red,
 NCP decoder teal, PLC tracker purple, registers brown, SRAMs dark grey, top-level cells such as
-the clock tree and repair buffers grey, pins red), from the final database of run 24, the
-`make signoff` run at commit 7af18ab (RTL of commit eb8f548; `make picture PICTURE_DB=...`).
-Run 11's picture is `runs/route_final.png`; release 1.1's run 28 (commit a6f05d4) is
-`runs/final_run28.png`.
+the clock tree and repair buffers grey, pins red), from the final database of run 31, release
+1.1's `make signoff` run at commit 2854875 (RTL of commit eb8f548; `make picture PICTURE_DB=...`).
+Release 1.0's run 24 is `runs/final_run24.png`, run 28's `runs/final_run28.png` and run 11's
+`runs/route_final.png`.
 
-Release 1.0 (commit 0d389c1) is the signed-off design. The main branch carries release 1.1's
-flow, constraint and view changes (below). Release 1.1 is not released: `make signoff` from an
-empty build folder at commit a6f05d4 (run 28) ends `SIGNOFF PASS` with 28 checks, but one of its
-16 own steps fails: the clock tree's insertion delay is 368.1 ps at SS against 350 ps
-(`signoff/pending`). The clock tree stage now gives each SRAM its own leaf and pulls the latest
-branches in (commit f45e95c), and the check passes at 346.8 ps on the first ECO round's
-extraction of run 29; that run stopped there on a setup miss that the round's route made
-(-11.7 ps on an APB feedthrough), which the ECO round now repairs (commit 8ebc163). No final
-database of the current flow exists yet, and `signoff run --release` has not run on 1.1. Every
-figure in the table below is still release 1.0's (run 24) unless it names a later run.
+Release 1.1 is signed off: `make signoff` run 31, from an empty build folder in a clean clone of
+commit 2854875, ended `SIGNOFF PASS` with 28 checks and all 16 of its own steps passing (the
+chip-level route trial, the clock tree check at 345.9 ps insertion and 73.7 ps skew, the LEF
+against GDS check, the Liberty check, the stack of five, the views and their record, the scan
+flush among them) in 2 h 45 min, and `signoff run --release` passed with 29 checks in a clean
+clone of commit 5442cd3 (the records commit: run 31's `runs/signoff.csv`) over the same build.
+Release 1.1 is commit 5442cd3 (section below). Release 1.0 stays rebuildable from commit 0d389c1.
+The table below gives run 31's figures where it names run 31, and release 1.0's (run 24)
+otherwise.
 
 Release 1.0 is signed off: `make signoff` run 24 at commit 7af18ab ends `SIGNOFF PASS` (28
 checks pass, none open), and all 12 steps of `scripts/signoff.sh` pass with it, every own check
@@ -40,9 +39,10 @@ they arose.
 
 ## Targets and results
 
-Recorded sign-off figures (`runs/signoff.csv`) come from `make signoff` run 24, the release
-run: the full `signoff run signoff/lesath_sync.toml --record` on the final database that the
-flow built from commit 7af18ab, with the own checks beside it. The run's steps and figures are
+Recorded sign-off figures (`runs/signoff.csv`) come from `make signoff` run 31, release 1.1's
+release run: the full `signoff run signoff/lesath_sync.toml --record` on the final database
+that the flow built from an empty build folder at commit 2854875, with the own checks beside it
+(`runs/signoff_run31.txt`). Rows that name run 24 give release 1.0's figures. The run's steps and figures are
 in `runs/closure.rst`, with an excerpt of its report in `runs/signoff_run24.txt`. Other figures
 name their run: runs 13, 14 and 18 on placement or global-route estimates, run 17 on its routed
 database, runs 21 to 23 from the sign-off runs before it. Bench figures come from the sign-off's bench. The RTL is that of
@@ -50,14 +50,14 @@ commit eb8f548 throughout, with `CNU_COUNT` 5.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, SS | 1.024 GHz, setup slack >= 0 | run 24: +5.5 ps at SS (TT +29.2, FF +42.8) in both modes; run 11: -15.4 ps | met |
-| Hold, every corner and mode | >= 0 | run 24: SS +11.5 ps, TT +9.2 ps, FF +5.0 ps in func and shift; run 22: FF -2.3 ps (SRAM data pins); run 21: shift -49.9 ps (`rst_n`) | met |
+| Core clock, SS | 1.024 GHz, setup slack >= 0 | run 31: +7.1 ps at SS (TT +31.1, FF +43.2) in both modes; run 24 (1.0): +5.5 ps; run 11: -15.4 ps | met |
+| Hold, every corner and mode | >= 0 | run 31: SS +10.2 ps, TT +6.8 ps, FF +5.0 ps in func and shift; run 24 (1.0): SS +11.5, TT +9.2, FF +5.0; run 21: shift -49.9 ps (`rst_n`) | met |
 | Placed setup WNS | within 5% of the period (-49 ps) | -15.1 ps (runs 8 and 12) | met |
-| Signal slew | Liberty's and the SDC's limits (320 ps, 23.04 fF) | run 24: no pin over, worst 299.0 ps at SS and 313.2 ps at FF; run 23: 3 pins over, worst 394.9 ps (delay cells placed at an SRAM's origin); run 21: 48 pins on one NCP select net | met |
-| Clock pin slew at TT | <= 60 ps | run 24: 55.3 ps worst in sign-off; run 11: 85.9 ps at 42 pins | met |
-| Insertion delay at SS, from the clk pin | <= 350 ps | 344.6 ps latest, 299.9 ps mean (run 24, `make clock-tree` on the final database); sign-off's clock latency 311.8 ps; 369.4 ps on the estimates of run 13 | met |
-| Skew at SS | <= 80 ps | 71.4 ps (run 24, own check); sign-off's clock_skew 70.5 ps | met |
-| Port registers against the mean | within 30 ps | run 24: west +15.3 ps, east -21.2 ps, north and south +21.5 ps; sign-off's func port skew 23.3 ps; run 22: west +31.2 ps; run 21: west +34.3 ps | met |
+| Signal slew | Liberty's and the SDC's limits (320 ps, 23.04 fF) | run 31: no pin over, worst 279.1 ps at SS and 287.5 ps at FF, 19.16 fF; run 24 (1.0): 299.0 and 313.2 ps; run 23: 3 pins over | met |
+| Clock pin slew at TT | <= 60 ps | run 31: 51.2 ps worst in sign-off; run 24 (1.0): 55.3 ps; run 11: 85.9 ps at 42 pins | met |
+| Insertion delay at SS, from the clk pin | <= 350 ps | run 31: 345.9 ps latest, 305.1 ps mean (`make clock-tree` on the final database); sign-off's clock latency 317.0 ps; run 24 (1.0): 344.6 ps; run 28: 368.1 ps | met |
+| Skew at SS | <= 80 ps | run 31: 73.7 ps (own check); sign-off's clock_skew 70.7 ps; run 24 (1.0): 71.4 ps | met |
+| Port registers against the mean | within 30 ps | run 31: west -15.8 ps, east -20.2 ps, north and south -14.0 ps; sign-off's func port skew 38.9 ps; run 24 (1.0): west +15.3, east -21.2 | met |
 | DDC-to-FFT latency | <= 24 cycles | 24 cycles | met |
 | Throughput | `cells_per_kcycle` >= 200 | 200 | met |
 | NCP decode | `ncp_decode_cycles` x units <= 384 | 73 x 5 = 365 | met |
@@ -68,11 +68,11 @@ commit eb8f548 throughout, with `CNU_COUNT` 5.
 | Feedthrough pins | north and south at identical offsets | 141 pairs equal (`make check-floorplan`) | met |
 | Signal layers | M1 to M7 | routed on M2 to M7 (484 um on M7), nothing above M7 (run 24) | met |
 | Router and deck | no violation | run 24: the round's route ended with 0 violations; sign-off `drc`, `routing`, `lvs` pass | met |
-| SLVT share | <= 25% of cells | 2.74% of 132,678 (run 24); 2.58% (run 11) | met |
-| Static IR drop | <= 3% per rail | VSS 1.16%, VDD 0.77% at 41.0 mW (run 24); VDD 0.87%, VSS 1.25% (run 11) | met |
+| SLVT share | <= 25% of cells | 2.80% of 132,692 (run 31); 2.74% of 132,678 (run 24) | met |
+| Static IR drop | <= 3% per rail | run 31: VSS 1.10%, VDD 1.05% at 41.1 mW; run 24 (1.0): VSS 1.16%, VDD 0.77% at 41.0 mW | met |
 | Port timing models | within 10 ps of the block's STA, early and late | 0 of 470 ports over 10 ps at SS, TT and FF in func and 0 of 472 in shift, worst 0.8 ps (run 24's final database) | met |
 | LEF against GDS | the LEF's pins, obstructions and size agree with the GDS | pass on run 24's GDS and abstract (516 signal pins drawn in metal, marked and labelled, all metal under the obstructions or pins); its fault target fails as it must | met |
-| Stack of five | setup and hold through the models, in func and shift | func SS: setup 137.0 ps, hold 24.1 ps; func FF: 273.7 ps, 13.2 ps; shift SS: 307.5 ps, 24.1 ps; shift FF: 3,960.8 ps, 13.2 ps (models of run 24's final database; the shift pair written from it after the run) | met |
+| Stack of five | setup and hold through the models, in func and shift | run 31: func SS setup 184.9 ps, hold 24.6 ps; func FF 318.0, 15.5 ps; shift SS 5,365.4, 24.6 ps; shift FF 5,684.5, 15.5 ps; scan enable 228.9 ps per instance at SS (32 instances per shift period); run 24 (1.0): func SS 137.0, 24.1 ps | met |
 | Scan chains | nine chains flush at 100 MHz | 9 of 9 (run 24) | met |
 | Coverage | 90% of lines and branches | 98.1% lines, 97.8% branches (run 24's sign-off) | met |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | met |
@@ -109,11 +109,37 @@ Commits after it change only the docs, the run records and the layout picture.
   `runs/views_run24.md5`, and the Liberty check and the stack of five pass on them in both
   modes. `doc/integration.rst` says how a chip reads them.
 
-## Release 1.1 (open)
+## Release 1.1
 
-Release 1.1 is to keep the RTL of release 1.0 and change only the flow, the constraints and the
-views, for what a chip team meets at its first top-level route and in scan. None of it is
-signed off yet. Release 1.0 is rebuilt from commit 0d389c1.
+Release 1.1 is commit 5442cd3: the RTL of release 1.0 (commit eb8f548, `CNU_COUNT` 5) with the
+flow, constraints and view scripts of commit 2854875, changed for what a chip team meets at its
+first top-level route and in scan, and run 31's figures in `runs/signoff.csv`. Release 1.0 is
+rebuilt from commit 0d389c1.
+
+- Sign-off run: `make signoff` run 31 from an empty build folder in a clean clone of commit
+  2854875, `SIGNOFF PASS` with 28 checks and 16 of 16 own steps passing, in 2 h 45 min: flow
+  8,300 s (synthesis 223 s, floorplan 11, global placement 121, placement 86, clock tree 486,
+  global route 362, detailed route 2,229, swaps 361, ECO stage 4,360 in three rounds: round 1
+  routed in its second session after DRT-1231, round 2 in its first, round 3 found nothing to
+  repair; final 61 s) and the steps 1,605 s (`runs/signoff_run31.txt`).
+- Release bars: `signoff run signoff/lesath_sync.toml --release` over run 31's build, in a clean
+  clone of commit 5442cd3, `SIGNOFF PASS` with 29 checks (every recorded figure within its bar).
+- Views: `runs/views_run31.md5` (dates blanked, `make views-compare` reads it).
+- Against release 1.0 (run 24): better setup at SS, TT and FF (+7.1, +31.1, +43.2 ps), signal
+  slew (279.1 / 287.5 ps), clock pin slew (51.2 ps), VSS drop (1.10%) and the stack's func
+  slacks; hold at FF kept (+5.0 ps). Given back, each within its limit: hold at SS (+10.2 against
+  +11.5 ps) and TT (+6.8 against +9.2 ps), insertion (345.9 against 344.6 ps), the own skew
+  figure (73.7 against 71.4 ps), sign-off's port skew (38.9 ps), the VDD drop (1.05% against
+  0.77%) and the SLVT share (2.80% against 2.74%). Their causes were not analysed in run 31.
+- Weakness found on run 31's final database: the ECO round's two clock split nets are named
+  from the leaf net with its `/` unescaped (`clknet_2_1_0_u_regs/u_file/words_clk_split17395`,
+  `..._17396`), so the extraction's reader does not find them (STA-1650), and their 16 register
+  clock pins are timed without wire parasitics by the flow and by sign-off. Renaming both nets
+  in a copy of the database and its extraction and timing again (a probe, not committed) moves
+  those pins' clock arrival by up to +2.0 ps at SS, leaves the worst setup and hold slack at SS
+  and FF unchanged (+7.1 / +10.2 ps SS, +43.2 / +5.0 ps FF) and `make clock-tree` unchanged
+  (345.9 ps). A further CTS buffer, `clkbuf_4_10_0_u_loop\/work_clk`, drives no load. Both are
+  open for the flow (`flow/eco_insert.tcl` names the split net).
 
 | Change against 1.0 | Reason | State (run named) |
 |---|---|---|
@@ -125,9 +151,9 @@ signed off yet. Release 1.0 is rebuilt from commit 0d389c1.
 | ECO round judges slew and capacitance on the extraction and reports each corner's worst | run 24 ended at 313.2 ps at FF against 320 ps, judged on estimates | run 26: worst slew 279.8 ps at SS (12.6% margin) and 286.0 ps at FF (10.6%) on the round's own extraction |
 | ECO routing in sessions of its own, with a new session from the pre-route database on DRT-1231 (`flow/eco_stage.sh`, `flow/eco_finish.tcl`) | run 25's round stopped on DRT-1231 and its retry in the same session did not converge | run 26: the first session stopped on the same pin, the second routed clean in 12 min 35 s |
 | ECO stage in rounds until one finds nothing to repair (at most three); hold delay cells for output ports; swaps to 7 ps of setup | run 26 ended at +1.5 ps of hold at FF (the round's hold cells judged on estimates before routing), -0.5 ps on `scan_en_s`, and +4.7 ps of setup (1.0: +5.5 ps) | run 28: three rounds (221, 13 and 1 cells), each routed in its first session; sign-off setup +7.6 ps at SS, hold +5.0 ps at FF |
-| Clock tree trim judged per subtree from the root down, with trim buffers of its own for a register far ahead of its leaf (`flow/cts.tcl`) | run 26's tree stacked seven trim buffers ahead of one register: 393.8 ps insertion and 120.2 ps skew at SS (limits 350 ps and 80 ps) | run 28: skew 74.2 ps (passes); insertion 368.1 ps still over 350 ps, at a register that the ECO round's clock split put behind a buffer on the leaf that carries both `u_pilot` SRAM clock pins (open) |
-| Each SRAM clock pin on a leaf of its own; the latest branches pulled in by taking out the tree builder's delay buffers before the trim (`flow/cts.tcl`, commit f45e95c) | run 28's SRAM leaf was split by the ECO round (368.1 ps), and the balancer had padded the NCO and other gated branches past the branch it balanced to | run 29: 6 delay buffers out, trim buffers 694 (run 28: 1,562); `make clock-tree` on the first ECO round's extraction passes at 346.8 ps, mean 305.5 ps, skew 74.2 ps (3.2 ps of margin; no final database yet) |
-| ECO round takes setup under 6 ps on the extraction: a repeater on a long wire or a stronger driver (`flow/eco_insert.tcl`, commit 8ebc163) | run 29's first round rerouted the APB write-data feedthrough net of a register it gave a hold cell, 13.1 to 21.5 fF, and setup fell from +7.0 to -11.7 ps; no round looked at setup | run 30 (run 29's folder continued): the second round put a repeater on that wire and routed clean; on its extraction setup +6.8 ps at SS, hold +5.0 ps, slew 281.7 / 288.1 ps at SS / FF, and `make clock-tree` passes at 346.8 ps; no final database or sign-off yet |
+| Clock tree trim judged per subtree from the root down, with trim buffers of its own for a register far ahead of its leaf (`flow/cts.tcl`) | run 26's tree stacked seven trim buffers ahead of one register: 393.8 ps insertion and 120.2 ps skew at SS (limits 350 ps and 80 ps) | run 28: skew 74.2 ps (passes); insertion 368.1 ps still over 350 ps, at a register that the ECO round's clock split put behind a buffer on the leaf that carries both `u_pilot` SRAM clock pins; run 31 passes (next row) |
+| Each SRAM clock pin on a leaf of its own; the latest branches pulled in by taking out the tree builder's delay buffers before the trim (`flow/cts.tcl`, commit f45e95c) | run 28's SRAM leaf was split by the ECO round (368.1 ps), and the balancer had padded the NCO and other gated branches past the branch it balanced to | run 29: 6 delay buffers out, trim buffers 694 (run 28: 1,562); `make clock-tree` on the first ECO round's extraction passes at 346.8 ps, mean 305.5 ps, skew 74.2 ps; run 31's final database: 345.9 ps, skew 73.7 ps (passes) |
+| ECO round takes setup under 6 ps on the extraction: a repeater on a long wire or a stronger driver (`flow/eco_insert.tcl`, commit 8ebc163) | run 29's first round rerouted the APB write-data feedthrough net of a register it gave a hold cell, 13.1 to 21.5 fF, and setup fell from +7.0 to -11.7 ps; no round looked at setup | run 30 (run 29's folder continued): the second round put a repeater on that wire and routed clean; on its extraction setup +6.8 ps at SS, hold +5.0 ps, slew 281.7 / 288.1 ps at SS / FF, and `make clock-tree` passes at 346.8 ps; in run 31 no round fell under 6 ps of setup (final +7.1 ps) |
 | View checksums with the dates blanked (`make views-record`, `views-compare`, `views-compare-fault`) | `runs/views_run24.md5` held plain checksums of a GDS and SPEF files that carry their write date | passed on run 26's views (record, and the fault that must fail) |
 | `make signoff` reports each stage's wall time; `make feedthrough-delays` | record of the release run | run 26's stage times in `runs/run26_preview.txt` |
 
@@ -232,12 +258,12 @@ What the closure rebuild changed, each at its cause (`runs/closure.rst`):
   99c1085 (the abstract written without a layout on the global placement database). Later
   commits change only the docs and the run records.
 
-What stays listed in `signoff/pending`: release 1.1's clock insertion delay (`clock_insertion_1_1`:
-368.1 ps in run 28 against 350 ps, 346.8 ps on run 29's first ECO round, not yet on a final
-database; release 1.0 meets it), and the NCP field check of the model
+What stays listed in `signoff/pending`: the NCP field check of the model
 (`tests/model/ncp_field.py`) fails at every `CNU_COUNT` from 6 to 24, since the decode time
-misses 384 / `CNU_COUNT`; only 4 and 5 units meet it, and the design is built at 5. Both are the
-project's own rows and do not enter the sign-off's verdict.
+misses 384 / `CNU_COUNT`; only 4 and 5 units meet it, and the design is built at 5. It is the
+project's own row and does not enter the sign-off's verdict. Release 1.1's clock insertion row
+(`clock_insertion_1_1`) was taken out after run 31's final database passed `make clock-tree` at
+345.9 ps (run 28: 368.1 ps).
 
 The project's own checks and where they last ran:
 
