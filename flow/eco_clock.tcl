@@ -1,24 +1,8 @@
-# clock branch repeaters for the ECO round
-# The tree stage clusters the west port registers (u_corrector/sample_*) on
-# leaf buffers at the west edge, and hangs those leaves on a level-four buffer
-# some 80 um east of them. On run 17's extraction those leaves' inputs see
-# 95 ps of slew at SS, against 77 ps at most at every other tree input, and
-# the registers behind them are clocked 34 ps after the mean, over the 30 ps
-# that the port registers are allowed.
-#
-# A tree buffer input whose slew at the slow corner is over the limit is
-# therefore moved, with the other slow inputs of its net, behind a repeater of
-# the tree's own cell. Only nets of the clk tree are taken, found from the clk
-# port through buffers, inverters and clock gates.
-#
-# A repeater on the net itself adds a stage to its branch: in run 22 it took
-# the leaves' input slew from 95 to 27 ps, but the registers only from +34.3
-# to +31.2 ps, since the repeater's own 18 ps and the wire to it (the level-four
-# buffer lies 34 um south of its parent, the west leaves level with the parent)
-# took back most of the gain. Where the net's driver is a buffer fed by
-# another tree net, the repeater is therefore fed from that parent net, so
-# the branch keeps the tree's depth: it stands in for the driver. It is placed
-# halfway between the parent's driver and the slow inputs' centre.
+# clock branch repeaters
+# A tree buffer input over the slew limit at SS moves, with the other slow
+# inputs of its net, behind a repeater of the tree's own cell. Where the net's
+# driver is a buffer fed by another tree net, the repeater is fed from that
+# parent net, so the branch keeps its depth.
 
 proc eco_clock_tree_nets {port} {
   set block [ord::get_db_block]
@@ -110,8 +94,9 @@ proc eco_split_clock_branches {port corner limit buffer_cell} {
     set count [llength $pins]
     set x [ord::dbu_to_microns [expr {round(([$from xMin] + $sum_x / $count) / 2.0)}]]
     set y [ord::dbu_to_microns [expr {round(([$from yMin] + $sum_y / $count) / 2.0)}]]
+    regsub -all {[/\\]} $name _ branch_name
     insert_buffer -net $net -load_pins $pins -buffer_cell $buffer_cell \
-      -buffer_name clock_branch -net_name ${name}_branch -location [list $x $y]
+      -buffer_name clock_branch -net_name ${branch_name}_branch -location [list $x $y]
     set branch [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
     $branch setSigType CLOCK
     set fed $name

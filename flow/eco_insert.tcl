@@ -451,8 +451,12 @@ proc eco_split_clock_leaves {corner limit buffer_cell} {
     set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
     set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
     set name [get_full_name $net]
+
+    # the new net's name must not carry the hierarchy divider, or the
+    # extraction reader looks for it in a module and leaves it unannotated
+    regsub -all {[/\\]} $name _ split_name
     insert_buffer -net $net -load_pins $far -buffer_cell $buffer_cell \
-      -buffer_name clock_split -net_name ${name}_split -location [list $x $y]
+      -buffer_name clock_split -net_name ${split_name}_split -location [list $x $y]
     [sta::sta_to_db_net [get_nets -of_objects [lindex $far 0]]] setSigType CLOCK
     puts [format "eco clock split %s: %d sinks up to %.1f ps at %s" $name $count $worst $corner]
     incr splits

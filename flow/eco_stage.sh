@@ -1,15 +1,9 @@
 #!/bin/bash
-# the ECO stage, in rounds. Each round's edits run in one openroad session
-# (flow/eco_round.tcl), which writes either the round's database (nothing to
-# repair) or its database before detailed routing; then the route sessions
-# (flow/eco_finish.tcl), each from that pre-route database. A session that
-# stops on a pin without access point (DRT-1231) names the pin's nets and exits
-# 3; the next session takes those nets' wires off and routes again, up to four
-# sessions. A round after a routed one judges that round on its own extraction
-# and repairs what the routing moved (run 26: the first round's new nets, on
-# estimates when it judged them, left SRAM data pins at +1.5 ps of hold at FF
-# once routed); the stage ends with the first round that finds nothing to
-# repair, or after three rounds with the last one's routed database.
+# ECO stage in rounds
+# A route session that stops on a pin without access point (DRT-1231) exits 3
+# with the pin's nets listed, and the next session strips those nets' wires
+# and routes again. The stage ends at the first round with nothing to repair,
+# or after the third round.
 #   INPUT, OUTPUT, THREADS  as for the other stages
 set -uo pipefail
 : "${INPUT:?}" "${OUTPUT:?}" "${THREADS:?}"

@@ -44,6 +44,12 @@ floorplan_targets() {
   make check-floorplan UNLEGALIZED=1 && make check-floorplan-fault UNLEGALIZED=1
 }
 
+# the release 1.1 runs' vectors, regenerated from the model, and the fault
+# on one changed word
+vectors() {
+  make vectors-check && make vectors-check-fault
+}
+
 four_state() {
   make -C tests/xcheck xcheck && make -C tests/xcheck xcheck-fault
 }
@@ -84,6 +90,7 @@ early_verdict() {
 front_lane() {
   step front_end front_end
   step four_state four_state
+  step vectors vectors
 }
 
 placement_lane() {
@@ -107,7 +114,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in front_end global_placement early floorplan_targets four_state clock_tree_fault model_faults chip_trial; do
+for name in front_end global_placement early floorplan_targets four_state vectors clock_tree_fault model_faults chip_trial; do
   echo "=== $name"
   [ -f "$LOGS/$name.log" ] && cat "$LOGS/$name.log"
   result="FAILED (not run)"

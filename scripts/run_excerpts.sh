@@ -14,6 +14,14 @@ echo "## stage times (scripts/signoff.sh)"
 cat "$steps/stage_times.txt"
 
 echo
+echo "## stage checksums (scripts/signoff.sh)"
+if [ -f "$steps/stage_checksums.txt" ]; then
+  cat "$steps/stage_checksums.txt"
+else
+  echo "no $steps/stage_checksums.txt"
+fi
+
+echo
 echo "## ECO stage"
 for log in $(ls "$build"/eco_swap/eco.log "$build"/eco/eco.log "$build"/eco/eco_route_*.log "$build"/eco/round*/eco.log "$build"/eco/round*/eco_route_*.log 2>/dev/null); do
   echo "# ${log#$build/}"

@@ -30,6 +30,19 @@ previous=$flow_start
   printf '  %-30s %6d s\n' "make final" $(($(date +%s) - flow_start))
 } | tee "$LOGS/stage_times.txt"
 
+# checksums of each stage's product and of the ECO rounds' databases, to find
+# the first stage at which two builds part
+{
+  echo "stage products of this run (md5), on $(nproc) cores of $(grep -m1 'model name' /proc/cpuinfo | cut -d: -f2- | sed 's/^ *//')"
+  echo "vector units: $(grep -o -w -E 'avx512f|avx2' /proc/cpuinfo | sort -u | tr '\n' ' ')"
+  echo "openroad $(openroad -version 2>/dev/null | head -1), yosys $(yosys -V 2>/dev/null | head -1)"
+  echo "THREADS ${THREADS:-8}, ROUTE_THREADS ${ROUTE_THREADS:-12}"
+  ( cd build && md5sum synth/lesath_sync.v floorplan/lesath_sync.odb global_place/lesath_sync.odb place/lesath_sync.odb \
+      cts/lesath_sync.odb grt/lesath_sync.odb route/lesath_sync.odb eco_swap/lesath_sync.odb \
+      $(ls eco/round*/pre_route*.odb eco/round*/lesath_sync.odb eco/round*/lesath_sync.spef 2>/dev/null) \
+      eco/lesath_sync.odb final/lesath_sync.odb )
+} | tee "$LOGS/stage_checksums.txt"
+
 # each step logs to a file of its own and leaves its verdict beside it, since
 # the steps run in parallel lanes
 step() {
