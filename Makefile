@@ -1,15 +1,17 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# the stage scripts take their thread count from THREADS in the environment,
-# four when it is unset, and detailed routing and the ECO stage take
-# ROUTE_THREADS. The counts are kept fixed, since a parallel stage need not
-# give the same result at another count.
+# thread counts
+# the placement and tree stages run on STAGE_THREADS, detailed routing and the
+# ECO stage on ROUTE_THREADS, and both are set here rather than taken from the
+# environment, since a parallel stage need not give the same result at another
+# count. THREADS is synthesis's core count only.
 THREADS ?= 8
-ROUTE_THREADS ?= 12
+STAGE_THREADS := 4
+ROUTE_THREADS := 12
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD := THREADS=$(STAGE_THREADS) openroad -no_init -no_splash -threads $(STAGE_THREADS) -exit
 
 RTL := rtl/lesath_pkg.sv $(filter-out rtl/lesath_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := flow/constraints/lesath_sync.sdc

@@ -464,6 +464,47 @@ proc eco_split_clock_leaves {corner limit buffer_cell} {
   return $splits
 }
 
+# buffers without load
+# a clock split or branch that takes every sink of its net leaves the net's
+# old driver with nothing to drive, so such buffers go, and their drivers'
+# nets are rerouted with the round
+proc eco_remove_loadless_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+          incr loads [$iterm isInputSignal]
+        }
+        if {$loads > 0} {
+          continue
+        }
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      set found 1
+    }
+  }
+  puts "eco: [llength $removed] buffers without load removed [lrange $removed 0 9]"
+  return [llength $removed]
+}
+
 proc eco_clock_slew_misses {corner limit} {
   set misses 0
   foreach net [get_nets -hierarchical *] {

@@ -86,6 +86,7 @@ if {$branch_misses + $clock_misses + $slew_misses + $hold_misses + $setup_misses
   eco_hold_delay_cells $hold_margin $hold_delay_cell $setup_guard
   eco_slew_on_extraction $eco_slew_margin {slow typical fast} $slew_buffer_cell
   eco_setup_on_extraction $eco_setup_floor {slow typical fast} $slew_buffer_cell $eco_repeat_distance
+  eco_remove_loadless_buffers
   # the round's routing, refill, extraction and closing reports run in
   # sessions of their own (flow/eco_finish.tcl) from this database
   eco_prepare_route $reports

@@ -159,7 +159,9 @@ foreach inst [$block getInsts] {
 # feeds nothing else and no chain ends on it.
 set follower [dict create]
 set first_stage [dict create]
-foreach inst [array names clock_of] {
+# walked in the database's own order, since the array's order follows the
+# handles' addresses and so changes from run to run
+foreach inst [concat {*}[dict values $domain]] {
   set data [[$inst findITerm D] getNet]
   set source [source_of $data]
   if {[string match *dbBTerm* $source]} {

@@ -36,7 +36,7 @@ previous=$flow_start
   echo "stage products of this run (md5), on $(nproc) cores of $(grep -m1 'model name' /proc/cpuinfo | cut -d: -f2- | sed 's/^ *//')"
   echo "vector units: $(grep -o -w -E 'avx512f|avx2' /proc/cpuinfo | sort -u | tr '\n' ' ')"
   echo "openroad $(openroad -version 2>/dev/null | head -1), yosys $(yosys -V 2>/dev/null | head -1)"
-  echo "THREADS ${THREADS:-8}, ROUTE_THREADS ${ROUTE_THREADS:-12}"
+  echo "threads: $(grep -h -m1 'ORD-0030' build/global_place/global_place.log build/route/detail_route.log 2>/dev/null | tr '\n' ' ')"
   ( cd build && md5sum synth/lesath_sync.v floorplan/lesath_sync.odb global_place/lesath_sync.odb place/lesath_sync.odb \
       cts/lesath_sync.odb grt/lesath_sync.odb route/lesath_sync.odb eco_swap/lesath_sync.odb \
       $(ls eco/round*/pre_route*.odb eco/round*/lesath_sync.odb eco/round*/lesath_sync.spef 2>/dev/null) \
