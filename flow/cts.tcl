@@ -107,12 +107,9 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# each SRAM clock pin gets a leaf of its own: a copy of the nearest register
-# leaf's driver, beside it and fed from the same net, drives the SRAM pin
-# alone. Up to release 1.1 the pin joined that leaf, and both u_pilot SRAMs
-# landed on one BUFx8 leaf (run 28: 53.5 fF and 84.5 ps slew at SS); the ECO
-# round then split 8 of its registers behind a BUFx6f, and u_loop/span[0]
-# ended at 368.1 ps of insertion, the SRAM pins at 352.3 and 350.5 ps.
+# each SRAM clock pin gets a leaf of its own, driven by a copy of the nearest
+# register leaf's driver placed beside it, so that two SRAM pins never load
+# one register leaf
 set sram_index 0
 foreach entry $sram_pins {
   lassign $entry iterm net
@@ -169,11 +166,7 @@ write_db [file dirname $::env(OUTPUT)]/built.odb
 # buffers go ahead of the leaf's driver, which keeps driving its registers, so
 # the trim adds delay without weakening the slew at the clock pins.
 # The nets are visited from the root down, and a net counts the steps already
-# put ahead of the nets above it. Up to release 1.1 each leaf was judged on its
-# own registers alone, so a net that drives registers and further leaf buffers
-# was trimmed for its early registers on top of its trimmed leaves: run 25's
-# tree stacked seven buffers ahead of u_pilot/u_product/qq_pair[21], whose clock
-# pin ended at 393.8 ps of insertion and 120.2 ps of skew on the extraction.
+# put ahead of the nets above it, to avoid stacking trims along one path.
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 set_propagated_clock [all_clocks]
@@ -181,11 +174,8 @@ estimate_parasitics -placement
 
 # latency pull-in
 # the tree builder balances the gated branches and the register tree with
-# chains of delay buffers (delaybuf_*), judged on its own estimates, and left
-# some branches well behind the rest: on run 28's extraction at SS the
-# corrector's NCO branch carried 111 ps of them and ended 29 ps after the mean
-# with its latest sink, and the gated branches of the pilot engine, classifier
-# and register file followed it. While the latest sink lies less than the
+# chains of delay buffers (delaybuf_*), judged on its own estimates, and
+# leaves some branches well behind the rest. While the latest sink lies less than the
 # pull-in goal ahead of where it started, the delay buffer nearest to it on its
 # path that drives nothing else, or that is the only load of its input net, is
 # taken out, which moves the whole branch below it earlier. The skew trim below
@@ -373,11 +363,9 @@ while {[llength $pending] > 0} {
   }
 }
 
-# a register well ahead of the rest of its own leaf (run 25: the register
-# file's data registers, 36 ps ahead of their leaf's latest on estimates and
-# 48 ps ahead of the mean on the final extraction) gets trim buffers of its
+# a register well ahead of the rest of its own leaf gets trim buffers of its
 # own in front of its clock pin, once it lies more than one trim step beyond
-# the goal after its leaf's trim.
+# the goal after its leaf's trim
 set sink_trims 0
 dict for {net entry} $tree {
   lassign $entry sinks

@@ -1,12 +1,7 @@
-# the ECO round's detailed routing, antenna repair, refill, extraction and
-# closing reports, in a session of its own (flow/eco_stage.sh runs it)
-#   PRE_ROUTE    the round's database before detailed routing (flow/eco_round.tcl)
-#   OUTPUT       the stage's database; its extraction is written beside it
-#   ACCESS_NETS  file of the nets that earlier route sessions found behind a
-#                pin without access point; their wires are taken off first,
-#                and a session that meets DRT-1231 adds the nets it names and
-#                exits with status 3, so that the next one starts again from
-#                the pre-route database
+# ECO round route session
+# A session that meets DRT-1231 adds the nets it names to ACCESS_NETS and exits
+# with status 3, so that the next session strips their wires and starts again
+# from the pre-route database.
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/backend.tcl
@@ -90,9 +85,7 @@ eco_check_routing $violations
 # extraction and the closing reports
 # the constraints read the tree's arrivals when they are read (the port
 # budgets' mean arrivals, the APB arcs' reference register), so the extraction
-# is read first, as in the round's session and in sign-off. Read the other way
-# round (the first version of this script), the APB feedthrough arcs showed
-# -62.3 ps at SS on run 25's routed round.
+# is read first, as in the round's session and in sign-off.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 eco_extract $spef {slow typical fast}

@@ -98,9 +98,7 @@ proc eco_hold_delay_cells {margin delay_cell setup_guard {rounds 4}} {
         puts "eco hold: $name left at $setup ps of setup slack"
         continue
       }
-      # an output port's delay cell goes in front of the buffer that drives
-      # it alone (run 26: scan_en_s, whose feedthrough is now short, ended
-      # 0.5 ps under its hold at FF in shift, since ports were skipped here)
+      # an output port's delay cell goes in front of the buffer that drives it alone
       if {$port} {
         set pin [eco_port_buffer_input $name]
         if {$pin eq {}} {
@@ -109,8 +107,7 @@ proc eco_hold_delay_cells {margin delay_cell setup_guard {rounds 4}} {
         }
       }
       # the cell goes to the pin itself, not to its instance's origin, which
-      # for an SRAM lies up to 67 um from its data pins (run 23: 3 delay cells
-      # placed so drove their wires at up to 394.9 ps of slew)
+      # for an SRAM lies up to 67 um from its data pins
       set box [[sta::sta_to_db_pin $pin] getBBox]
       insert_buffer -load_pins $pin -buffer_cell $delay_cell \
         -buffer_name hold_delay -net_name hold_delay_net \
@@ -171,15 +168,9 @@ proc eco_repair_slew {margin} {
 }
 
 # slew and capacitance on the extraction
-# repair_design sizes by the resizer's own wire estimates, and run 24 ended at
-# 313.2 ps of slew at FF on the extraction against the 320 ps limit, where the
-# margin asked for 288. This pass reads the pins that the timer reports within
-# the margin of their slew or capacitance limit, with the extraction loaded, at
-# each corner: the driver of each such net moves up one drive strength of its
-# own family and threshold flavour, and a driver with no stronger size, or a
-# net that stays within the margin after a resize, gets a strong buffer beside
-# the driver in front of its loads. Nets changed here are estimated until
-# the round's closing extraction.
+# repair_design sizes by its own wire estimates, which run below the
+# extraction, so the pins within the margin on the extraction get their driver
+# one size up, or a strong buffer beside the driver where no size is left
 proc eco_margin_pins {kind margin corners} {
   set pins {}
   foreach corner $corners {
@@ -283,21 +274,10 @@ proc eco_slew_on_extraction {margin corners buffer_cell {rounds 3}} {
 }
 
 # setup on the extraction
-# the swap stage meets setup on the routed database's extraction, but a round's
-# route reroutes the nets whose pins it changed, and a long net can come back
-# slower: in run 29 the first round put a hold delay cell on the register that
-# the APB write-data feedthrough net12768 also feeds (BUFx3 at the north pin,
-# 138 um to the south pin's buffer), its reroute took the net from 13.1 to
-# 21.5 fF with 213.9 ps of slew at the far pin, and apb_pwdata_n[25] to
-# apb_pwdata_s[25] went from +7.0 to -11.7 ps at SS. No later round looked at
-# setup. Each endpoint under the floor on the extraction now gets one change on
-# its path, at the stage (driver cell and the wire to the next pin on the path)
-# with the largest delay: a repeater halfway along the wire, in front of the
-# path's load alone, where the wire takes more than the cell and runs further
-# than the repeat distance; otherwise the driver one size up. Registers, clock
-# tree cells, delay cells and SRAMs are left as they are. The nets changed here
-# are estimated until the round's closing extraction, which the next round
-# judges again.
+# a round's route can bring a rerouted net back slower, so each endpoint under
+# the floor gets one change at its path's slowest stage: a repeater halfway
+# along a long wire, otherwise the driver one size up. Registers, clock tree
+# cells, delay cells and SRAMs are left as they are.
 proc eco_setup_misses {floor} {
   return [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $floor]
 }
@@ -537,12 +517,8 @@ proc eco_pin_slew {pin corner} {
 
 # legalize and prepare the reroute
 # the round's detailed routing runs in sessions of their own
-# (flow/eco_finish.tcl, driven by flow/eco_stage.sh), so that a pin left without
-# access point (DRT-1231) can be routed again from the database written here:
-# run 25's round stopped so on the SI pin of a flip-flop beside its cells,
-# retried in the same session it stalled at 354 violations (2,389 with every
-# net of the round taken back to its guides), while a fresh session from the
-# pre-route database with that pin's net taken off routed clean in four passes.
+# (flow/eco_finish.tcl), so that a pin left without access point (DRT-1231)
+# can be routed again from the database written here by a fresh session.
 proc eco_prepare_route {reports} {
   global eco_state eco_clock
   set block [ord::get_db_block]
@@ -589,8 +565,7 @@ proc eco_prepare_route {reports} {
   # neighbours
   # a cell that abuts a new, resized or moved one can lose the access point
   # of a pin whose wire stays. The nets of every cell in the same row within
-  # 0.3 um of a changed one are rerouted as well (this alone did not prevent
-  # run 25's DRT-1231; the route sessions' retry does).
+  # 0.3 um of a changed one are rerouted as well.
   set neighbours [eco_neighbour_nets $cells 0.3]
   set added 0
   dict for {name net} $neighbours {
@@ -607,13 +582,9 @@ proc eco_prepare_route {reports} {
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   set routed_global [clock seconds]
 
-  # the tree's nets carry its non-default rules (double spacing). In the round
-  # of run 20 the router's own passes found 425 places, on 153 such nets and 57
-  # others, mostly against the supply rails, which it held through 62 passes;
-  # drt::check_drc of the database before the round flags none of them, with
-  # the rules or without, and run 17's full route had ended with none. Sign-off
-  # holds such nets to the LEF's spacing, so the round takes the rules off
-  # before it routes.
+  # the incremental router holds the tree's double-spacing rules against the
+  # supply rails for dozens of passes, and sign-off holds these nets to the
+  # LEF's spacing only, so the round takes the rules off before it routes
   set ndr_nets 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

@@ -43,18 +43,15 @@ set clock_split_buffer BUFx6f_ASAP7_75t_SL
 set hold_delay_cell HB4xp67_ASAP7_75t_L
 set setup_guard 25.0
 # a round takes every path under this setup slack at SS on the extraction that
-# the previous round's route left (eco_setup_on_extraction, run 29: -11.7 ps on
-# an APB feedthrough rerouted by the first round), so that a round's route
-# gives back no more than 1 ps of the swaps' 7 ps and sign-off keeps release
-# 1.0's +5.5 ps. A stage whose wire takes more than its cell and runs further
-# than the repeat distance gets a repeater rather than a stronger driver.
+# the previous round's route left, because a rerouted net can come back slower.
+# A stage whose wire takes more than its cell and runs further than the repeat
+# distance gets a repeater rather than a stronger driver.
 set eco_setup_floor 6.0
 set eco_repeat_distance 50.0
 set slew_buffer_cell BUFx12f_ASAP7_75t_L
 set ::eco_spef $spef
-# a tree buffer input over 85 ps at SS (every other one is within 77 ps on run
-# 17's extraction) marks a branch wire long enough to delay its subtree; it
-# gets a repeater of the tree's cell halfway along (flow/eco_clock.tcl).
+# a tree buffer input over 85 ps at SS marks a branch wire long enough to
+# delay its subtree, and gets a repeater of the tree's cell halfway along
 set clock_branch_slew_limit 85.0
 set clock_branch_buffer BUFx12f_ASAP7_75t_SL
 set branch_misses [dict size [eco_clock_branch_misses clk slow $clock_branch_slew_limit]]
@@ -74,12 +71,9 @@ if {$branch_misses + $clock_misses + $slew_misses + $hold_misses + $setup_misses
   eco_split_clock_leaves typical $clock_slew_limit $clock_split_buffer
   eco_repair_slew $eco_slew_margin
   eco_repair_hold $hold_margin $hold_delay_cell $setup_guard
-  # repair_timing and its delay-cell pass judge the nets on the resizer's own
-  # estimates, which put the type-map SRAM data pins 10 ps better than the
-  # extraction does (+8.4 against -2.2 ps at FF, run 19's database), so run
-  # 22's round left 3 endpoints 2.3 ps short at FF. The extraction is
-  # therefore read again, over every net that kept its pins, and the
-  # delay-cell pass runs once more on it.
+  # the resizer's estimates put the type-map SRAM data pins about 10 ps better
+  # than the extraction at FF, so the extraction is read again over every net
+  # that kept its pins and the delay-cell pass runs once more on it
   foreach corner {slow typical fast} {
     read_spef -corner $corner $spef
   }
