@@ -28,20 +28,16 @@ proc inside_core {bterm} {
 }
 
 # test mode port
-# the flow's constraints hold test_mode_n by case analysis, so neither
-# buffer_ports nor repair_design has touched its net, whose wires break the
-# slew limit. It gets its buffer here, and its repair below with the case lifted.
+# Case analysis keeps buffer_ports and repair_design off test_mode_n, whose
+# wires break the slew limit, so it gets its buffer here and its repair below.
 insert_buffer -net test_mode_n -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name test_mode_buffer \
   -location [inside_core [$block findBTerm test_mode_n]]
-# the buffer takes every load of the port's net, the south feedthrough's tap
-# too, which goes back onto the port's net so that it stays ahead of the tree.
+# south feedthrough tap back onto the port's net, ahead of the tree
 set tap_input [[$block findInst feedthrough_tap_test_mode_n] findITerm A]
 $tap_input disconnect
 $tap_input connect [[$block findBTerm test_mode_n] getNet]
 
-# feedthrough wires
-# buffer_ports leaves a net that joins an input pin straight to an output pin,
-# so each such net gets a buffer beside either pin here.
+# feedthrough wires, a buffer beside either pin
 set wires 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
@@ -75,8 +71,8 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 
 # constraints on routed wires
-# the bound on the APB arcs takes the reference register's arrival when the
-# constraints are read, so they are read once the wires are estimated.
+# Read once the wires are estimated, because the APB arcs' bound takes the
+# reference register's arrival when the constraints are read.
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 set_propagated_clock [all_clocks]

@@ -1,10 +1,6 @@
-# Block pins drawn in metal
-# The stream of the final DEF puts each block pin's rectangle on the pin
-# datatype (n/251) only, and the router's access wire ends at the access
-# point inside it, short of the die edge. The instances of the stack connect
-# their feedthrough pins by abutment, so each pin's rectangle is drawn on its
-# metal (n/0) too, in the top cell, where it overlaps only its own net's wire.
-# Run as: klayout -zz -rd in_file=IN.gds -rd out_file=OUT.gds -rd top=NAME -r flow/pin_metal.py
+# The stream puts block pins on the pin datatype only and the router's access
+# wire ends short of the die edge, so each pin is drawn on its metal too, for
+# the abutted instances of the stack to connect.
 import sys
 
 import pya

@@ -1,12 +1,7 @@
 # response column
-# each response output is a two-way select between the bridge's own word and
-# the same bit from the instance below. The placer pulls that select towards
-# the bridge, which lengthens the port-to-port arc well past its 150 ps. Each
-# select goes to the column of its own pin pair, at the core's mid-height, with
-# any buffer between it and either pin spread along the column, so that the
-# arc runs straight from the south pin to the north pin and only the bridge's
-# own word and select travel sideways, on register paths with a cycle of pclk
-# to spare.
+# The placer pulls each response select towards the bridge, which stretches
+# the port-to-port arc past its 150 ps. Each select and its buffers go to the
+# column of their own pin pair, so the arc runs straight from south to north.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -25,7 +20,7 @@ proc single_output {inst} {
   return {}
 }
 
-# cells from the north pin back to the select: buffers, then the select.
+# cells from the north pin back to the select
 proc north_chain {bterm} {
   set chain {}
   set net [$bterm getNet]
@@ -51,7 +46,7 @@ proc north_chain {bterm} {
   }
 }
 
-# buffers from the south pin up to the select, where a net has one load.
+# buffers from the south pin up to the select
 proc south_chain {bterm select} {
   set chain {}
   set net [$bterm getNet]

@@ -1,6 +1,4 @@
-# scan chains
-# chains are cut by location into eight stripes of the clk flops from west to
-# east, each run north to south in alternating bands, and one of the pclk flops.
+# scan chains, eight clk stripes from west to east and one pclk chain
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -153,10 +151,8 @@ foreach inst [$block getInsts] {
 }
 
 # synchronizers
-# a first stage samples a reset pin straight, or a flop of the other domain
-# through at most two gates (its own reset and enable). It goes into its chain
-# just ahead of its second stage, the one flop that it feeds, so that it still
-# feeds nothing else and no chain ends on it.
+# A first stage goes into its chain just ahead of the one flop that it feeds,
+# so that it still feeds nothing else and no chain ends on it.
 set follower [dict create]
 set first_stage [dict create]
 foreach inst [array names clock_of] {
@@ -240,8 +236,8 @@ proc stitch {units index} {
   set flops [concat {*}$units]
   set net [[$block findBTerm "scan_si_n\[$index\]"] getNet]
 
-  # a chain of odd length gets an inverter at its head, because each SDFH
-  # inverts its scan data, so that every chain shifts its data unchanged.
+  # An odd chain gets an inverter at its head, since each SDFH inverts its
+  # scan data.
   if {[llength $flops] % 2} {
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] "scan_head_$index"]
     [$inverter findITerm A] connect $net

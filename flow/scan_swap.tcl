@@ -1,7 +1,6 @@
 # scan flops
-# each DFFHQN is rebuilt as the SDFH of the same drive, since scan_replace
-# crashes on this platform. The twin keeps the flop's name and nets; SI stays
-# open until the chains are stitched after global placement.
+# Each DFFHQN is rebuilt as the SDFH of the same drive, since scan_replace
+# crashes on this platform. SI stays open until the chains are stitched.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en_n] getNet]
 set flops {}

@@ -1,7 +1,4 @@
-# chip-level route trial on the abstract (scripts/chip_trial.tcl): five
-# abutted instances, a port on the die edge beside every pin that the chip
-# connects, the chip's M8 straps over the M7 supply pins, global and detailed
-# routing. It reads only the kit's LEFs and the abstract.
+# chip-level route trial on the abstract
 CHIP_TRIAL := $(BUILD)/chip_trial
 # mk/views.mk, read after this file, writes the abstract here
 CHIP_TRIAL_VIEWS := $(BUILD)/views
@@ -14,9 +11,8 @@ chip-trial: $(CHIP_TRIAL_VIEWS)/lesath_sync.lef
 	mkdir -p $(CHIP_TRIAL)
 	LEF=$(CHIP_TRIAL_VIEWS)/lesath_sync.lef WORK=$(CHIP_TRIAL)/abstract $(CHIP_TRIAL_RUN) 2>&1 | tee $(CHIP_TRIAL)/abstract.log
 
-# the trial must fail on a copy of the hand-off abstract whose pin ddc_i[0]
-# lies half an M4 track (0.024 um) north of where the macro draws it, off the
-# chip's tracks as release 1.0's M6 pins of channels 1 to 3 were, and name it.
+# fault: ddc_i[0] half an M4 track (0.024 um) off the chip's tracks, which the
+# trial must fail on and name
 chip-trial-fault: $(CHIP_TRIAL_VIEWS)/lesath_sync.lef
 	rm -rf $(CHIP_TRIAL)/fault
 	mkdir -p $(CHIP_TRIAL)/fault
@@ -29,8 +25,7 @@ chip-trial-fault: $(CHIP_TRIAL_VIEWS)/lesath_sync.lef
 	grep -E '^chip trial: FAIL' $(CHIP_TRIAL)/fault/chip_trial.rpt
 	grep -E 'No access point for ch[0-4]/ddc_i\[0\]' $(CHIP_TRIAL)/fault/chip_trial.rpt
 
-# delay of every feedthrough arc at SS and FF, with the database's extraction
-# when it has one (scripts/feedthrough_delays.tcl)
+# feedthrough arc delays at SS and FF
 FEED_DB ?= $(FINAL_DB)
 .PHONY: feedthrough-delays
 feedthrough-delays: $(FEED_DB)

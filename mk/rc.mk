@@ -1,8 +1,6 @@
 # wire model against extraction
-# DB counts only from the command line, since the views take theirs from the
-# final database. Neither database is a prerequisite, so that this target
-# never starts the flow. The guide-based estimates are added where the global
-# route database exists, with the platform's wire model and the fitted one.
+# DB counts only from the command line and no database is a prerequisite, so
+# this target never starts the flow.
 .PHONY: rc-correlation
 
 RC_DB := $(if $(filter command line,$(origin DB)),$(DB),$(BUILD)/route/lesath_sync.odb)

@@ -1,7 +1,6 @@
 # scan flush
-# DB or NETLIST count only from the command line, since NETLIST is the
-# synthesized netlist elsewhere in the build. For the same reason NETLIST is
-# never a prerequisite here, or the synthesis rule would write over it.
+# DB and NETLIST count only from the command line, and NETLIST is never a
+# prerequisite here, or the synthesis rule would write over it.
 .PHONY: scan-flush scan-flush-fault
 
 SCAN_DB := $(if $(filter command line,$(origin DB)),$(DB),$(BUILD)/final/lesath_sync.odb)
@@ -18,8 +17,8 @@ $(SCAN_CELLS):
 	yosys -q -l $(BUILD)/scan/cells.log -p '$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new'
 	mv $@.new $@
 
-# the database is read as it stands and never rebuilt from here. The netlist
-# is written again on every run, so that an older one never stands in for it.
+# The netlist is written again on every run, so that an older one never
+# stands in for it.
 define write_netlist
 @mkdir -p $(dir $(2))
 @test -f $(1) || { echo "no database $(1)"; false; }
@@ -38,9 +37,7 @@ endif
 	python3 scripts/scan_flush.py run --netlist $(or $(SCAN_NETLIST),$(SCAN_WORK)/lesath_sync.v) \
 	  --cells $(SCAN_CELLS) --work $(SCAN_WORK) --threads $(THREADS) | tee $(SCAN_WORK)/scan_flush.log
 
-# the flush must fail on chain 3 alone, once the scan input of its middle flop
-# is tied low in a copy of the netlist. The bench itself must find no length
-# for it, besides the trace that stops at the constant.
+# fault: chain 3's middle scan input tied low, which must fail chain 3 alone
 SCAN_FAULT := $(BUILD)/scan/fault
 
 scan-flush-fault: $(SCAN_CELLS)

@@ -1,7 +1,6 @@
 # hand-off views
-# every view is written from one database, the final one unless DB names
-# another. Each corner's model has a session of its own, since a session with
-# several corners gives the fast model the slow clock-to-output.
+# Each corner's model has a session of its own, since a session with several
+# corners gives the fast model the slow clock-to-output.
 DB ?= $(BUILD)/final/lesath_sync.odb
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
@@ -14,8 +13,7 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(foreach model,late early,$(VIEW
 ifeq ($(DB),$(BUILD)/final/lesath_sync.odb)
 VIEW_FILES += $(VIEWS)/lesath_sync.gds
 endif
-# the layout whose metal the abstract keeps covered beside its pins: the GDS
-# streamed beside the database, which only the final database has
+# layout kept covered beside the abstract's pins, final database only
 LAYOUT_GDS := $(if $(filter $(BUILD)/final/lesath_sync.odb,$(DB)),$(BUILD)/final/lesath_sync.gds)
 
 .PHONY: views liberty-check liberty-check-fault stack stack-fault stack-shift-fault
@@ -23,16 +21,16 @@ LAYOUT_GDS := $(if $(filter $(BUILD)/final/lesath_sync.odb,$(DB)),$(BUILD)/final
 $(VIEWS)/inputs.md5: $(DB) $(LAYOUT_GDS) FORCE
 	$(call checksum,$(DB) $(LAYOUT_GDS) scripts/write_views.tcl scripts/abstract_pins.py $(SDC) $(SETTINGS))
 
-# the early model, the mean clock arrivals and the parasitics come from the
-# session that writes the late model.
+# early model, clock arrivals and parasitics from the late model's session
 $(VIEWS)/lesath_sync_%_late.lib: $(VIEWS)/inputs.md5
 	DB=$(DB) VIEWS=$(VIEWS) CORNER=$* WRITE="liberty spef" TIMING_VIEW=1 SIGNOFF_MODE=func \
 	  $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/$*.log
 
 $(VIEWS)/lesath_sync_%_early.lib $(VIEWS)/lesath_sync_%.clocks $(VIEWS)/lesath_sync_%.spef: $(VIEWS)/lesath_sync_%_late.lib ;
 
-# the shift models, for the chip's timing in scan shift. make takes the rule
-# with the shorter stem, so these names do not fall to the func rules above.
+# shift models
+# make takes the rule with the shorter stem, so these names do not fall to
+# the func rules above.
 $(VIEWS)/lesath_sync_%_shift_late.lib: $(VIEWS)/inputs.md5
 	DB=$(DB) VIEWS=$(VIEWS) CORNER=$* WRITE=liberty TIMING_VIEW=1 SIGNOFF_MODE=shift \
 	  $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/$*_shift.log
@@ -55,8 +53,7 @@ $(VIEWS)/lesath_sync.gds: $(BUILD)/final/lesath_sync.gds
 views: $(VIEW_FILES)
 
 # port timing of the models against the database
-# the database side is timed once for each corner and kept. Every corner's
-# model is compared before the verdict, so one failure hides no other.
+# Every corner is compared before the verdict, so one failure hides no other.
 LIBERTY_CHECK := $(BUILD)/liberty_check
 
 $(LIBERTY_CHECK)/%.design: $(VIEWS)/inputs.md5 scripts/liberty_check.tcl
@@ -75,9 +72,7 @@ liberty-check: $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_CHECK)/$(corner).desig
 	  MODELS=$(VIEWS) WORK=$(LIBERTY_CHECK) CORNER=$$corner MODE=$$mode $(STA) scripts/liberty_check.tcl || status=1; \
 	done; done; exit $$status
 
-# the check must fail on copies of the SS models whose fft_valid clock-to-output
-# arc is 25 ps slower in both, and name that port with the difference on both
-# sides, while it passes in the models as written.
+# fault: fft_valid clock-to-output 25 ps slower in the SS models
 LIBERTY_FAULT := $(LIBERTY_CHECK)/fault
 
 liberty-check-fault: $(LIBERTY_CHECK)/SS.design $(VIEWS)/lesath_sync_SS_early.lib
@@ -99,8 +94,7 @@ liberty-check-fault: $(LIBERTY_CHECK)/SS.design $(VIEWS)/lesath_sync_SS_early.li
 	! MODELS=$(LIBERTY_FAULT)/planted WORK=$(LIBERTY_FAULT)/planted CORNER=SS $(STA) scripts/liberty_check.tcl
 	grep -E '^FAIL +fft_valid +[0-9]+ +[1-3][0-9]\.[0-9] +[1-3][0-9]\.[0-9] ' $(LIBERTY_FAULT)/planted/SS.rpt
 
-# five abutted instances through the models, setup and hold at SS and FF, in
-# func and in shift
+# stack of five through the models
 STACK := $(BUILD)/stack
 
 stack: $(foreach corner,SS FF,$(VIEWS)/lesath_sync_$(corner)_early.lib $(VIEWS)/lesath_sync_$(corner).clocks \
@@ -109,9 +103,7 @@ stack: $(foreach corner,SS FF,$(VIEWS)/lesath_sync_$(corner)_early.lib $(VIEWS)/
 	  MODELS=$(VIEWS) WORK=$(STACK) CORNER=$$corner MODE=$$mode $(STA) scripts/stack.tcl || status=1; \
 	done; done; exit $$status
 
-# the stack must fail on a copy of the late SS model whose apb_prdata_s[0] to
-# apb_prdata_n[0] feedthrough is 1.5 ns slower, with a negative setup slack
-# on the read that crosses it four times.
+# fault: apb_prdata_s[0] to apb_prdata_n[0] 1.5 ns slower in the late SS model
 STACK_FAULT := $(STACK)/fault
 
 stack-fault: $(VIEWS)/lesath_sync_SS_early.lib $(VIEWS)/lesath_sync_SS.clocks
@@ -130,10 +122,7 @@ stack-fault: $(VIEWS)/lesath_sync_SS_early.lib $(VIEWS)/lesath_sync_SS.clocks
 	! MODELS=$(STACK_FAULT) WORK=$(STACK_FAULT) CORNER=SS $(STA) scripts/stack.tcl
 	grep -E 'negative setup slack .* to apb_prdata\[0\]$$' $(STACK_FAULT)/SS.rpt
 
-# the stack in shift must fail on a copy of the late SS shift model whose
-# scan_en_n to scan_en_s feedthrough is 3 ns slower, with a negative setup
-# slack on the scan enable of the bottom instance, which it reaches through
-# four of them.
+# shift fault: scan_en_n to scan_en_s 3 ns slower in the late SS shift model
 stack-shift-fault: $(VIEWS)/lesath_sync_SS_shift_early.lib $(VIEWS)/lesath_sync_SS_shift.clocks
 	rm -rf $(STACK_FAULT)/shift
 	mkdir -p $(STACK_FAULT)/shift
@@ -150,8 +139,7 @@ stack-shift-fault: $(VIEWS)/lesath_sync_SS_shift_early.lib $(VIEWS)/lesath_sync_
 	! MODELS=$(STACK_FAULT)/shift WORK=$(STACK_FAULT)/shift CORNER=SS MODE=shift $(STA) scripts/stack.tcl
 	grep -E 'negative setup slack .* to channel4/scan_en_n$$' $(STACK_FAULT)/shift/SS_shift.rpt
 
-# the LEF against the GDS: outline, pins drawn, marked and named, and every
-# metal shape under the LEF's obstructions or pins
+# LEF against GDS
 LEF_GDS := $(BUILD)/lef_gds
 .PHONY: lef-gds-check lef-gds-check-fault
 
@@ -160,8 +148,7 @@ lef-gds-check: $(VIEWS)/lesath_sync.lef $(VIEWS)/lesath_sync.gds
 	$${PYTHON_EXE:-python3} scripts/lef_gds_check.py --lef $(VIEWS)/lesath_sync.lef --gds $(VIEWS)/lesath_sync.gds \
 	  --report $(LEF_GDS)/lef_gds.rpt
 
-# the check must fail on a copy of the LEF whose pin ts_s[5] is one M5 track
-# (48 nm) east of where the layout draws it, and name that pin.
+# fault: ts_s[5] one M5 track (48 nm) east in the LEF
 lef-gds-check-fault: $(VIEWS)/lesath_sync.lef $(VIEWS)/lesath_sync.gds
 	@mkdir -p $(LEF_GDS)/fault
 	awk '/^ *PIN ts_s\[5\]$$/ { inside = 1 } \
@@ -174,9 +161,7 @@ lef-gds-check-fault: $(VIEWS)/lesath_sync.lef $(VIEWS)/lesath_sync.gds
 	grep -E '^FAIL pin rectangle not drawn in metal in the GDS: ts_s\[5\] M5' $(LEF_GDS)/fault/lef_gds.rpt
 	grep -E '^FAIL GDS pin shape on M5 that no LEF pin holds' $(LEF_GDS)/fault/lef_gds.rpt
 
-# checksums of the views with their write dates blanked (scripts/views_md5.py),
-# so that the views of a rebuild compare with a recorded release. make
-# views-compare checks the views against RECORD.
+# view checksums with their write dates blanked
 VIEWS_RECORD := $(VIEWS)/views.md5
 RECORD ?= runs/views.md5
 .PHONY: views-record views-compare views-compare-fault
@@ -188,9 +173,7 @@ views-record: views
 views-compare: views
 	$${PYTHON_EXE:-python3} scripts/views_md5.py --views $(VIEWS) --check $(RECORD)
 
-# the comparison must pass on copies of the views whose GDS and SS SPEF carry
-# other write dates, and fail on copies whose SS SPEF has one capacitance
-# doubled, naming that file.
+# fault: other write dates must pass, one doubled SPEF capacitance must fail
 VIEWS_FAULT := $(BUILD)/views_fault
 
 views-compare-fault: views-record

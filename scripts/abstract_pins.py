@@ -129,10 +129,8 @@ def main():
     (width, height), pins, obs_start, obs_end = parse_macro(lines)
     obstructions = parse_obs(lines[obs_start:obs_end + 1])
 
-    # the writer bloats the obstructions over the block's extent, which on an
-    # unlegalized database reaches past the die (0.17 um on the global
-    # placement database) and would block a router coming to the pins from
-    # outside; an obstruction ends at the outline
+    # The writer bloats the obstructions over the block's extent, which on an
+    # unlegalized database reaches past the die, so each one ends at the outline.
     outline = kdb.Region(kdb.Box(0, 0, width, height))
     clipped = []
     for layer in obstructions:

@@ -1,17 +1,3 @@
-# chip-level route trial on the macro's abstract
-# A small top reads only what a chip team gets: the kit's technology and cell
-# LEFs and the macro's abstract (LEF). It places five instances abutted north
-# to south as the integration chapter does, gives every pin that the chip
-# connects a top-level port on the die edge beside it (the west and east pins
-# of each instance, its clock and reset pins, channel 0's north pins and
-# channel 4's south pins), joins the feedthroughs of neighbouring instances by
-# abutment alone, and lays the chip's M8 supply straps over the M7 supply pins.
-# It passes when global and detailed routing connect every routed net with no
-# router violation, when every abutted feedthrough pair touches with no wire,
-# and when every instance's M7 supply pins are joined to the M8 straps.
-#   LEF     the macro's abstract
-#   WORK    folder for the report, the router's markers and the database
-#   THREADS router threads
 set flow_dir [file dirname [info script]]/../flow
 source $flow_dir/settings.tcl
 set_thread_count $threads
@@ -40,8 +26,7 @@ foreach flavor $vt_flavors {
 read_lef $lef
 note "abstract: $lef"
 
-# an empty top, linked so that the floorplan and router commands take it; the
-# instances, ports and nets are laid into its database below.
+# empty top that the floorplan and router commands can take
 set top $work/lesath_column.v
 set file [open $top w]
 puts $file "module lesath_column ();\nendmodule"
@@ -60,13 +45,9 @@ set width [$master getWidth]
 set height [$master getHeight]
 
 # column and die
-# channel k sits 140.40 um x (4 - k) above the bottom of the column, which
-# has about 10 um of channel on the west and east for the chip's wires and
-# 5 um on the north and south for its ports. The margins are whole multiples
-# of the routing pitches (0.576 um across M3, M5 and M7, 2.496 um across M2,
-# M4 and M6), so that channel 0 and 4 lie on the chip's tracks as they lie on
-# the macro's own; channels 1 to 3 sit 140.40 um apart, off the 0.064 um M6
-# pitch, as the integration chapter places them.
+# The margins are whole multiples of the routing pitches, so channels 0 and 4
+# lie on the chip's tracks. Channels 1 to 3 sit 140.40 um apart, off the
+# 0.064 um M6 pitch, as in a real column.
 set side_margin [expr {18 * 576 * $dbu / 1000}]
 set end_margin [expr {2 * 2496 * $dbu / 1000}]
 set channels 5
@@ -133,9 +114,7 @@ proc on_track {layer axis value} {
   return [expr {$origin + round(double($value - $origin) / $step) * $step}]
 }
 
-# top-level ports
-# a port on the die edge, on the pin's layer, level with the pin, and as long
-# as the pin reaches into the macro
+# top-level ports on the die edge, level with each pin
 proc add_port {name inst mterm_name} {
   global block pins die_x die_y
   lassign [dict get $pins $mterm_name] edge layer x0 y0 x1 y1 direction
@@ -145,7 +124,7 @@ proc add_port {name inst mterm_name} {
   $bterm setIoType [expr {$direction eq "OUTPUT" ? "OUTPUT" : "INPUT"}]
   set bpin [odb::dbBPin_create $bterm]
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-  # the port's centre lies on the chip's nearest track of its layer
+  # port centre on the chip's nearest track
   switch $edge {
     west - east {
       set half [expr {($y1 - $y0) / 2}]
@@ -188,9 +167,8 @@ for {set k 0} {$k < $channels} {incr k} {
 }
 
 # feedthroughs by abutment
-# each south pin of channel k meets the north pin above it at the same x on
-# the same layer in channel k + 1. The net is marked special, so that the
-# routers leave it, and must need no wire.
+# The nets are marked special so that the routers leave them, and each pair
+# must touch with no wire.
 set south_pins {}
 set north_pins {}
 dict for {name pin} $pins {
@@ -223,10 +201,7 @@ dict for {key north} $north_pins {
 }
 note "nets: $routed_nets to top-level ports, [llength $abutted] joined by abutment"
 
-# the chip's supply
-# horizontal M8 straps every 28.08 um for each rail, VDD at 7.02 um and VSS
-# at 21.06 um above each instance's south edge, joined to the M7 supply pins
-# where they cross.
+# chip's M8 straps over the M7 supply pins
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [odb::dbNet_create $block $name]
   $net setSpecial
@@ -312,7 +287,7 @@ if {$open ne {}} {
   note "ok   $routed_nets nets routed to their ports"
 }
 
-# abutted pairs: the two pin shapes touch on their layer and the net has no wire
+# abutted pairs touch with no wire
 set apart 0
 foreach net $abutted {
   set boxes {}

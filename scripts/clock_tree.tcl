@@ -12,16 +12,14 @@ read_db $::env(DB)
 read_libraries SS
 set ::clock_tree_built 1
 
-# the constraints are read first without the port drivers, which they add
-# unless TIMING_VIEW is set, so that the clk port's own driver delay can be
-# measured below.
+# constraints without the port drivers first, so that the clk driver's own
+# delay can be measured below
 set ::env(TIMING_VIEW) 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 unset ::env(TIMING_VIEW)
 set_propagated_clock [all_clocks]
 
-# insertion and skew are taken at the corner's nominal delays, without the
-# 5% derates that the timing checks add on top.
+# nominal delays, no derates
 unset_timing_derate
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -39,10 +37,8 @@ proc arrival {pin} {
   return $value
 }
 
-# insertion counts from the macro's clock pin. The model driver of the SDC
-# stays on the port, since its slew shapes the feeder, but its own delay is
-# taken off every sink. That delay is the arrival at the port's loads with
-# the driver less their arrival with an ideal drive.
+# Insertion counts from the clk pin. The SDC's model driver stays on the port
+# for its slew, and its own delay is taken off every sink.
 proc port_load_arrival {} {
   set latest {}
   set net [[[ord::get_db_block] findBTerm clk] getNet]

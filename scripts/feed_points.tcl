@@ -1,6 +1,4 @@
-# writes the [power] sources of signoff/lesath_sync.toml: the points where the
-# chip's M8 straps cross the block's M7 supply pins. Each rail has one M8 strap
-# every strap pitch, and the two rails are half a pitch apart.
+# M8 strap crossings, one strap per rail every pitch, rails half a pitch apart
 set strap_pitch 28.08
 set first {VDD 7.02 VSS 21.06}
 

@@ -1,13 +1,3 @@
-# delay of every feedthrough of the block, north pin to south pin and back
-# Each arc is timed on the database at one corner (CORNER, SS or FF) with its
-# extraction (SPEF) when there is one, in shift mode with test mode's case
-# lifted, so that scan_en_n to scan_en_s and test_mode_n to test_mode_s are
-# timed as wires like the APB request and response. The arcs are grouped by
-# port name, and each group's shortest and longest latest-arrival delay is
-# printed in ps at nominal delays (no derate). A group without an arc fails.
-#   DB       database
-#   CORNER   SS or FF
-#   SPEF     extracted parasitics (optional)
 set flow_dir [file dirname [info script]]/../flow
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
@@ -15,6 +5,7 @@ source $flow_dir/libraries.tcl
 read_db $::env(DB)
 read_libraries $::env(CORNER)
 source $platform_dir/setRC.tcl
+# shift mode with test mode lifted, so that scan_en and test_mode time as wires
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
@@ -31,9 +22,8 @@ if {[info exists ::env(SPEF)]} {
 }
 puts "feedthroughs at $::env(CORNER), $parasitics, nominal delays"
 
-# the feedthrough pairs, by the floorplan's naming: each _n port has its _s
-# partner; scan chains pass through registers and are left out, as are the
-# registered ts and id.
+# feedthrough pairs
+# Scan chains pass through registers and are left out, as are ts and id.
 set groups {
   {apb_psel_n apb_psel_s} {apb_penable_n apb_penable_s} {apb_pwrite_n apb_pwrite_s}
   {apb_paddr_n apb_paddr_s} {apb_pwdata_n apb_pwdata_s} {apb_pstrb_n apb_pstrb_s}

@@ -7,8 +7,7 @@ if {[info commands set_thread_count] ne ""} {
 
 set corner $::env(CORNER)
 set work $::env(WORK)
-# MODE names the mode of the models, func unless set. The func models are named
-# by their corner alone, the shift models by their corner and mode.
+# func models are named by corner, shift models by corner and mode
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 if {$mode ni {func shift}} {
   error "MODE must name func or shift, not $mode"
@@ -17,10 +16,7 @@ set view [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 set tolerance 10.0
 file mkdir $work
 
-# port timing
-# each figure is taken as write_timing_model takes it, from the path ends of
-# a port with the port delays counted out. Max paths are compared with the
-# late model and min paths with the early one.
+# port timing, taken from each port's path ends as write_timing_model takes it
 proc is_port {pin} {
   return [expr {[string first / [get_full_name $pin]] < 0}]
 }
@@ -115,8 +111,8 @@ proc clock_ports {} {
 }
 
 # database side
-# the database is timed as sign-off times it, with the SDC's derates, and the
-# models as the chip times them, with its 5% on their delay arcs alone.
+# The database is timed with the SDC's derates as sign-off times it, and the
+# models with the chip's 5% on their delay arcs alone.
 if {![info exists ::env(MODELS)]} {
   if {![info exists ::env(TIMING_VIEW)]} {
     error "the database is timed as the view was written, with TIMING_VIEW set"
@@ -218,11 +214,10 @@ read_liberty -min $early
 read_verilog $work/$view.wrapper.v
 link_design liberty_check
 
-# constraints of the database's mode at its periods, with port delays of
-# zero on both clocks, since a figure counts the port delay out again.
-# the clocks are propagated, because with ideal clocks the timer takes the
-# model's clock tree path off every arrival at the macro's outputs. func holds
-# scan and test mode off; shift holds test mode on and leaves scan enable free.
+# constraints of the database's mode
+# Port delays are zero on both clocks, since a figure counts the port delay
+# out again. Clocks are propagated because with ideal clocks the timer takes
+# the model's clock tree path off every output arrival.
 create_clock -name clk -period [expr {$mode eq "shift" ? 10000.0 : 976.5625}] [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
 set_propagated_clock [all_clocks]
@@ -246,9 +241,7 @@ set_output_delay 0 -clock clk [all_outputs]
 set_output_delay 0 -clock pclk -add_delay [all_outputs]
 set figures [measure_ports $inputs [all_outputs]]
 
-# comparison
-# the late side holds setup and the max delays, the early side hold and the
-# min delays.
+# comparison, late side for setup and max delays, early side for hold and min
 set report [open $work/$view.rpt w]
 proc say {line} {
   upvar #0 report report

@@ -32,8 +32,8 @@ foreach net [$block getNets] {
 puts "$::env(DB): $routed nets with routed wires, $guided with global-route guides"
 
 # constraints
-# the bound on the APB arcs takes the reference register's clock arrival when
-# the constraints are read, so they are read once the wires are annotated.
+# Read once the wires are annotated, because the APB arcs' bound takes the
+# reference register's clock arrival when the constraints are read.
 proc read_constraints {} {
   global flow_dir
   set ::clock_tree_built 1
@@ -45,10 +45,7 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
-# guide-based estimates
-# the global router takes its routes back from the guides stored in a stage
-# database, so the first estimate is the one that the repair at global route
-# saw. A fitted wire model, where given, is estimated on the same guides.
+# guide-based estimates, as the repair at global route saw them
 if {[info exists ::env(GUIDES)]} {
   if {$guided == 0} {
     error "$::env(DB) holds no global-route guides"
@@ -94,8 +91,8 @@ foreach via [concat [$tech getVias] [$block getVias]] {
 close $file
 
 # nets of interest
-# a name that is no net is taken as an instance pin or a port, and "worst"
-# takes the nets of the worst setup path on the extracted wires.
+# A name that is no net is taken as a pin or port, and worst takes the nets
+# of the worst setup path.
 set nets {}
 if {[info exists ::env(NETS)]} {
   foreach name $::env(NETS) {

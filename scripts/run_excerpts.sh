@@ -1,8 +1,4 @@
 #!/bin/bash
-# excerpts of a make signoff run for its record in runs/: stage times, the ECO
-# stage's lines, sign-off's verdicts and worst slack, and the own steps' verdict
-# lines, cut from the logs of a build folder and printed as found
-#   scripts/run_excerpts.sh [BUILD]      (BUILD defaults to build)
 set -uo pipefail
 build=${1:-build}
 steps=$build/signoff_steps

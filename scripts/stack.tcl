@@ -1,7 +1,6 @@
 set corner $::env(CORNER)
 set work $::env(WORK)
-# MODE names the mode, func unless set, and so the models: the func models are
-# named by their corner alone, the shift models by their corner and mode.
+# func models are named by corner, shift models by corner and mode
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 if {$mode ni {func shift}} {
   error "MODE must name func or shift, not $mode"
@@ -34,8 +33,8 @@ if {[llength $ports] < 20} {
 }
 
 # north and south partners
-# each _n port abuts the _s port of the same name on the instance above,
-# except the scan chains, whose north inputs meet the south outputs.
+# Each _n port abuts the _s port of the same name above, except the scan
+# chains, whose north inputs meet the south outputs.
 proc south_partner {name} {
   if {[regexp {^scan_si_n$} $name]} {
     return scan_so_s
@@ -63,10 +62,7 @@ foreach entry $north {
   }
 }
 
-# stack netlist
-# channel 0 is the top. The chip drives the top's north inputs and reads its
-# north outputs, ties the top's id_n to zero and the bottom's response inputs
-# to ready high, error low and data zero.
+# stack netlist, channel 0 on top
 proc bus {width} {
   return [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
 }
@@ -168,17 +164,15 @@ read_verilog $netlist
 link_design lesath_stack
 
 # clocks
-# the chip's clocks reach every instance's clk and pclk at one time. They are
-# propagated, because with ideal clocks the timer takes the model's clock tree
-# path off every arrival at the macro's outputs.
+# Propagated, because with ideal clocks the timer takes the model's clock tree
+# path off every output arrival.
 set clk_period [expr {$mode eq "shift" ? 10000.0 : 976.5625}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
 set_propagated_clock [all_clocks]
 
-# the chip balances its spine so that its own registers see each clock at the
-# macro's mean register arrival, which the block's port budgets count from. The
-# chip's ports are therefore timed on virtual clocks that lag the pins by it.
+# The chip's ports are timed on virtual clocks that lag the pins by the mean
+# register arrival, which the block's port budgets count from.
 set file [open $models/lesath_sync_$view.clocks]
 set arrivals [dict create {*}[read $file]]
 close $file
@@ -193,15 +187,12 @@ set_clock_uncertainty -setup 30 [get_clocks {clk chip_clk}]
 set_clock_uncertainty -setup 300 [get_clocks {pclk chip_pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk chip_clk chip_pclk}]
 
-# the delay arcs of the models are nominal and take the chip's 5%, which never
-# reaches their checks, since these hold the block's own derates.
+# The chip's 5% goes on the models' nominal delay arcs only. Their checks
+# already hold the block's own derates.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test controls
-# func holds scan enable and test mode off, as the block's func mode does.
-# shift holds test mode on and times scan enable from the chip as the block's
-# shift mode does, on both clocks, down the feedthroughs of every instance.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_input_delay -clock chip_clk -max 490 [get_ports scan_en]
@@ -213,8 +204,7 @@ if {$mode eq "shift"} {
 }
 
 # chip ports
-# the APB master's budget at the top is what four hops of 150 ps leave of
-# the block's 4 ns, both ways. Other ports keep the block's own budgets.
+# The APB master gets what four hops of 150 ps leave of the block's 4 ns.
 set request [get_ports {apb_psel[*] apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set response [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay -clock chip_pclk -max $master_budget $request
@@ -227,8 +217,7 @@ set_input_delay -clock chip_pclk -max 490 [get_ports {scan_si[8]}]
 set_input_delay -clock chip_pclk -min 0 [get_ports {scan_si[8]}]
 set_load 10 [get_ports [concat $chip_outputs $bottom_outputs]]
 
-# the chip drives each input as the block's own constraints assume, while
-# the instances below the top are driven by the models' own outputs.
+# chip inputs driven as the block's constraints assume
 set chip_data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk pclk}} {
@@ -247,10 +236,9 @@ for {set k 0} {$k < $instances} {incr k} {
 }
 
 # resets
-# in func both reset pins are asynchronous and reach only their synchronizers,
-# so they keep the block's bound of one clk period and have no hold check. In
-# shift, test mode takes them past the synchronizers to the flip-flops, and
-# they are timed as the block's shift mode times them.
+# In func the reset pins reach only their synchronizers, so they keep the
+# one-period bound with no hold check. In shift they are timed as the block's
+# shift mode times them.
 if {$mode eq "shift"} {
   set_input_delay -clock chip_clk -max 490 [get_ports rst_n]
   set_input_delay -clock chip_clk -min 0 [get_ports rst_n]
@@ -264,8 +252,8 @@ if {$mode eq "shift"} {
 }
 
 # instance id
-# the ID passed down the stack is a static strap that selects each bridge's
-# psel bit, so its way into pclk keeps the block's bound of one pclk period.
+# The ID is a static strap that selects each bridge's psel bit, so it keeps
+# the one pclk period bound.
 set id_links [get_nets link*_id_s*]
 set_max_delay 10000.0 -ignore_clock_latency -through $id_links -to [get_clocks pclk]
 set_false_path -hold -through $id_links -to [get_clocks pclk]
@@ -307,8 +295,6 @@ foreach side {max min} {
 }
 
 # read of the bottom instance
-# the request is followed from the master's pins to the bottom instance's
-# checks, and the response from the bottom instance's clock to the master.
 proc hops {end} {
   set rows {}
   set previous ""
@@ -329,8 +315,8 @@ proc hops {end} {
   return $rows
 }
 
-# a hop over its budget is shown but judged only by the read's slack, since
-# the budget is the block's own bound and sign-off holds the block to it.
+# A hop over its budget is shown but judged only by the read's slack, since
+# sign-off holds the block to that budget.
 proc over {delay} {
   upvar #0 hop_budget hop_budget
   return [expr {$delay > $hop_budget ? "over" : ""}]
@@ -387,11 +373,7 @@ if {$end eq ""} {
   }
 }
 
-# scan chains
-# each instance's nine chains continue into the instance below it, whose
-# scan_si_n meets the scan_so_s above. In shift the scan enable also passes
-# down the feedthroughs. Each hop is shown with its worst setup and hold; a
-# negative one is counted above with the worst slack.
+# scan chains, instance to instance
 proc pin_slack {pins side} {
   upvar #0 unit unit
   set end [lindex [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
@@ -419,11 +401,8 @@ for {set k 1} {$k < $instances} {incr k} {
 }
 
 # scan enable down the column
-# in shift the enable reaches each instance through the feedthroughs of the
-# ones above it. The step in its latest arrival from one instance's
-# scan_en_n to the next is one instance's feedthrough; the setup slack left at
-# the bottom instance, over the worst step, tells how many more instances one
-# shift period would carry.
+# The setup slack left at the bottom over the worst step gives how many
+# instances one shift period carries.
 if {$mode eq "shift"} {
   say ""
   say "scan enable feedthrough per instance"
@@ -448,10 +427,7 @@ if {$mode eq "shift"} {
   }
 }
 
-# timestamps
-# the model must show ts_n and id_n only as register inputs on clk and ts_s
-# and id_s only as register outputs on clk, so each instance adds exactly one
-# clk register to both chains.
+# timestamps, one clk register per instance on ts and id
 proc one_register {instance in out} {
   foreach pin [get_pins $instance/$in*] {
     foreach edge [get_timing_edges -from $pin] {
@@ -500,9 +476,7 @@ for {set k 0} {$k < $instances} {incr k} {
     continue
   }
 
-  # the ts register holds the chip time of one cycle for each register from
-  # the counter down to it, and the instance adds its registered ID,
-  # id_n + 1, back on. A ts hop that misses setup or hold would slip a cycle.
+  # A ts hop that misses setup or hold would slip a cycle.
   incr registers_above
   set held [expr {$chip_time - $registers_above}]
   set local [expr {$held + $id + 1}]

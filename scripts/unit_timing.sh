@@ -1,6 +1,4 @@
 #!/bin/bash
-# Quick synthesis and timing estimate of one module at SS, LVT, no wires.
-# usage: scripts/unit_timing.sh TOP OUTDIR FILE...
 set -euo pipefail
 top=$1
 out=$2

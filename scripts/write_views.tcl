@@ -8,9 +8,8 @@ set views $::env(VIEWS)
 set write $::env(WRITE)
 file mkdir $views
 
-# a timing model takes the clock port's driving cell into every arc, so it is
-# written only from the constraints without one, and the hand-off SDC only
-# from the constraints with it.
+# A timing model takes the clock port's driving cell into every arc, so models
+# come only from the constraints without it and the hand-off SDC with it.
 set timing_view [info exists ::env(TIMING_VIEW)]
 if {"liberty" in $write && !$timing_view} {
   error "the timing model needs TIMING_VIEW set, so that the SDC leaves out set_driving_cell"
@@ -22,8 +21,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   error "SIGNOFF_MODE must name func or shift"
 }
 set mode $::env(SIGNOFF_MODE)
-# the func models are named by their corner alone, the shift models by their
-# corner and mode.
+# func models are named by corner, shift models by corner and mode
 set view [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 
 read_db $::env(DB)
@@ -31,9 +29,7 @@ set block [ord::get_db_block]
 set design [$block getName]
 read_libraries $corner
 
-# state of the database
-# the tree counts as built once the clock port drives a root buffer instead
-# of the registers and clock gates.
+# state of the database, tree built once the clock port drives a root buffer
 set clock_sinks [llength [[[$block findBTerm clk] getNet] getITerms]]
 set ::clock_tree_built [expr {$clock_sinks < 16}]
 set routed 0
@@ -51,16 +47,14 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# parasitics reduced with the SDC's output load keep it, and the timing model
-# then adds its own load axis on top, so a model's session clears the loads
-# before the parasitics are made.
+# Loads cleared before the parasitics are reduced, since the timing model adds
+# its own load axis on top of the SDC's output load.
 if {"liberty" in $write} {
   set_load 0 [all_outputs]
 }
 
 # parasitics
-# ASAP7 has one set of extraction rules, so every corner gets the same
-# parasitics, written once for each corner's view.
+# ASAP7 has one set of extraction rules, so every corner's SPEF is the same.
 if {"spef" in $write} {
   set spef $views/${design}_$corner.spef
 } else {
@@ -84,11 +78,8 @@ if {"spef" ni $write && $routed} {
 
 # timing models
 # write_timing_model sets the derates aside and keeps only the latest delay of
-# each clock-to-output and feedthrough arc, and OpenSTA merges a second timing
-# group on the same pins into the first. The late model therefore takes its
-# checks again with the block's derates, and the early model is a copy of it
-# whose delay tables are moved down to the earliest arrival at each output.
-# The chip reads the pair as its -max and -min libraries.
+# each arc, so the late model takes its checks again with the block's derates
+# and the early model is a copy moved down to the earliest output arrivals.
 if {"liberty" in $write} {
   set late $views/${design}_${view}_late.lib
   set early $views/${design}_${view}_early.lib
@@ -102,9 +93,8 @@ if {"liberty" in $write} {
   set clock_pins [dict values $clock_ports]
 
   # setup and hold with the block's derates
-  # the chip's derates reach the delay arcs of a model but never its checks,
-  # so each check is formed as write_timing_model forms it, from the worst path
-  # end of an input, with the SDC's derates in force.
+  # The chip's derates never reach a model's checks, so each check is formed
+  # from the worst path end of an input with the SDC's derates in force.
   set checks [dict create]
   foreach port [all_inputs] {
     set input [get_full_name $port]
@@ -146,10 +136,9 @@ if {"liberty" in $write} {
   sta::worst_slack_cmd min
 
   # earliest and latest arrival at each output
-  # input-launched and register-launched paths can share a tag at an output,
-  # which keeps only the worse of the two. Each feedthrough is therefore taken
-  # from its own input alone, and the clock-to-output arcs once every input is
-  # cut.
+  # Input and register launched paths can share a tag at an output, which
+  # keeps only the worse, so each feedthrough is taken from its own input and
+  # the clock-to-output arcs with every input cut.
   set file [open $scratch]
   set text [read $file]
   close $file
@@ -220,7 +209,6 @@ if {"liberty" in $write} {
   }
 
   # late and early models
-  # both take the derated checks, and the early one the earliest arrivals.
   if {![regexp {time_unit\s*: "1ps"} $text]} {
     error "the model of $corner is not in ps"
   }
@@ -283,21 +271,15 @@ if {"liberty" in $write} {
   }
   close $file
 
-  # make takes the late model as the session's product, so it is named last.
+  # make takes the late model as the product, so it is named last
   file rename -force $scratch $late
 }
 
 # abstract and netlist
-# the abstract writer lays one obstruction over the whole outline on every
-# occupied layer, the pins included, which leaves a chip's router no access
-# to them (DRT-0073). That abstract is kept as abstract_bloated.lef, and the
-# hand-off LEF has the obstruction cut back on each signal pin's layer over
-# the pin and a gap on either side of it along its edge (scripts/abstract_pins.py).
-# The gap is the spacing that the layers' tables ask beside a wide shape,
-# 0.072 um on M4 to M6. This machine's detailed router reached M4 and M5 pins
-# under the whole obstruction as well as with the gap (make chip-trial on
-# both), since it does not hold an instance's own obstruction against its
-# pins; the gap is there for a router that does.
+# The abstract writer lays one obstruction over the outline on every layer,
+# pins included, which leaves a chip's router no access (DRT-0073). The
+# hand-off LEF cuts it back over each signal pin and a spacing gap on either
+# side. The bloated one is kept as abstract_bloated.lef.
 set abstract_pin_cut {M4 0.072 M5 0.072 M6 0.072}
 if {"lef" in $write} {
   write_abstract_lef -bloat_occupied_layers $views/abstract_bloated.lef
@@ -306,8 +288,7 @@ if {"lef" in $write} {
   foreach {layer gap} $abstract_pin_cut {
     lappend cut $layer=$gap
   }
-  # the layout's metal stays covered in the gaps; a database without a
-  # streamed layout (one before routing) has no routed metal to cover there
+  # layout metal kept covered in the gaps, none before routing
   set layout {}
   if {[info exists ::env(LAYOUT_GDS)] && $::env(LAYOUT_GDS) ne {}} {
     set layout [list --gds $::env(LAYOUT_GDS)]
@@ -321,8 +302,7 @@ if {"verilog" in $write} {
   write_verilog $views/$design.v
 }
 
-# constraints as read for the mode
-# make takes the SDC as the session's product, so it is written last.
+# constraints as read for the mode, written last as make's product
 if {"sdc" in $write} {
   write_sdc -no_timestamp $views/${design}_$mode.sdc
 }
