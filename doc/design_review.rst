@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards. A second reading of the plan added rows R16 to R19. Each row
+plans, and the design's own hazards. A second reading of the plan added rows R16 to R19, and the plan
+for release 2.0 (area recovery) was read in the same way, which added rows R20 to R25. Each row
 gives the failing case, its severity, the fix taken into the plan, the test or run that covers
-it, and its status.
+it, and its status. Release 2.0 is in progress, so rows R20 to R25 give the status of that work
+as it stands.
 
 Bench results are those of the ten runs at commit 0e773c6, all of which pass, and the RTL has
 not changed since commit eb8f548. The back-end figures come from the run records in ``runs/``,
@@ -219,3 +221,77 @@ final database was not measured for them.
        against 1 ppm, from the cubic interpolator's phase error near the band edge. Only pilots
        within 0.29 of the FFT size are typed for tracking (Pilot engine), and the run then keeps
        the step within 0.63 ppm at 10 ppm and 40 ppm offsets.
+   * - R20
+     - Choosing ``CNU_COUNT`` again for the count that comes nearest the requirement's 50,000
+       cells gives 4 units (about 100,000 cells), at which the decoder takes a block every 48
+       cycles instead of 40. With one 64-QAM block arriving
+       every 40 cycles it falls 8 cycles further behind with each block, so block 11's
+       ``ncp_valid`` comes about 96 cycles late, the LLR buffer depth changes and release 1.1's
+       vectors fail.
+     - serious
+     - ``CNU_COUNT`` stays at 5 in release 2.0, because a drop-in release keeps the cycles of
+       the ``ncp_`` ports.
+     - Release 1.1's eleven bench runs on their unchanged vectors. Bench figures
+       ``check_node_units`` 5 and ``ncp_decode_cycles`` 73.
+     - ``CNU_COUNT`` is 5 in the package. On release 1.1's RTL the bench passes all eleven runs
+       with 5 units and 73 cycles (run 31's sign-off). Open for release 2.0's RTL.
+   * - R21
+     - A folded mu/6 multiplier that hands the second output of a slot the first output's
+       operand changes ``fft_`` data only in slots with two outputs. No release 1.1 run is known
+       to hold such slots, and sign-off grades mutants and coverage on the top-level bench
+       alone, so the mutant survives and sign-off cannot pass.
+     - serious
+     - Release 1.1's runs and vectors stay as the port regression. The worst case of each fold
+       gets a new top-level run whose vectors the generator writes from the unchanged model,
+       among them a resampler step with two outputs in every slot and back-to-back PLC and NCP
+       cells through the equalizer. The testbench takes any run by name and does not change.
+     - Sign-off's mutants check with no survivor in a folded module. Coverage of every fold
+       state.
+     - Open. The RTL holds no fold yet, and no run for a fold's worst case has been written.
+   * - R22
+     - A die height in steps of 8.64 µm, the repeat of the M6 pitch, moves the core area by
+       about 14% at this size. At 100,000 cells a 52% core needs a 132.35 µm die, and the
+       neighbouring steps give 53.8% (129.60 µm) or 47.2% (138.24 µm, 38,221 µm², 2.3% below
+       release 1.1 with a fifth fewer cells). Only the rows and the M4 west and east pins
+       depend on the height.
+     - serious
+     - The die height is a whole multiple of 2.16 µm, the least common multiple of the 0.27 µm
+       row, the 0.048 µm M4 pitch and 27 tracks of the chip's M8. The west and east pins stay on
+       M4 alone.
+     - Floorplan check in CI: height modulo 2.16 µm, width twice the height, starting
+       utilization. Chip-level route trial and stack of five at the new pitch.
+     - Open. Release 1.1's height of 140.40 µm is 65 times 2.16 µm, but the floorplan check
+       does not test the height yet, and the new outline is not drawn.
+   * - R23
+     - A west region about 60 µm wide for ``u_corrector`` would hold its transport and output
+       registers about 200 µm from the FFT pins, so the output would cross the core unregistered,
+       against the rule that outputs leave from a register next to their pins. The ``plc_``
+       registers meet the same case if the PLC tracker sits west of the classifier.
+     - moderate
+     - Port registers, the corrector's transport register and the feedthrough registers stay out
+       of the unit regions and are placed by the pin script next to their pins.
+     - Floorplan check in CI: the distance from each port register to its pin.
+     - Open. Release 1.1 has no unit regions, and the floorplan check does not measure that
+       distance yet.
+   * - R24
+     - The unit counts sum to 115,922 cells, not 126,325, because 10,212 synthesis buffers and
+       170 top-level cells belong to no unit and the baseline was counted after the scan swap,
+       while the aim is judged at synthesis. Reaching 100,000 then takes 22.7% off the units,
+       not a fifth.
+     - moderate
+     - One committed count script on one basis, release 1.0's 126,325 cells with the synthesis
+       buffers, with a top-level row so that the rows sum to the total.
+     - The count script reproduces 126,325 on release 1.1's commit.
+     - Open. Sign-off counts 126,325 cells at synthesis on release 1.1 (run 31).
+   * - R25
+     - Issuing one row group a cycle was taken to meet 384 / ``CNU_COUNT`` at every count from 4
+       to 24. At 23 units the issue alone takes 16 cycles against 16.7, and at 20 units with a
+       depth of 4 it takes 20 cycles against 19.2.
+     - moderate
+     - The bound is stated to fail at 20 to 23 units by issue alone, and the decoder as built
+       meets it at 4 and 5 units only.
+     - The model's NCP field check at every count from 4 to 24 (``tests/model/ncp_field.py``),
+       carried in the pending list.
+     - The NCP chapter states that only 4 and 5 units meet the bound. The check meets it at 4
+       and 5 units (81 × 4 = 324 and 73 × 5 = 365 cycles against 384) and fails at every count
+       from 6 to 24, as the pending list carries.
