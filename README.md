@@ -115,13 +115,13 @@ built at 5. The row is the project's own and does not enter the sign-off's verdi
 
 Known weaknesses are listed in the unit chapters and in the Verification chapter. Among them:
 
-- The ECO round names its two clock split nets from the leaf net with the `/` unescaped
-  (`clknet_2_1_0_u_regs/u_file/words_clk_split17395` and `..._17396`). The extraction's reader
-  does not find them (STA-1650), so their 16 register clock pins are timed without wire
-  parasitics by the flow and by sign-off. With both nets renamed in a copy of run 31's database
-  and extraction, those pins' clock arrival moved by up to +2.0 ps at SS, while the worst slacks
-  at SS and FF and `make clock-tree` did not move.
-- The clock tree buffer `clkbuf_4_10_0_u_loop\/work_clk` drives no load.
+- In release 1.1's final database (run 31), the ECO round named its two clock split nets from
+  the leaf net with the `/` unescaped (`clknet_2_1_0_u_regs/u_file/words_clk_split17395` and
+  `..._17396`). The extraction's reader does not find them (STA-1650), so their 16 register
+  clock pins are timed without wire parasitics by the flow and by sign-off. With both nets
+  renamed in a copy of the database and its extraction, those pins' clock arrival moved by up
+  to +2.0 ps at SS, while the worst slacks at SS and FF and `make clock-tree` did not move.
+- In the same database the clock tree buffer `clkbuf_4_10_0_u_loop\/work_clk` drives no load.
 - Two mutants survive in the all-modules set and three in the control set. The Testbench
   chapter argues why none of them can change an output under the interface's rules.
 - Loop updates that mix symbols shorter than 2,024 cycles are specified rather than prevented.
@@ -148,8 +148,9 @@ The ASAP7 PDK and its `fakeram` macros are used as installed with the flow.
 
 ## Use
 
-The flow runs at eight threads (`THREADS`) and detailed routing at twelve (`ROUTE_THREADS`), so
-that results repeat. Every output goes under `build/`.
+Synthesis uses `THREADS` cores (8). The other stages run on four threads, and detailed routing
+and the ECO stage on twelve (`ROUTE_THREADS`), so that results repeat. Every output goes under
+`build/`.
 
 | Command | What it does |
 |---|---|
