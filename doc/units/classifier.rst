@@ -219,6 +219,57 @@ A core reset clears the valid and control flops (``cell_start``, ``cls_valid``,
 and its contents after power-up are never assumed. A request in flight when the reset starts is
 lost without an acknowledge. The register bridge answers such an access itself.
 
+Folding
+-------
+
+A cell arrives at most once every five cycles, so an arithmetic unit that serves one cell can be
+shared over more than one cycle of its slot, as long as every result still reaches its register in
+the same cycle. The table lists the multipliers and wide adders of the unit at the worst case of
+back-to-back cells, with the cells that a trial synthesis saves by folding them. The trial is
+``make synth`` of the folded equalizer on commit 771a1bf, counted by
+``scripts/count_cells.tcl``, against release 1.1's netlist counted the same way (``u_classifier``
+9,671 cells, of which 7,919 in ``u_equalizer``). Cycles count from the cell on the pins in *t*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 9 23 12 18
+
+   * - Operator
+     - Per slot
+     - Issues
+     - Port latency path
+     - Saved
+     - Decision
+   * - Partial products, 8 multipliers (cell by the coefficient's signed high byte, 16 by 8, and
+       unsigned low byte, 16 by 9)
+     - 8
+     - *t* + 1
+     - yes, the beat at *t* + 4 feeds ``plc_i``, ``plc_q`` and the NCP LLRs
+     - 3,511 with the two rows below
+     - fold to 4 multipliers over *t* + 1 and *t* + 2
+   * - Product adders, 4 of 32 bits (high part shifted by 8 plus low part, rounding half on
+       *ac* and *ad*)
+     - 4
+     - *t* + 2
+     - yes
+     - with the row above
+     - merge into the sums
+   * - Output sums, 2 of 33 bits with saturation to 16 bits
+     - 2
+     - *t* + 3
+     - yes
+     - with the first row
+     - one sum and one saturation for both parts
+
+The capture registers hold the cell and the coefficient through *t* + 5, so the same four
+multipliers can form *ac* and *bd* in *t* + 1 and *ad* and *bc* in *t* + 2. The real part is then
+summed and narrowed in *t* + 2 and the imaginary part in *t* + 3, which is where the unfolded
+design narrows both, so the beat stays at *t* + 4. A third pass would need *t* + 3 for products,
+and the sum and saturation of that pass would then land in *t* + 4, one cycle late. The fold adds a
+2:1 select in front of the coefficient input of each multiplier, on the stage that holds the
+16 by 8 arrays. The type lookup has no arithmetic. Units with unchanged RTL moved by up to 223
+cells between trial syntheses.
+
 Implementation
 --------------
 

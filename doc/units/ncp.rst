@@ -441,6 +441,75 @@ fewer than 6 cycles per iteration. Nor can the result be formed in the update cy
 group, because the posterior sums and the 24 checks would then follow the check-node units in one
 stage, which already holds most of the 680 ps of logic that a stage allows.
 
+Folding
+-------
+
+In a 64-QAM field an NCP cell arrives every five cycles and a block completes every 40, while the
+decoder takes 73 cycles a block at ``CNU_COUNT`` 5 and so runs back to back through the field.
+The table lists the multipliers and wide adders of the unit at that worst case. The cells saved
+are from trial syntheses (``make synth``, counted by ``scripts/count_cells.tcl`` and by module in
+the synthesis statistics) of commit 771a1bf with the operator folded over two cycles, against
+release 1.1's netlist (``u_ncp`` 31,890 cells, ``u_demapper`` 3,173, ``u_layered`` 17,572). The
+trials were made for counting only and keep no cycle. Modules with unchanged RTL moved by up to
+223 cells between these runs, so the demapper's figure is within that spread. The extrinsic figure
+is the layered module of a trial with both decoder folds, less the posterior trial's figure, and
+it is an upper bound, because that trial gave positions *e* and *e* + 4 one result and synthesis
+merged their update registers. Demapper cycles count from the beat in *t*, decoder cycles from
+the start of a block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 9 23 12 18
+
+   * - Operator
+     - Per slot
+     - Issues
+     - Port latency path
+     - Saved
+     - Decision
+   * - Axis metrics, two axes each with an 18-bit magnitude, the knee compares and the
+       candidate sums of three levels
+     - 2
+     - *t* + 1
+     - yes, the last cell of a block starts an idle decoder at *t* + 5
+     - 9
+     - not folded
+   * - LLR narrowing, 6 rounding additions of 18 bits with shift and saturation
+     - 6
+     - *t* + 2
+     - yes, as above
+     - not tried
+     - not folded
+   * - Extrinsic sums, 40 (5 units by 8 positions) of 8 bits, the channel LLR plus three signed
+       messages, with magnitude and saturation
+     - 40 each issue, 6 issues in 9 cycles
+     - every issue
+     - yes, ``ncp_valid`` at start + 73
+     - at most 1,234
+     - not folded
+   * - Posterior sums, 48 of 8 bits, the channel LLR plus four signed messages
+     - 48 once a block
+     - start + 72
+     - yes, ``ncp_valid`` one cycle later
+     - -151 (adds cells)
+     - not folded
+   * - Check-node scaling, (3x + 2) / 4 of 5 bits, 2 in each of the 5 units
+     - 10 each issue
+     - the cycle after each issue
+     - yes, as above
+     - not tried
+     - not folded
+
+No fold is made in the decoder. The demapper has no free cycle between the beat and the push,
+because the metrics and the narrowing fill the two stages and a later push delays the start of an
+idle decoder. Sharing one metric unit between the axes would need the I axis in *t*, straight
+from the classifier's beat register, and the trial shows that the select logic eats what the
+shared unit gives back. The extrinsic sums are busy in every issue cycle, and a second cycle per
+group lengthens the block past 73 cycles. The posterior sums read the messages of the last
+group, which are written only at the end of the cycle before, so the result cycle cannot be
+split. The scaling is small and its count is fixed by ``CNU_COUNT``. The LLR buffer (8,032 cells
+in release 1.1) and the message store hold no arithmetic and are not fold candidates.
+
 Timing at the pins
 ------------------
 

@@ -204,6 +204,51 @@ pending frame event, the latched settings and every ``plc_`` output (``plc_times
 ``plc_i`` and ``plc_q`` to 0). The history bits themselves have no reset, because the history
 count keeps them out of the correlation until they are rewritten.
 
+Folding
+-------
+
+The tracker has no multiplier. Its one wide adder is the agreement count, which works once per
+symbol start beat, and with symbols of one cell (which the classifier passes) that is once every
+five cycles. The cells saved are from a trial synthesis (``make synth``, counted by
+``scripts/count_cells.tcl``) of commit 771a1bf with the agreement count folded to two groups a
+cycle over four cycles, against release 1.1's netlist counted the same way (``u_plc`` 2,358
+cells). Cycles count from the beat in *b*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 9 23 12 18
+
+   * - Operator
+     - Per slot
+     - Issues
+     - Port latency path
+     - Saved
+     - Decision
+   * - Agreement count, 128 compares and 8 counts of 16 bits to 5 bits
+     - 1
+     - *b* + 1
+     - yes, ``plc_lock``, ``plc_timestamp`` and ``plc_frame_start``
+     - 296
+     - not folded
+   * - Group total, 8 additions of 5 bits into 8, and the threshold compare
+     - 1
+     - *b* + 2
+     - yes, as above
+     - not tried
+     - not folded
+   * - History fill count (8 bits) and frame position (7 bits)
+     - 1
+     - *b* + 1, *b* + 3
+     - yes, as above
+     - not tried
+     - not folded
+
+The count cannot start before *b* + 1, because the pattern and the FFT mode that it uses are
+latched by the same beat, and any later cycle moves ``plc_lock`` and the frame event. The fold
+would also save less than 500 cells, and units with unchanged RTL moved by up to 223 cells
+between trial syntheses. The group total and the counters are far smaller than the
+agreement count, so no fold of them reaches 500 cells either.
+
 Implementation
 --------------
 
