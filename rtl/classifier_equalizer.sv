@@ -14,117 +14,98 @@ module classifier_equalizer
   output logic signed [15:0] eq_q
 );
 
-  // byte halves of the coefficient, the low byte unsigned
-  logic signed [7:0] coef_i_high;
-  logic signed [7:0] coef_q_high;
-  logic signed [8:0] coef_i_low;
-  logic signed [8:0] coef_q_low;
+  // four multipliers serve two passes, ac and bd in the load cycle and ad and bc in the accept
+  // cycle, because the captured cell and coefficient hold for five cycles
+  logic signed [15:0] i_coef;
+  logic signed [15:0] q_coef;
 
-  assign coef_i_high = coef_i[15:8];
-  assign coef_q_high = coef_q[15:8];
-  assign coef_i_low = {1'b0, coef_i[7:0]};
-  assign coef_q_low = {1'b0, coef_q[7:0]};
+  assign i_coef = load ? coef_i : coef_q;
+  assign q_coef = load ? coef_q : coef_i;
+
+  // byte halves of the coefficient, the low byte unsigned
+  logic signed [7:0] i_coef_high;
+  logic signed [7:0] q_coef_high;
+  logic signed [8:0] i_coef_low;
+  logic signed [8:0] q_coef_low;
+
+  assign i_coef_high = i_coef[15:8];
+  assign q_coef_high = q_coef[15:8];
+  assign i_coef_low = {1'b0, i_coef[7:0]};
+  assign q_coef_low = {1'b0, q_coef[7:0]};
 
   // partial products
-  logic signed [23:0] ii_high_next;
-  logic signed [23:0] ii_low_next;
-  logic signed [23:0] qq_high_next;
-  logic signed [23:0] qq_low_next;
-  logic signed [23:0] iq_high_next;
-  logic signed [23:0] iq_low_next;
-  logic signed [23:0] qi_high_next;
-  logic signed [23:0] qi_low_next;
+  logic signed [23:0] i_high_next;
+  logic signed [23:0] i_low_next;
+  logic signed [23:0] q_high_next;
+  logic signed [23:0] q_low_next;
 
-  assign ii_high_next = cell_i * coef_i_high;
-  assign ii_low_next = cell_i * coef_i_low;
-  assign qq_high_next = cell_q * coef_q_high;
-  assign qq_low_next = cell_q * coef_q_low;
-  assign iq_high_next = cell_i * coef_q_high;
-  assign iq_low_next = cell_i * coef_q_low;
-  assign qi_high_next = cell_q * coef_i_high;
-  assign qi_low_next = cell_q * coef_i_low;
+  assign i_high_next = cell_i * i_coef_high;
+  assign i_low_next = cell_i * i_coef_low;
+  assign q_high_next = cell_q * q_coef_high;
+  assign q_low_next = cell_q * q_coef_low;
 
   logic              partial_clk;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] qi_low;
+  logic signed [23:0] i_high;
+  logic signed [23:0] i_low;
+  logic signed [23:0] q_high;
+  logic signed [23:0] q_low;
 
   clock_gate u_partial_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (load),
+    .enable      (load | accept),
     .test_enable (test_enable),
     .gclk        (partial_clk)
   );
 
   always_ff @(posedge partial_clk) begin
-    ii_high <= ii_high_next;
-    ii_low <= ii_low_next;
-    qq_high <= qq_high_next;
-    qq_low <= qq_low_next;
-    iq_high <= iq_high_next;
-    iq_low <= iq_low_next;
-    qi_high <= qi_high_next;
-    qi_low <= qi_low_next;
+    i_high <= i_high_next;
+    i_low <= i_low_next;
+    q_high <= q_high_next;
+    q_low <= q_low_next;
   end
 
-  // full products, with half an output lsb added to the ii and iq terms
-  localparam logic signed [31:0] HALF = 32'sd1 <<< (CLS_EQ_SHIFT - 1);
+  // one sum serves both passes, ac - bd in the accept cycle and ad + bc in the cycle after.
+  // the q parts are negated as inverted parts plus a constant, so all five operands meet in one
+  // carry-save tree ahead of a single carry chain
+  localparam logic signed [32:0] HALF = 33'sd1 <<< (CLS_EQ_SHIFT - 1);
+  localparam logic signed [32:0] NEGATE = 33'sd257;
 
-  logic              product_clk;
-  logic signed [31:0] ii_product;
-  logic signed [31:0] qq_product;
-  logic signed [31:0] iq_product;
-  logic signed [31:0] qi_product;
+  logic signed [32:0] negate_mask;
+  logic signed [32:0] sum;
 
-  clock_gate u_product_gate (
+  assign negate_mask = {33{accept}};
+  assign sum = {i_high[23], i_high, 8'd0} + {{9{i_low[23]}}, i_low}
+             + {({q_high[23], q_high} ^ negate_mask[24:0]), 8'd0}
+             + ({{9{q_low[23]}}, q_low} ^ negate_mask)
+             + (accept ? HALF + NEGATE : HALF);
+
+  // shift and saturate
+  logic signed [15:0] narrow;
+
+  always_comb begin
+    if (sum[32:29] != {4{sum[29]}}) begin
+      narrow = sum[32] ? 16'sh8000 : 16'sh7fff;
+    end else begin
+      narrow = sum[29:14];
+    end
+  end
+
+  assign eq_q = narrow;
+
+  // real part held from the accept cycle
+  logic real_clk;
+
+  clock_gate u_real_gate (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable      (accept),
     .test_enable (test_enable),
-    .gclk        (product_clk)
+    .gclk        (real_clk)
   );
 
-  logic signed [31:0] ii_product_next;
-  logic signed [31:0] qq_product_next;
-  logic signed [31:0] iq_product_next;
-  logic signed [31:0] qi_product_next;
-
-  assign ii_product_next = {ii_high, 8'd0} + {{8{ii_low[23]}}, ii_low} + HALF;
-  assign qq_product_next = {qq_high, 8'd0} + {{8{qq_low[23]}}, qq_low};
-  assign iq_product_next = {iq_high, 8'd0} + {{8{iq_low[23]}}, iq_low} + HALF;
-  assign qi_product_next = {qi_high, 8'd0} + {{8{qi_low[23]}}, qi_low};
-
-  always_ff @(posedge product_clk) begin
-    ii_product <= ii_product_next;
-    qq_product <= qq_product_next;
-    iq_product <= iq_product_next;
-    qi_product <= qi_product_next;
-  end
-
-  // sums, shifted and saturated
-  logic signed [32:0] real_sum;
-  logic signed [32:0] imag_sum;
-
-  assign real_sum = {ii_product[31], ii_product} - {qq_product[31], qq_product};
-  assign imag_sum = {iq_product[31], iq_product} + {qi_product[31], qi_product};
-
-  always_comb begin
-    if (real_sum[32:29] != {4{real_sum[29]}}) begin
-      eq_i = real_sum[32] ? 16'sh8000 : 16'sh7fff;
-    end else begin
-      eq_i = real_sum[29:14];
-    end
-    if (imag_sum[32:29] != {4{imag_sum[29]}}) begin
-      eq_q = imag_sum[32] ? 16'sh8000 : 16'sh7fff;
-    end else begin
-      eq_q = imag_sum[29:14];
-    end
+  always_ff @(posedge real_clk) begin
+    eq_i <= narrow;
   end
 
 endmodule

@@ -121,13 +121,15 @@ index and value there instead of carrying them along.
      - The cell is on the pins and is captured at the end of the cycle. The capture registers are
        clocked through a gate opened by ``cell_valid``.
    * - *t* + 1
-     - ``cell_start`` is high if the cell carries ``cell_symbol_start``. The eight partial products
-       are formed and registered.
+     - ``cell_start`` is high if the cell carries ``cell_symbol_start``. The partial products of
+       *ac* and *bd* are formed and registered.
    * - *t* + 2
      - The cell is accepted if ``cfg_chan_enable`` is high in this cycle. An accepted cell reads
-       its type-map word and registers its four products.
+       its type-map word, registers its narrowed real part and forms and registers the partial
+       products of *ad* and *bc*.
    * - *t* + 3
-     - The type is selected from the word read, and the sums are narrowed. The beat is registered.
+     - The type is selected from the word read, and the imaginary part is narrowed. The beat is
+       registered.
    * - *t* + 4
      - ``cls_valid`` and the other ``cls_`` outputs show the beat.
 
@@ -183,7 +185,11 @@ shift of 14 leaves Q3.13. An ideal channel (coefficient 1.0 = 4096) keeps the ce
 cell word *x* becomes *x* / 4 and unit-power constellation points land at their nominal values
 times 8,192.
 
-The multiply is split so that no stage holds more than a 16 by 8 array with its adder.
+The multiply is split so that no stage holds more than a 16 by 8 array with its adder. Four
+multipliers, each the cell's I or Q times one byte of a coefficient, serve two passes. In the first
+pass they take the coefficient that forms *ac* and *bd*, and in the second the other one, which
+forms *ad* and *bc*. The captured cell and coefficient hold through *t* + 5, so the second pass
+reads them in place.
 
 .. list-table::
    :header-rows: 1
@@ -193,29 +199,33 @@ The multiply is split so that no stage holds more than a 16 by 8 array with its 
      - Operation
      - Width
    * - *t* + 1
-     - Each of the four real products is split on the coefficient's bytes. The cell times the
-       signed high byte and the cell times the unsigned low byte are registered.
-     - 8 products of 24 bits
+     - The cell times the signed high byte and the cell times the unsigned low byte of *c* (for
+       *a*) and *d* (for *b*) are registered.
+     - 4 products of 24 bits
    * - *t* + 2
-     - Each real product is the high part shifted left by 8 plus the low part. The half LSB of
-       the rounding (2\ :sup:`13`) is added to *ac* and *ad* here.
-     - 4 products of 32 bits
+     - *ac* - *bd* + 2\ :sup:`13` is formed from the registered parts (each product is the high
+       part shifted left by 8 plus the low part), and bits 29 to 14 are registered, saturated when
+       bits 32 to 29 are not all equal. The multipliers form the parts of *ad* and *bc*, which
+       replace the first pass's.
+     - 4 products of 24 bits, 1 sum of 33 bits, 1 result of 16 bits
    * - *t* + 3
-     - *ac* - *bd* and *ad* + *bc* are formed, bits 29 to 14 are taken, and the result saturates
-       when bits 32 to 29 are not all equal.
-     - 2 sums of 33 bits, 2 results of 16 bits
+     - *ad* + *bc* + 2\ :sup:`13` is formed and narrowed by the same sum and saturation.
+     - 1 sum of 33 bits, 1 result of 16 bits
 
-The sums need 33 bits because *ad* + *bc* reaches 2\ :sup:`31` when all four inputs are -32,768.
-The equalizer runs for every accepted cell, whatever its type, and ``cls_eq_i`` and ``cls_eq_q``
-are meaningful for PLC and NCP cells. This is the only narrowing in the unit.
+The real part's sum subtracts by inverting *bd* and adding one. The capture valid, high only in
+*t* + 1, selects the first pass's coefficients, and the accepted flag, high only in *t* + 2,
+selects the subtraction and loads the second pass's products. The sums need 33 bits because
+*ad* + *bc* reaches 2\ :sup:`31` when all four inputs are -32,768. The equalizer runs for every
+accepted cell, whatever its type, and ``cls_eq_i`` and ``cls_eq_q`` are meaningful for PLC and NCP
+cells. This is the only narrowing in the unit.
 
 Reset
 -----
 
 A core reset clears the valid and control flops (``cell_start``, ``cls_valid``,
 ``cls_symbol_start``, the accepted flags, the pending request and ``tmap_ack``). Data registers
-(the captured cell, the products, the beat fields and ``tmap_rdata``) have no reset, because
-``cls_valid`` and ``tmap_ack`` qualify them. The type map keeps its contents through a core reset,
+(the captured cell, the partial products, the real part, the beat fields and ``tmap_rdata``) have
+no reset, because ``cls_valid`` and ``tmap_ack`` qualify them. The type map keeps its contents through a core reset,
 and its contents after power-up are never assumed. A request in flight when the reset starts is
 lost without an acknowledge. The register bridge answers such an access itself.
 
@@ -274,9 +284,9 @@ Implementation
 --------------
 
 Six register groups sit behind their own ``clock_gate``: the capture registers (enabled by
-``cell_valid``), the partial products, the products and the beat registers (enabled by the stage
-valid or accepted flag), the request registers (enabled by ``tmap_req``) and ``tmap_rdata``. The
-lookup reads only the macro that holds the cell's word.
+``cell_valid``), the partial products (enabled by the capture valid or the accepted flag), the
+real part and the beat registers (enabled by the accepted flag), the request registers (enabled
+by ``tmap_req``) and ``tmap_rdata``. The lookup reads only the macro that holds the cell's word.
 
 .. list-table::
    :header-rows: 1
