@@ -80,7 +80,8 @@
       "+test=chain",
       "+test=plc_loss",
       "+test=reload",
-      "+test=short_symbol"
+      "+test=short_symbol",
+      "+test=plc_ncp_cells"
     ]
   },
   "spec": "doc/specification.rst",

@@ -863,10 +863,53 @@ def short_symbol():
     return result
 
 
+def plc_ncp_cells():
+    builder = Builder("plc_ncp_cells", seed=12)
+    random = builder.random
+
+    # PLC and NCP cells alternate at the start of the band, and the 12-block 64-QAM field runs on
+    # to the data cells, which leave the decoder time to finish the field within the symbol
+    band = Band(0, -96, 95, pilots=0, plc_cells=0, ncp_cells=0)
+    band.plc = band.centered[1:16:2]
+    band.ncp = band.centered[0:16:2] + band.centered[16:104]
+    band.types = {c: TYPE_DATA for c in band.centered}
+    band.types.update({c: TYPE_PLC for c in band.plc})
+    band.types.update({c: TYPE_NCP for c in band.ncp})
+    cells = Channel(band, random, sigma=0.02)
+    first = start_up(builder, band, loop_enable=0)
+    length = symbol_length(band)
+    extremes = [32767, -32768, -32767, -1, 0, 1]
+
+    # PLC cells take any value, so both passes of the equalizer show on plc_i and plc_q, and a
+    # quarter of the NCP cells go to full scale
+    def source(number):
+        values = cells.symbol_values(ncp_points=ncp_field(builder, QAM64, 12))
+        out = []
+        for index, i, q, ci, cq in values:
+            kind = band.types[index - CENTER[0]]
+            if kind == TYPE_PLC:
+                if random.random() < 0.25:
+                    i, q, ci, cq = (int(random.choice(extremes)) for _ in range(4))
+                else:
+                    i, q, ci, cq = (int(random.integers(-32768, 32768)) for _ in range(4))
+            elif kind == TYPE_NCP and random.random() < 0.25:
+                i, q, ci, cq = (int(random.choice(extremes)) for _ in range(4))
+            out.append((index, i, q, ci, cq))
+        return out
+
+    cycle = symbol_stream(builder, source, first - length, 10)
+    ddc_until(builder, first - length, cycle + 100)
+    status_reads(builder, cycle + 600)
+    builder.notes.append("PLC and NCP cells alternate back to back at the start of each symbol, "
+                         "ahead of a full 12-block 64-QAM field. Every PLC cell and a quarter of "
+                         "the NCP cells carry random or full-scale values and coefficients.")
+    return finish(builder)
+
+
 RUNS = {"workload": workload, "core_reset": core_reset, "apb_reset": apb_reset,
         "powerup": powerup, "commit": commit, "map8k": map8k, "fullscale": fullscale,
         "chain": chain, "plc_loss": plc_loss, "reload": reload,
-        "short_symbol": short_symbol}
+        "short_symbol": short_symbol, "plc_ncp_cells": plc_ncp_cells}
 
 
 def main(names):
