@@ -280,6 +280,38 @@ and the sum and saturation of that pass would then land in *t* + 4, one cycle la
 16 by 8 arrays. The type lookup has no arithmetic. Units with unchanged RTL moved by up to 223
 cells between trial syntheses.
 
+Commit 3a88cda makes the fold of the first three rows. The four multipliers form *ac* and *bd*
+in *t* + 1 and *ad* and *bc* in *t* + 2, and one five-operand sum with one saturation narrows the
+real part in *t* + 2 and the imaginary part in *t* + 3. The cell counts below are from
+``make synth`` and ``scripts/count_cells.tcl``. Every other unit kept its release 1.1 count in
+that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Count
+     - Release 1.1
+     - 3a88cda
+     - Saved
+   * - ``u_classifier``
+     - 9,671
+     - 6,359
+     - 3,312
+   * - ``u_equalizer`` (synthesis statistics)
+     - 7,919
+     - 4,607
+     - 3,312
+   * - Flip-flops in ``u_classifier``
+     - 758
+     - 550
+     - 208
+
+The trial's 3,511 came from a first form that added the high and low parts of each product
+before the sum, which put two carry chains in series in the stages after the multipliers (-166 ps
+in the unit synthesis below). The committed form feeds the four parts straight into one
+carry-save sum, which leaves one carry chain for 199 more cells.
+
 Implementation
 --------------
 
@@ -295,6 +327,12 @@ by ``tmap_req``) and ``tmap_rdata``. The lookup reads only the macro that holds 
    * - Figure
      - Value
    * - Cells, unit synthesis at SS, LVT, ideal clock
-     - 7,533 (758 flip-flops, 6 clock gates, 2 macros)
+     - 4,654 (550 flip-flops, 6 clock gates, 2 macros)
    * - Setup slack, same run
-     - -27 ps, in the 16 by 8 partial products
+     - -110 ps, from the capture valid through the coefficient select into the 16 by 8 partial
+       products
+
+The unit synthesis is ``scripts/unit_timing.sh classifier`` on the RTL of commit 3a88cda. The
+same script on release 1.1's equalizer gives 7,533 cells and -27 ps, so the coefficient select of
+the folded multipliers costs about 80 ps in this estimate. Placed timing must confirm that the
+stage closes.

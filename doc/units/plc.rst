@@ -247,7 +247,7 @@ The count cannot start before *b* + 1, because the pattern and the FFT mode that
 latched by the same beat, and any later cycle moves ``plc_lock`` and the frame event. The fold
 would also save less than 500 cells, and units with unchanged RTL moved by up to 223 cells
 between trial syntheses. The group total and the counters are far smaller than the
-agreement count, so no fold of them reaches 500 cells either.
+agreement count, so no fold of them reaches 500 cells either. No fold is made in the tracker.
 
 Implementation
 --------------
