@@ -503,8 +503,8 @@ the start of a block.
 No fold is made in the decoder. The demapper has no free cycle between the beat and the push,
 because the metrics and the narrowing fill the two stages and a later push delays the start of an
 idle decoder. Sharing one metric unit between the axes would need the I axis in *t*, straight
-from the classifier's beat register, and the trial shows that the select logic eats what the
-shared unit gives back. The extrinsic sums are busy in every issue cycle, and a second cycle per
+from the classifier's beat register, and the trial saved only 9 cells, because the axis select and
+the split metric register cost about what the second unit does. The extrinsic sums are busy in every issue cycle, and a second cycle per
 group lengthens the block past 73 cycles. The posterior sums read the messages of the last
 group, which are written only at the end of the cycle before, so the result cycle cannot be
 split. The scaling is small and its count is fixed by ``CNU_COUNT``. The LLR buffer (8,032 cells
