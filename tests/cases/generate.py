@@ -863,6 +863,25 @@ def short_symbol():
     return result
 
 
+def rounding_step(random):
+    """A cell and coefficient whose products sit one below or at a rounding step of both parts.
+
+    With a odd and b even, a * a + b * b is odd and so invertible modulo 2**14, and the coefficient
+    follows from the wanted low bits of ac - bd and ad + bc. An error of one in the low bits of
+    either sum then moves the equalized part by one.
+    """
+    step = 1 << classifier.EQ_SHIFT
+    a = 2 * int(random.integers(-2048, 2048)) + 1
+    b = 2 * int(random.integers(-2048, 2048))
+    wanted = [int(random.choice([step // 2, step // 2 - 1])) for _ in range(2)]
+    inverse = pow(a * a + b * b, -1, step)
+    c = (a * wanted[0] + b * wanted[1]) * inverse % step
+    d = (a * wanted[1] - b * wanted[0]) * inverse % step
+    c += step * int(random.integers(-2, 2))
+    d += step * int(random.integers(-2, 2))
+    return a, b, c, d
+
+
 def plc_ncp_cells():
     builder = Builder("plc_ncp_cells", seed=12)
     random = builder.random
@@ -888,8 +907,11 @@ def plc_ncp_cells():
         for index, i, q, ci, cq in values:
             kind = band.types[index - CENTER[0]]
             if kind == TYPE_PLC:
-                if random.random() < 0.25:
+                draw = random.random()
+                if draw < 0.25:
                     i, q, ci, cq = (int(random.choice(extremes)) for _ in range(4))
+                elif draw < 0.5:
+                    i, q, ci, cq = rounding_step(random)
                 else:
                     i, q, ci, cq = (int(random.integers(-32768, 32768)) for _ in range(4))
             elif kind == TYPE_NCP and random.random() < 0.25:
