@@ -15,12 +15,19 @@ module classifier_equalizer
 );
 
   // four multipliers serve two passes, ac and bd in the load cycle and ad and bc in the accept
-  // cycle, because the captured cell and coefficient hold for five cycles
+  // cycle, because the captured cell and coefficient hold for five cycles. the coefficients are
+  // swapped by an xor with a register that holds their difference for the second pass only, so
+  // no select with a wide fanout sits in front of the multipliers
+  logic signed [15:0] swap;
   logic signed [15:0] i_coef;
   logic signed [15:0] q_coef;
 
-  assign i_coef = load ? coef_i : coef_q;
-  assign q_coef = load ? coef_q : coef_i;
+  always_ff @(posedge clk) begin
+    swap <= load ? coef_i ^ coef_q : 16'sd0;
+  end
+
+  assign i_coef = coef_i ^ swap;
+  assign q_coef = coef_q ^ swap;
 
   // byte halves of the coefficient, the low byte unsigned
   logic signed [7:0] i_coef_high;
