@@ -212,9 +212,10 @@ reads them in place.
      - *ad* + *bc* + 2\ :sup:`13` is formed and narrowed by the same sum and saturation.
      - 1 sum of 33 bits, 1 result of 16 bits
 
-The real part's sum subtracts by inverting *bd* and adding one. The capture valid, high only in
-*t* + 1, selects the first pass's coefficients, and the accepted flag, high only in *t* + 2,
-selects the subtraction and loads the second pass's products. The sums need 33 bits because
+A 16-bit swap register holds *c* XOR *d* in *t* + 2 and zero in every other cycle, and both
+coefficient inputs are XORed with it, so the second pass takes *d* for *a* and *c* for *b* with no
+select in front of the multipliers. The accepted flag, high only in *t* + 2, makes the sum subtract
+*bd* (inverted, plus one) and loads the second pass's products. The sums need 33 bits because
 *ad* + *bc* reaches 2\ :sup:`31` when all four inputs are -32,768. The equalizer runs for every
 accepted cell, whatever its type, and ``cls_eq_i`` and ``cls_eq_q`` are meaningful for PLC and NCP
 cells. This is the only narrowing in the unit.
@@ -275,42 +276,58 @@ The capture registers hold the cell and the coefficient through *t* + 5, so the 
 multipliers can form *ac* and *bd* in *t* + 1 and *ad* and *bc* in *t* + 2. The real part is then
 summed and narrowed in *t* + 2 and the imaginary part in *t* + 3, which is where the unfolded
 design narrows both, so the beat stays at *t* + 4. A third pass would need *t* + 3 for products,
-and the sum and saturation of that pass would then land in *t* + 4, one cycle late. The fold adds a
-2:1 select in front of the coefficient input of each multiplier, on the stage that holds the
-16 by 8 arrays. The type lookup has no arithmetic. Units with unchanged RTL moved by up to 223
+and the sum and saturation of that pass would then land in *t* + 4, one cycle late. The fold puts
+one gate in front of the coefficient input of each multiplier, on the stage that holds the 16 by 8
+arrays. The type lookup has no arithmetic. Units with unchanged RTL moved by up to 223
 cells between trial syntheses.
 
-Commit 3a88cda makes the fold of the first three rows. The four multipliers form *ac* and *bd*
-in *t* + 1 and *ad* and *bc* in *t* + 2, and one five-operand sum with one saturation narrows the
-real part in *t* + 2 and the imaginary part in *t* + 3. The cell counts below are from
-``make synth`` and ``scripts/count_cells.tcl``. Every other unit kept its release 1.1 count in
-that run.
+Commit 3a88cda makes the fold of the first three rows, and e19c461 replaces its coefficient
+select by the swap register. The four multipliers form *ac* and *bd* in *t* + 1 and *ad* and *bc*
+in *t* + 2, and one five-operand sum with one saturation narrows the real part in *t* + 2 and the
+imaginary part in *t* + 3. The cell counts below are from ``make synth`` and
+``scripts/count_cells.tcl`` of each commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Count
      - Release 1.1
      - 3a88cda
+     - e19c461
      - Saved
    * - ``u_classifier``
      - 9,671
      - 6,359
-     - 3,312
+     - 6,624
+     - 3,047
    * - ``u_equalizer`` (synthesis statistics)
      - 7,919
      - 4,607
-     - 3,312
+     - 4,872
+     - 3,047
    * - Flip-flops in ``u_classifier``
      - 758
      - 550
-     - 208
+     - 566
+     - 192
+   * - Whole design
+     - 126,325
+     - 123,013
+     - 123,257
+     - 3,068
 
-The trial's 3,511 came from a first form that added the high and low parts of each product
-before the sum, which put two carry chains in series in the stages after the multipliers (-166 ps
-in the unit synthesis below). The committed form feeds the four parts straight into one
-carry-save sum, which leaves one carry chain for 199 more cells.
+The swap register costs 265 cells over the select of 3a88cda and gains about 60 ps in the unit
+synthesis below. The trial's 3,511 came from a first form that added the high and low parts of
+each product before the sum, which put two carry chains in series in the stages after the
+multipliers (-166 ps in the unit synthesis). The committed form feeds the four parts straight into
+one carry-save sum, which leaves one carry chain. The other units came within 32 cells of their
+release 1.1 counts in both runs.
+
+The top-level run ``plc_ncp_cells`` holds the fold's worst case. PLC and NCP cells alternate back
+to back ahead of a 12-block 64-QAM field, and its PLC cells carry random, full-scale and
+rounding-step values (products one below or at a rounding step of both parts), which show both
+passes on ``plc_i`` and ``plc_q``.
 
 Implementation
 --------------
@@ -318,7 +335,8 @@ Implementation
 Six register groups sit behind their own ``clock_gate``: the capture registers (enabled by
 ``cell_valid``), the partial products (enabled by the capture valid or the accepted flag), the
 real part and the beat registers (enabled by the accepted flag), the request registers (enabled
-by ``tmap_req``) and ``tmap_rdata``. The lookup reads only the macro that holds the cell's word.
+by ``tmap_req``) and ``tmap_rdata``. The swap register is clocked in every cycle, so it returns to
+zero after each second pass. The lookup reads only the macro that holds the cell's word.
 
 .. list-table::
    :header-rows: 1
@@ -327,12 +345,12 @@ by ``tmap_req``) and ``tmap_rdata``. The lookup reads only the macro that holds 
    * - Figure
      - Value
    * - Cells, unit synthesis at SS, LVT, ideal clock
-     - 4,654 (550 flip-flops, 6 clock gates, 2 macros)
+     - 4,487 (566 flip-flops, 6 clock gates, 2 macros)
    * - Setup slack, same run
-     - -110 ps, from the capture valid through the coefficient select into the 16 by 8 partial
-       products
+     - -47 ps, from the coefficient capture through the swap into the 16 by 8 partial products
 
-The unit synthesis is ``scripts/unit_timing.sh classifier`` on the RTL of commit 3a88cda. The
-same script on release 1.1's equalizer gives 7,533 cells and -27 ps, so the coefficient select of
-the folded multipliers costs about 80 ps in this estimate. Placed timing must confirm that the
+The unit synthesis is ``scripts/unit_timing.sh classifier`` on the RTL of commit e19c461. The
+same script gives 7,533 cells and -27 ps on release 1.1's equalizer, and 4,654 cells and -110 ps
+on that of 3a88cda, where a select driven by the capture valid fed all 32 coefficient inputs. The
+swap costs about 20 ps over release 1.1 in this estimate, and placed timing must confirm that the
 stage closes.
