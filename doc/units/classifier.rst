@@ -348,6 +348,8 @@ zero after each second pass. The lookup reads only the macro that holds the cell
      - 4,487 (566 flip-flops, 6 clock gates, 2 macros)
    * - Setup slack, same run
      - -47 ps, from the coefficient capture through the swap into the 16 by 8 partial products
+   * - Setup slack into ``cls_eq_q``, same run
+     - -23 ps, through the five-operand sum and the saturation
 
 The unit synthesis is ``scripts/unit_timing.sh classifier`` on the RTL of commit e19c461. The
 same script gives 7,533 cells and -27 ps on release 1.1's equalizer, and 4,654 cells and -110 ps
