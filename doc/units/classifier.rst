@@ -121,13 +121,15 @@ index and value there instead of carrying them along.
      - The cell is on the pins and is captured at the end of the cycle. The capture registers are
        clocked through a gate opened by ``cell_valid``.
    * - *t* + 1
-     - ``cell_start`` is high if the cell carries ``cell_symbol_start``. The eight partial products
-       are formed and registered.
+     - ``cell_start`` is high if the cell carries ``cell_symbol_start``. The partial products of
+       *ac* and *bd* are formed and registered.
    * - *t* + 2
      - The cell is accepted if ``cfg_chan_enable`` is high in this cycle. An accepted cell reads
-       its type-map word and registers its four products.
+       its type-map word, registers its narrowed real part and forms and registers the partial
+       products of *ad* and *bc*.
    * - *t* + 3
-     - The type is selected from the word read, and the sums are narrowed. The beat is registered.
+     - The type is selected from the word read, and the imaginary part is narrowed. The beat is
+       registered.
    * - *t* + 4
      - ``cls_valid`` and the other ``cls_`` outputs show the beat.
 
@@ -183,7 +185,11 @@ shift of 14 leaves Q3.13. An ideal channel (coefficient 1.0 = 4096) keeps the ce
 cell word *x* becomes *x* / 4 and unit-power constellation points land at their nominal values
 times 8,192.
 
-The multiply is split so that no stage holds more than a 16 by 8 array with its adder.
+The multiply is split so that no stage holds more than a 16 by 8 array with its adder. Four
+multipliers, each the cell's I or Q times one byte of a coefficient, serve two passes. In the first
+pass they take the coefficient that forms *ac* and *bd*, and in the second the other one, which
+forms *ad* and *bc*. The captured cell and coefficient hold through *t* + 5, so the second pass
+reads them in place.
 
 .. list-table::
    :header-rows: 1
@@ -193,39 +199,144 @@ The multiply is split so that no stage holds more than a 16 by 8 array with its 
      - Operation
      - Width
    * - *t* + 1
-     - Each of the four real products is split on the coefficient's bytes. The cell times the
-       signed high byte and the cell times the unsigned low byte are registered.
-     - 8 products of 24 bits
+     - The cell times the signed high byte and the cell times the unsigned low byte of *c* (for
+       *a*) and *d* (for *b*) are registered.
+     - 4 products of 24 bits
    * - *t* + 2
-     - Each real product is the high part shifted left by 8 plus the low part. The half LSB of
-       the rounding (2\ :sup:`13`) is added to *ac* and *ad* here.
-     - 4 products of 32 bits
+     - *ac* - *bd* + 2\ :sup:`13` is formed from the registered parts (each product is the high
+       part shifted left by 8 plus the low part), and bits 29 to 14 are registered, saturated when
+       bits 32 to 29 are not all equal. The multipliers form the parts of *ad* and *bc*, which
+       replace the first pass's.
+     - 4 products of 24 bits, 1 sum of 33 bits, 1 result of 16 bits
    * - *t* + 3
-     - *ac* - *bd* and *ad* + *bc* are formed, bits 29 to 14 are taken, and the result saturates
-       when bits 32 to 29 are not all equal.
-     - 2 sums of 33 bits, 2 results of 16 bits
+     - *ad* + *bc* + 2\ :sup:`13` is formed and narrowed by the same sum and saturation.
+     - 1 sum of 33 bits, 1 result of 16 bits
 
-The sums need 33 bits because *ad* + *bc* reaches 2\ :sup:`31` when all four inputs are -32,768.
-The equalizer runs for every accepted cell, whatever its type, and ``cls_eq_i`` and ``cls_eq_q``
-are meaningful for PLC and NCP cells. This is the only narrowing in the unit.
+A 16-bit swap register holds *c* XOR *d* in *t* + 2 and zero in every other cycle, and both
+coefficient inputs are XORed with it, so the second pass takes *d* for *a* and *c* for *b* with no
+select in front of the multipliers. The accepted flag, high only in *t* + 2, makes the sum subtract
+*bd* (inverted, plus one) and loads the second pass's products. The sums need 33 bits because
+*ad* + *bc* reaches 2\ :sup:`31` when all four inputs are -32,768. The equalizer runs for every
+accepted cell, whatever its type, and ``cls_eq_i`` and ``cls_eq_q`` are meaningful for PLC and NCP
+cells. This is the only narrowing in the unit.
 
 Reset
 -----
 
 A core reset clears the valid and control flops (``cell_start``, ``cls_valid``,
 ``cls_symbol_start``, the accepted flags, the pending request and ``tmap_ack``). Data registers
-(the captured cell, the products, the beat fields and ``tmap_rdata``) have no reset, because
-``cls_valid`` and ``tmap_ack`` qualify them. The type map keeps its contents through a core reset,
+(the captured cell, the partial products, the real part, the beat fields and ``tmap_rdata``) have
+no reset, because ``cls_valid`` and ``tmap_ack`` qualify them. The type map keeps its contents through a core reset,
 and its contents after power-up are never assumed. A request in flight when the reset starts is
 lost without an acknowledge. The register bridge answers such an access itself.
+
+Folding
+-------
+
+A cell arrives at most once every five cycles, so an arithmetic unit that serves one cell can be
+shared over more than one cycle of its slot, as long as every result still reaches its register in
+the same cycle. The table lists the multipliers and wide adders of the unit at the worst case of
+back-to-back cells, with the cells that a trial synthesis saves by folding them. The trial is
+``make synth`` of the folded equalizer on commit 771a1bf, counted by
+``scripts/count_cells.tcl``, against release 1.1's netlist counted the same way (``u_classifier``
+9,671 cells, of which 7,919 in ``u_equalizer``). Cycles count from the cell on the pins in *t*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 9 23 12 18
+
+   * - Operator
+     - Per slot
+     - Issues
+     - Port latency path
+     - Saved
+     - Decision
+   * - Partial products, 8 multipliers (cell by the coefficient's signed high byte, 16 by 8, and
+       unsigned low byte, 16 by 9)
+     - 8
+     - *t* + 1
+     - yes, the beat at *t* + 4 feeds ``plc_i``, ``plc_q`` and the NCP LLRs
+     - 3,511 with the two rows below
+     - fold to 4 multipliers over *t* + 1 and *t* + 2
+   * - Product adders, 4 of 32 bits (high part shifted by 8 plus low part, rounding half on
+       *ac* and *ad*)
+     - 4
+     - *t* + 2
+     - yes
+     - with the row above
+     - merge into the sums
+   * - Output sums, 2 of 33 bits with saturation to 16 bits
+     - 2
+     - *t* + 3
+     - yes
+     - with the first row
+     - one sum and one saturation for both parts
+
+The capture registers hold the cell and the coefficient through *t* + 5, so the same four
+multipliers can form *ac* and *bd* in *t* + 1 and *ad* and *bc* in *t* + 2. The real part is then
+summed and narrowed in *t* + 2 and the imaginary part in *t* + 3, which is where the unfolded
+design narrows both, so the beat stays at *t* + 4. A third pass would need *t* + 3 for products,
+and the sum and saturation of that pass would then land in *t* + 4, one cycle late. The fold puts
+one gate in front of the coefficient input of each multiplier, on the stage that holds the 16 by 8
+arrays. The type lookup has no arithmetic. Units with unchanged RTL moved by up to 223
+cells between trial syntheses.
+
+Commit 3a88cda makes the fold of the first three rows, and e19c461 replaces its coefficient
+select by the swap register. The four multipliers form *ac* and *bd* in *t* + 1 and *ad* and *bc*
+in *t* + 2, and one five-operand sum with one saturation narrows the real part in *t* + 2 and the
+imaginary part in *t* + 3. The cell counts below are from ``make synth`` and
+``scripts/count_cells.tcl`` of each commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Count
+     - Release 1.1
+     - 3a88cda
+     - e19c461
+     - Saved
+   * - ``u_classifier``
+     - 9,671
+     - 6,359
+     - 6,624
+     - 3,047
+   * - ``u_equalizer`` (synthesis statistics)
+     - 7,919
+     - 4,607
+     - 4,872
+     - 3,047
+   * - Flip-flops in ``u_classifier``
+     - 758
+     - 550
+     - 566
+     - 192
+   * - Whole design
+     - 126,325
+     - 123,013
+     - 123,257
+     - 3,068
+
+The swap register costs 265 cells over the select of 3a88cda and gains about 60 ps in the unit
+synthesis below. The trial's 3,511 came from a first form that added the high and low parts of
+each product before the sum, which put two carry chains in series in the stages after the
+multipliers (-166 ps in the unit synthesis). The committed form feeds the four parts straight into
+one carry-save sum, which leaves one carry chain. The other units came within 32 cells of their
+release 1.1 counts in both runs.
+
+The top-level run ``plc_ncp_cells`` holds the fold's worst case. PLC and NCP cells alternate back
+to back ahead of a 12-block 64-QAM field, and its PLC cells carry random, full-scale and
+rounding-step values (products one below or at a rounding step of both parts), which show both
+passes on ``plc_i`` and ``plc_q``.
 
 Implementation
 --------------
 
 Six register groups sit behind their own ``clock_gate``: the capture registers (enabled by
-``cell_valid``), the partial products, the products and the beat registers (enabled by the stage
-valid or accepted flag), the request registers (enabled by ``tmap_req``) and ``tmap_rdata``. The
-lookup reads only the macro that holds the cell's word.
+``cell_valid``), the partial products (enabled by the capture valid or the accepted flag), the
+real part and the beat registers (enabled by the accepted flag), the request registers (enabled
+by ``tmap_req``) and ``tmap_rdata``. The swap register is clocked in every cycle, so it returns to
+zero after each second pass. The lookup reads only the macro that holds the cell's word.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +345,14 @@ lookup reads only the macro that holds the cell's word.
    * - Figure
      - Value
    * - Cells, unit synthesis at SS, LVT, ideal clock
-     - 7,533 (758 flip-flops, 6 clock gates, 2 macros)
+     - 4,487 (566 flip-flops, 6 clock gates, 2 macros)
    * - Setup slack, same run
-     - -27 ps, in the 16 by 8 partial products
+     - -47 ps, from the coefficient capture through the swap into the 16 by 8 partial products
+   * - Setup slack into ``cls_eq_q``, same run
+     - -23 ps, through the five-operand sum and the saturation
+
+The unit synthesis is ``scripts/unit_timing.sh classifier`` on the RTL of commit e19c461. The
+same script gives 7,533 cells and -27 ps on release 1.1's equalizer, and 4,654 cells and -110 ps
+on that of 3a88cda, where a select driven by the capture valid fed all 32 coefficient inputs. The
+swap costs about 20 ps over release 1.1 in this estimate, and placed timing must confirm that the
+stage closes.
