@@ -378,3 +378,179 @@ corner, no wires, ideal clock).
      - −47 ps
    * - Worst setup slack after timing repair
      - +10 ps
+
+Fold table
+----------
+
+A sample arrives at most once every 5 cycles, so a multiplier that works in one or two cycles
+of a slot is idle in the others and can take further products there. The table lists every
+multiplier and wide adder of release 1.1 with its work in the worst case, a step of 0.5 with two
+outputs in every slot. Cycles are pin cycles counted from the ``ddc_valid`` of the newest tap
+at T, as in Timing. An operation is on the latency path when moving it to a later cycle would
+move ``fft_valid``. Farrow rows count both rails.
+
+Cells are from synthesis (``make synth``) and are counted by ``scripts/count_cells.tcl`` on the
+netlist. Release 1.1 (RTL of commit 771a1bf) gives 34,581 cells in the ``u_corrector`` row. A
+unit written out in ``corrector_multiplier`` or ``corrector_adder`` has its own count in
+``synth_stat.txt``, and other operations are counted with the module that holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 12 10 10 28
+
+   * - Operation
+     - Units
+     - Per slot
+     - Cycles
+     - Latency path
+     - Cells
+     - Fold
+   * - NCO phase
+     - one 32-bit adder
+     - 1
+     - T + 1
+     - no
+     - 214
+     - none, one add in a one-cycle feedback loop
+   * - NCO offset scaling
+     - o × 25736, 14 bits by a constant
+     - 1
+     - T + 2
+     - no
+     - in ``nco``
+     - none, one product per sample
+   * - NCO correction products
+     - eight 14 by 4
+     - 2
+     - T + 3
+     - no
+     - 2,651
+     - A, one set of four for both values
+   * - NCO sums and quadrant
+     - two 38-bit adders, two negations
+     - 2
+     - T + 4, T + 5
+     - no
+     - in ``nco`` (2,414)
+     - A, one adder with the sign in its operands
+   * - Rotator products
+     - sixteen 12 by 4
+     - 4
+     - T + 1
+     - yes
+     - 4,996
+     - none, every product is needed in its cycle
+   * - Rotator sums
+     - four 28-bit and two 29-bit adders
+     - 6
+     - T + 2, T + 3
+     - yes
+     - in ``rotator`` (2,676)
+     - none, as the products
+   * - Resampler accumulator
+     - one 32-bit adder
+     - 3
+     - T + 2 to T + 4
+     - no
+     - 214
+     - none, it already serves three adds in a feedback loop
+   * - mu6 products
+     - two 17 by 8 by the bytes 170 and 171
+     - 2
+     - T + 3, T + 4
+     - no
+     - 1,080
+     - B, in group a of the I rail
+   * - mu6 sum
+     - one 32-bit adder
+     - 2
+     - T + 4, T + 5
+     - no
+     - in ``farrow_control`` (601)
+     - B, in adder a of the I rail
+   * - Basis filters
+     - three adders of up to 18 bits, each rail
+     - 1
+     - T + 4
+     - yes
+     - in ``farrow``
+     - none, one use of small adders
+   * - Linear coefficient product
+     - two 16 by 8 by the bytes, each rail
+     - 1
+     - T + 5
+     - no
+     - 2,266
+     - B, in group b
+   * - Linear coefficient sum
+     - one 33-bit adder, each rail
+     - 1
+     - T + 6
+     - no
+     - in ``farrow``
+     - B, in adder b
+   * - Cubic step products
+     - four 16 by 4, each rail
+     - 2
+     - T + 5, T + 6
+     - yes
+     - 3,114
+     - B, group a
+   * - Square step products
+     - four 16 by 4, each rail
+     - 2
+     - T + 7, T + 8
+     - yes
+     - 3,114
+     - B, group b
+   * - Linear step products
+     - four 16 by 4, each rail
+     - 2
+     - T + 9, T + 10
+     - yes
+     - 3,114
+     - B, group b
+   * - Step sums
+     - three 33-bit adders, each rail
+     - 2 each
+     - T + 6 to T + 11
+     - yes
+     - in ``farrow`` (6,172)
+     - B, adders a and b
+
+Each fold keeps every operation in its cycle, so no port cycle moves. The trial syntheses save
+the following cells in the ``u_corrector`` row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Fold
+     - Change
+     - Cells after
+     - Saved
+   * - B
+     - two multiplier groups and two adders for each Farrow rail
+     - 26,786
+     - 7,795
+   * - A
+     - one set of NCO correction products, after B
+     - 24,773
+     - 2,013
+
+Fold B removes 6,460 cells of multiplier units (8 of the 24 step units, the 4 units of the
+linear coefficient product and the 2 units of mu6), and ``farrow`` and ``farrow_control``
+lose a further 1,405 cells of adders and part registers. Fold A removes four units (1,292 cells)
+and 728 cells of adders, registers and quadrant logic.
+
+The Farrow needs six step products per rail in five cycles, so two groups per rail is the
+least. A group must also finish its work within 5 cycles of its first product. At a spacing of
+6 or 7 cycles, mu6 of the first output at T + 3 in the group that holds the linear step would
+meet the previous sample's linear step (T + 9, T + 10 of that sample). Group a therefore takes
+mu6 (T + 3, T + 4) and the cubic step (T + 5, T + 6), and group b takes the linear coefficient
+product (T + 6), the square step (T + 7, T + 8) and the linear step (T + 9, T + 10).
+
+The rotator stays as it is, since its four products and their sums fill registers 2 to 4 of the
+13, and a fold over more cycles would add cycles behind the newest tap. The two accumulators,
+the offset scaling and the basis filters do one operation per sample, or serve a one-cycle
+feedback loop, so sharing them would save only a multiplexer's worth.
