@@ -34,7 +34,7 @@ module corrector
   end
 
   // slot sequence of each accepted sample
-  logic [6:1] stage;
+  logic [7:1] stage;
   logic [1:0] filled;
   logic [4:2] active;
 
@@ -42,11 +42,11 @@ module corrector
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage[6:2] <= '0;
+      stage[7:2] <= '0;
       active <= '0;
       filled <= '0;
     end else begin
-      stage[6:2] <= stage[5:1];
+      stage[7:2] <= stage[6:1];
       active <= {active[3:2], stage[1] & (filled == 2'd3)};
       if (stage[1] && filled != 2'd3) begin
         filled <= filled + 2'd1;
@@ -138,9 +138,12 @@ module corrector
   );
 
   // resampler
+  logic [15:0]        emit_mu;
+  logic [15:0]        sixth_mu;
+  logic               emit_valid;
+  logic               sixth_valid;
   logic               position_valid;
   logic [15:0]        mu;
-  logic [15:0]        mu_sixth;
   logic               interpolated_valid;
   logic signed [13:0] interpolated_i;
   logic signed [13:0] interpolated_q;
@@ -151,21 +154,27 @@ module corrector
     .test_enable    (test_enable),
     .active         (active[4:2]),
     .step           (slot_step),
+    .emit_mu        (emit_mu),
+    .sixth_mu       (sixth_mu),
+    .emit_valid     (emit_valid),
+    .sixth_valid    (sixth_valid),
     .position_valid (position_valid),
-    .mu             (mu),
-    .mu_sixth       (mu_sixth)
+    .mu             (mu)
   );
 
   farrow u_farrow (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
-    .stage          (stage[6:4]),
+    .stage          (stage[7:4]),
     .newest_i       (rotated_i),
     .newest_q       (rotated_q),
+    .emit_mu        (emit_mu),
+    .sixth_mu       (sixth_mu),
+    .emit_valid     (emit_valid),
+    .sixth_valid    (sixth_valid),
     .position_valid (position_valid),
     .mu             (mu),
-    .mu_sixth       (mu_sixth),
     .out_valid      (interpolated_valid),
     .out_i          (interpolated_i),
     .out_q          (interpolated_q)

@@ -4,16 +4,23 @@ module farrow
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_enable,
-  input  logic [6:4]         stage,
+  input  logic [7:4]         stage,
   input  logic signed [13:0] newest_i,
   input  logic signed [13:0] newest_q,
+  input  logic [15:0]        emit_mu,
+  input  logic [15:0]        sixth_mu,
+  input  logic               emit_valid,
+  input  logic               sixth_valid,
   input  logic               position_valid,
   input  logic [15:0]        mu,
-  input  logic [15:0]        mu_sixth,
   output logic               out_valid,
   output logic signed [13:0] out_i,
   output logic signed [13:0] out_q
 );
+
+  // 43691 read as a signed word is -21845, so mu * 43691 = mu * 2^16 + mu * SIXTH_SIGNED
+  localparam logic signed [15:0] SIXTH_SIGNED = FARROW_SIXTH;
+  localparam logic [15:0] SIXTH_REST = 16'd21845;
 
   // one token per output through the cubic, square and linear steps
   logic cubic_product_valid;
@@ -40,14 +47,21 @@ module farrow
     end
   end
 
+  // Each rail has two multiplier groups, each followed by its adder one cycle later. Counted
+  // from the ddc strobe at T, group a takes mu / 6 of both outputs (T + 3, T + 4, rail 0 only)
+  // and the cubic step (T + 5, T + 6). Group b takes the constant product of the linear
+  // coefficient (T + 6), the square step (T + 7, T + 8) and the linear step (T + 9, T + 10).
+  // Neither group spans 5 cycles, so a sample 5 or more cycles later never meets them.
   logic tap_clk;
-  logic sixth_clk;
+  logic difference_clk;
   logic linear_clk;
+  logic sixth_clk;
+  logic a_part_clk;
+  logic b_part_clk;
   logic cubic_product_clk;
   logic cubic_sum_clk;
   logic square_product_clk;
   logic square_sum_clk;
-  logic linear_product_clk;
   logic out_clk;
 
   clock_gate u_tap_gate (
@@ -58,20 +72,44 @@ module farrow
     .gclk        (tap_clk)
   );
 
-  clock_gate u_sixth_gate (
+  clock_gate u_difference_gate (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable      (stage[5]),
     .test_enable (test_enable),
-    .gclk        (sixth_clk)
+    .gclk        (difference_clk)
   );
 
   clock_gate u_linear_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (stage[6]),
+    .enable      (stage[7]),
     .test_enable (test_enable),
     .gclk        (linear_clk)
+  );
+
+  clock_gate u_sixth_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (sixth_valid),
+    .test_enable (test_enable),
+    .gclk        (sixth_clk)
+  );
+
+  clock_gate u_a_part_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (emit_valid | position_valid),
+    .test_enable (test_enable),
+    .gclk        (a_part_clk)
+  );
+
+  clock_gate u_b_part_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (stage[6] | cubic_sum_valid | square_sum_valid),
+    .test_enable (test_enable),
+    .gclk        (b_part_clk)
   );
 
   clock_gate u_cubic_product_gate (
@@ -106,14 +144,6 @@ module farrow
     .gclk        (square_sum_clk)
   );
 
-  clock_gate u_linear_product_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (square_sum_valid),
-    .test_enable (test_enable),
-    .gclk        (linear_product_clk)
-  );
-
   clock_gate u_out_gate (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -142,6 +172,14 @@ module farrow
 
   always_ff @(posedge square_sum_clk) begin
     square_sum_mu <= square_product_mu;
+  end
+
+  // mu / 6 from rail 0's group a
+  logic signed [32:0] a_sum [2];
+  logic [15:0]        mu_sixth;
+
+  always_ff @(posedge sixth_clk) begin
+    mu_sixth <= a_sum[0][31:16];
   end
 
   logic signed [13:0] newest [2];
@@ -176,112 +214,122 @@ module farrow
       centre <= first;
     end
 
-    // linear coefficient, slope / 2 - cubic / 6
-    logic signed [23:0] sixth_high;
-    logic signed [23:0] sixth_low;
-    logic signed [32:0] linear_sum;
+    // the linear coefficient is (slope - cubic) * 2^16 + cubic * 21845, which is slope * 2^16 - cubic * 43691
+    logic signed [16:0] difference;
+
+    always_ff @(posedge difference_clk) begin
+      difference <= 17'(slope) - 17'(cubic);
+    end
+
+    // group a, mu / 6 in rail 0 and cubic * mu / 6
+    logic signed [15:0] a_multiplicand;
+    logic [15:0]        a_multiplier;
+    logic signed [19:0] a_quarter [4];
+    logic signed [19:0] a_part [4];
+
+    always_comb begin
+      a_multiplicand = cubic;
+      a_multiplier = mu_sixth;
+      if (rail == 0 && emit_valid) begin
+        a_multiplicand = SIXTH_SIGNED;
+        a_multiplier = emit_mu;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_a
+      corrector_multiplier u_multiplier (
+        .multiplicand (a_multiplicand),
+        .multiplier   (a_multiplier[4*k +: 4]),
+        .product      (a_quarter[k])
+      );
+    end
+
+    always_ff @(posedge a_part_clk) begin
+      a_part <= a_quarter;
+    end
+
+    // mu * 2^16 - mu * 21845, and inner = square + cubic * mu / 6
+    logic signed [32:0] a_addend;
+    logic signed [32:0] a_round;
+    logic signed [15:0] inner;
+
+    always_comb begin
+      a_addend = 33'(square) <<< 16;
+      a_round = 33'sd65536;
+      if (rail == 0 && sixth_valid) begin
+        a_addend = 33'({1'b0, sixth_mu}) <<< 16;
+        a_round = 33'sd32768;
+      end
+    end
+
+    assign a_sum[rail] = a_addend + combine(a_part) + a_round;
+
+    always_ff @(posedge cubic_sum_clk) begin
+      inner <= a_sum[rail][32:17];
+    end
+
+    // group b, cubic * 21845, inner * mu and middle * mu
+    logic signed [15:0] b_multiplicand;
+    logic [15:0]        b_multiplier;
+    logic signed [19:0] b_quarter [4];
+    logic signed [19:0] b_part [4];
+    logic signed [15:0] middle;
+
+    always_comb begin
+      b_multiplicand = middle;
+      b_multiplier = square_sum_mu;
+      if (stage[6]) begin
+        b_multiplicand = cubic;
+        b_multiplier = SIXTH_REST;
+      end else if (cubic_sum_valid) begin
+        b_multiplicand = inner;
+        b_multiplier = cubic_sum_mu;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_b
+      corrector_multiplier u_multiplier (
+        .multiplicand (b_multiplicand),
+        .multiplier   (b_multiplier[4*k +: 4]),
+        .product      (b_quarter[k])
+      );
+    end
+
+    always_ff @(posedge b_part_clk) begin
+      b_part <= b_quarter;
+    end
+
+    // linear coefficient, middle = linear + inner * mu, then centre tap + middle * mu
+    logic signed [32:0] b_addend;
+    logic signed [32:0] b_round;
+    logic signed [32:0] b_sum;
     logic signed [18:0] linear;
     logic signed [13:0] base;
 
-    logic signed [23:0] sixth_high_product;
-    logic signed [23:0] sixth_low_product;
-
-    corrector_multiplier #(.DIGITS(8)) u_sixth_high (
-      .multiplicand (cubic),
-      .multiplier   (FARROW_SIXTH[15:8]),
-      .product      (sixth_high_product)
-    );
-
-    corrector_multiplier #(.DIGITS(8)) u_sixth_low (
-      .multiplicand (cubic),
-      .multiplier   (FARROW_SIXTH[7:0]),
-      .product      (sixth_low_product)
-    );
-
-    always_ff @(posedge sixth_clk) begin
-      sixth_high <= sixth_high_product;
-      sixth_low <= sixth_low_product;
+    always_comb begin
+      b_addend = 33'(base) <<< 16;
+      b_round = 33'sd32768;
+      if (stage[7]) begin
+        b_addend = 33'(difference) <<< 16;
+        b_round = 33'sd8192;
+      end else if (square_product_valid) begin
+        b_addend = 33'(linear) <<< 13;
+      end
     end
 
-    assign linear_sum = (33'(slope) <<< 16) - (33'(sixth_high) <<< 8) - 33'(sixth_low) + 33'sd8192;
+    assign b_sum = b_addend + combine(b_part) + b_round;
 
     always_ff @(posedge linear_clk) begin
-      linear <= linear_sum[32:14];
+      linear <= b_sum[32:14];
       base <= centre;
     end
 
-    // square + cubic * mu / 6, by quarters of mu / 6
-    logic signed [19:0] cubic_part [4];
-    logic signed [32:0] inner_sum;
-    logic signed [15:0] inner;
-
-    logic signed [19:0] cubic_quarter [4];
-
-    for (genvar k = 0; k < 4; k++) begin : g_cubic
-      corrector_multiplier u_multiplier (
-        .multiplicand (cubic),
-        .multiplier   (mu_sixth[4*k +: 4]),
-        .product      (cubic_quarter[k])
-      );
-    end
-
-    always_ff @(posedge cubic_product_clk) begin
-      cubic_part <= cubic_quarter;
-    end
-
-    assign inner_sum = (33'(square) <<< 16) + combine(cubic_part) + 33'sd65536;
-
-    always_ff @(posedge cubic_sum_clk) begin
-      inner <= inner_sum[32:17];
-    end
-
-    // linear + inner * mu
-    logic signed [19:0] inner_part [4];
-    logic signed [32:0] middle_sum;
-    logic signed [15:0] middle;
-
-    logic signed [19:0] inner_quarter [4];
-
-    for (genvar k = 0; k < 4; k++) begin : g_inner
-      corrector_multiplier u_multiplier (
-        .multiplicand (inner),
-        .multiplier   (cubic_sum_mu[4*k +: 4]),
-        .product      (inner_quarter[k])
-      );
-    end
-
-    always_ff @(posedge square_product_clk) begin
-      inner_part <= inner_quarter;
-    end
-
-    assign middle_sum = (33'(linear) <<< 13) + combine(inner_part) + 33'sd32768;
-
     always_ff @(posedge square_sum_clk) begin
-      middle <= middle_sum[31:16];
+      middle <= b_sum[31:16];
     end
-
-    // centre tap + middle * mu, saturated to 14 bits
-    logic signed [19:0] middle_part [4];
-    logic signed [32:0] out_sum;
-
-    logic signed [19:0] middle_quarter [4];
-
-    for (genvar k = 0; k < 4; k++) begin : g_middle
-      corrector_multiplier u_multiplier (
-        .multiplicand (middle),
-        .multiplier   (square_sum_mu[4*k +: 4]),
-        .product      (middle_quarter[k])
-      );
-    end
-
-    always_ff @(posedge linear_product_clk) begin
-      middle_part <= middle_quarter;
-    end
-
-    assign out_sum = (33'(base) <<< 16) + combine(middle_part) + 33'sd32768;
 
     always_ff @(posedge out_clk) begin
-      result[rail] <= saturate(out_sum[32:16]);
+      result[rail] <= saturate(b_sum[32:16]);
     end
 
   end

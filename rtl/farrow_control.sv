@@ -6,9 +6,12 @@ module farrow_control
   input  logic        test_enable,
   input  logic [4:2]  active,
   input  logic [31:0] step,
+  output logic [15:0] emit_mu,
+  output logic [15:0] sixth_mu,
+  output logic        emit_valid,
+  output logic        sixth_valid,
   output logic        position_valid,
-  output logic [15:0] mu,
-  output logic [15:0] mu_sixth
+  output logic [15:0] mu
 );
 
   logic accumulator_clk;
@@ -53,9 +56,6 @@ module farrow_control
 
   // position rounded to 16 bits
   logic [16:0] rounded;
-  logic        emit_valid;
-  logic        sixth_valid;
-  logic [15:0] emit_mu;
 
   assign rounded = {1'b0, accumulator[29:14]} + {16'd0, accumulator[13]};
 
@@ -83,12 +83,7 @@ module farrow_control
     emit_mu <= rounded[16] ? 16'hFFFF : rounded[15:0];
   end
 
-  // mu / 6 for the cubic term, in two steps
-  logic [15:0] sixth_mu;
-  logic [23:0] sixth_high;
-  logic [23:0] sixth_low;
-  logic [31:0] sixth_sum;
-
+  // mu / 6 is made in the farrow's cubic step multipliers
   clock_gate u_sixth_gate (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -97,28 +92,9 @@ module farrow_control
     .gclk        (sixth_clk)
   );
 
-  logic signed [24:0] sixth_high_product;
-  logic signed [24:0] sixth_low_product;
-
-  corrector_multiplier #(.WIDTH(17), .DIGITS(8)) u_sixth_high (
-    .multiplicand ({1'b0, emit_mu}),
-    .multiplier   (FARROW_SIXTH[15:8]),
-    .product      (sixth_high_product)
-  );
-
-  corrector_multiplier #(.WIDTH(17), .DIGITS(8)) u_sixth_low (
-    .multiplicand ({1'b0, emit_mu}),
-    .multiplier   (FARROW_SIXTH[7:0]),
-    .product      (sixth_low_product)
-  );
-
   always_ff @(posedge sixth_clk) begin
     sixth_mu <= emit_mu;
-    sixth_high <= sixth_high_product[23:0];
-    sixth_low <= sixth_low_product[23:0];
   end
-
-  assign sixth_sum = (32'(sixth_high) << 8) + 32'(sixth_low) + 32'd32768;
 
   clock_gate u_position_gate (
     .clk         (clk),
@@ -130,7 +106,6 @@ module farrow_control
 
   always_ff @(posedge position_clk) begin
     mu <= sixth_mu;
-    mu_sixth <= sixth_sum[31:16];
   end
 
 endmodule
