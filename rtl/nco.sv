@@ -14,7 +14,7 @@ module nco
   logic phase_clk;
   logic lookup_clk;
   logic product_clk;
-  logic sum_clk;
+  logic hold_clk;
   logic quadrant_clk;
 
   clock_gate u_phase_gate (
@@ -36,17 +36,17 @@ module nco
   clock_gate u_product_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (stage[2]),
+    .enable      (stage[2] | stage[3]),
     .test_enable (test_enable),
     .gclk        (product_clk)
   );
 
-  clock_gate u_sum_gate (
+  clock_gate u_hold_gate (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable      (stage[3]),
     .test_enable (test_enable),
-    .gclk        (sum_clk)
+    .gclk        (hold_clk)
   );
 
   clock_gate u_quadrant_gate (
@@ -109,79 +109,70 @@ module nco
     lookup_quadrant <= phase[31:30];
   end
 
-  // first-order correction products, by 4-bit quarters of the table value
-  logic signed [17:0] sine_part [4];
-  logic signed [17:0] cosine_part [4];
-  logic [14:0]        product_sine;
-  logic [14:0]        product_cosine;
-  logic [1:0]         product_quadrant;
+  // One set of correction products serves both outputs, the sine output's value in the first
+  // cycle and the cosine output's in the next. The quadrant picks the table value, and its sign
+  // is taken into the multiplicand and the addend, so the sum comes out already negated.
+  logic               cosine_term;
+  logic               negate;
+  logic               flip;
+  logic [14:0]        table_value;
+  logic [14:0]        table_base;
+  logic signed [13:0] factor;
+  logic signed [16:0] addend;
 
-  logic signed [17:0] sine_quarter [4];
-  logic signed [17:0] cosine_quarter [4];
+  always_comb begin
+    if (stage[3]) begin
+      cosine_term = ~lookup_quadrant[0];
+      negate = lookup_quadrant[1] ^ lookup_quadrant[0];
+      flip = ~lookup_quadrant[1];
+    end else begin
+      cosine_term = lookup_quadrant[0];
+      negate = lookup_quadrant[1];
+      flip = lookup_quadrant[1] ^ lookup_quadrant[0];
+    end
+    table_value = cosine_term ? lookup_sine : lookup_cosine;
+    table_base = cosine_term ? lookup_cosine : lookup_sine;
+    factor = flip ? -lookup_delta : lookup_delta;
+    addend = negate ? -17'(table_base) : 17'(table_base);
+  end
+
+  logic signed [17:0] quarter [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_quarter
-    corrector_multiplier #(.WIDTH(14)) u_sine_multiplier (
-      .multiplicand (lookup_delta),
-      .multiplier   (4'({1'b0, lookup_cosine} >> (4 * k))),
-      .product      (sine_quarter[k])
-    );
-
-    corrector_multiplier #(.WIDTH(14)) u_cosine_multiplier (
-      .multiplicand (lookup_delta),
-      .multiplier   (4'({1'b0, lookup_sine} >> (4 * k))),
-      .product      (cosine_quarter[k])
+    corrector_multiplier #(.WIDTH(14)) u_multiplier (
+      .multiplicand (factor),
+      .multiplier   (4'({1'b0, table_value} >> (4 * k))),
+      .product      (quarter[k])
     );
   end
+
+  logic signed [17:0] part [4];
+  logic signed [16:0] product_addend;
+  logic               product_negate;
 
   always_ff @(posedge product_clk) begin
-    sine_part <= sine_quarter;
-    cosine_part <= cosine_quarter;
-    product_sine <= lookup_sine;
-    product_cosine <= lookup_cosine;
-    product_quadrant <= lookup_quadrant;
+    part <= quarter;
+    product_addend <= addend;
+    product_negate <= negate;
   end
 
-  // corrected first-quadrant values
-  logic signed [37:0] sine_sum;
-  logic signed [37:0] cosine_sum;
+  // a negated value is rounded as -floor(x) = floor(2^21 - 1 - x), so its constant is one less
+  logic signed [37:0] value_sum;
+  logic signed [15:0] hold;
 
-  assign sine_sum = signed'({2'b0, product_sine, 21'd0}) + combine(sine_part) + 38'sd1048576;
-  assign cosine_sum = signed'({2'b0, product_cosine, 21'd0}) - combine(cosine_part) + 38'sd1048576;
+  assign value_sum = (38'(product_addend) <<< 21) + combine(part) + (product_negate ? 38'sd1048575 : 38'sd1048576);
 
-  logic signed [15:0] sum_sine;
-  logic signed [15:0] sum_cosine;
-  logic [1:0]         sum_quadrant;
-
-  always_ff @(posedge sum_clk) begin
-    sum_sine <= sine_sum[36:21];
-    sum_cosine <= cosine_sum[36:21];
-    sum_quadrant <= product_quadrant;
+  always_ff @(posedge hold_clk) begin
+    hold <= value_sum[36:21];
   end
 
-  // quadrant
   always_ff @(posedge quadrant_clk) begin
     if (!rst_n) begin
       sine <= '0;
       cosine <= NCO_COSINE_ZERO;
     end else begin
-      case (sum_quadrant)
-        2'd0: begin
-          sine <= sum_sine;
-          cosine <= sum_cosine;
-        end
-        2'd1: begin
-          sine <= sum_cosine;
-          cosine <= -sum_sine;
-        end
-        2'd2: begin
-          sine <= -sum_sine;
-          cosine <= -sum_cosine;
-        end
-        default: begin
-          sine <= -sum_cosine;
-          cosine <= sum_sine;
-        end
-      endcase
+      sine <= hold;
+      cosine <= value_sum[36:21];
     end
   end
 
