@@ -80,7 +80,8 @@
       "+test=chain",
       "+test=plc_loss",
       "+test=reload",
-      "+test=short_symbol"
+      "+test=short_symbol",
+      "+test=two_outputs"
     ]
   },
   "spec": "doc/specification.rst",

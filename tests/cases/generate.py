@@ -863,10 +863,33 @@ def short_symbol():
     return result
 
 
+def two_outputs():
+    builder = Builder("two_outputs", seed=12)
+    band = Band(0, -6, 5, pilots=4, plc_cells=0, ncp_cells=0)
+    cells = Channel(band, builder.random, common=0.03, slope=0.025)
+    first = start_up(builder, band, frequency=-3e-3, time_gain=loop.Gain.encode(0, 0, 0))
+    length = symbol_length(band)
+    cycle = symbol_stream(builder, lambda number: cells.symbol_values(), first - length, 250)
+
+    # the pilot slope walks the step down to its limit of 0.5, and the last third of the
+    # samples comes 7 cycles apart in place of 5
+    middle = first + (cycle - first) * 2 // 3
+    ddc_until(builder, first - length, middle)
+    ddc_until(builder, middle + 2 * CELL_GAP, cycle + 100, gap=7)
+    builder.notes.append("The timing loop takes the resampler step through 0.79, 0.69 and 0.58 "
+                         "to 0.5, where every slot holds two outputs, first with samples 5 "
+                         "cycles apart and then 7.")
+    result = finish(builder)
+    halved = [update[0] for update in result[0].loop_updates if update[2] == corrector.STEP_MIN]
+    if len(halved) < 2:
+        raise SystemExit("two_outputs: the step reaches 0.5 too late")
+    return result
+
+
 RUNS = {"workload": workload, "core_reset": core_reset, "apb_reset": apb_reset,
         "powerup": powerup, "commit": commit, "map8k": map8k, "fullscale": fullscale,
         "chain": chain, "plc_loss": plc_loss, "reload": reload,
-        "short_symbol": short_symbol}
+        "short_symbol": short_symbol, "two_outputs": two_outputs}
 
 
 def main(names):
