@@ -108,6 +108,12 @@ def build(generator):
     stimulus.update(len(stimulus.cycles), 0, ONE // 2)
     for _ in range(100):
         stimulus.sample(generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+
+    # two outputs per slot at spacings of 6 and 7, where a sample meets the previous one's last steps
+    stimulus.update(len(stimulus.cycles), round(0.017 * 2**32), ONE // 2 + 12345)
+    for gap in (6, 7, 6, 5, 7):
+        for _ in range(40):
+            stimulus.sample(generator.randint(-2048, 2047), generator.randint(-2048, 2047), gap=gap)
     stimulus.idle(40)
     return stimulus
 
