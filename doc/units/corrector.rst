@@ -125,8 +125,9 @@ The pipeline behind the newest tap has 13 registers:
      - output register
 
 A second output runs one cycle behind the first through registers 6 to 13. Register 5 and the
-linear coefficient register are loaded once per input sample and serve both outputs. The next
-sample loads them at the end of cycle T + 9 and T + 11 at the earliest, after their last use.
+linear coefficient register are loaded once per input sample (at the end of T + 4 and T + 7) and
+serve both outputs. The next sample loads them at the end of cycle T + 9 and T + 12 at the
+earliest, after their last use.
 
 NCO
 ---
@@ -155,13 +156,19 @@ at k and at 255 − k (the latter is the cosine at the same point).
      - s, c unsigned 15 bits, d signed 14 bits in units of 2\ :sup:`−21` rad
    * - product
      - d × c and d × s, each as four products by 4-bit groups of the table value
-     - eight signed 18-bit products
+     - four signed 18-bit products
    * - sum
      - sin = round(s × 2\ :sup:`21` + d × c, 21), cos = round(c × 2\ :sup:`21` − d × s, 21)
      - 16 bits, cannot overflow
    * - quadrant
      - quadrant 0 (sin, cos), 1 (cos, −sin), 2 (−sin, −cos), 3 (−cos, sin)
      - 16 bits
+
+One set of four products and one adder serve both outputs. The value of the sine output is
+formed at T + 3 (products) and T + 4 (sum), and that of the cosine output one cycle later, so
+both registers load at the end of T + 5. The quadrant chooses the table value and the addend for
+each, and a negated output is formed by negating d and the addend and rounding with 2\ :sup:`20`
+− 1 in place of 2\ :sup:`20`, which gives exactly −round(x, 21).
 
 The constant 25736 is 2π × 2\ :sup:`12` rounded. The error against the exact sine and cosine
 is at most about 1.1 LSB of 2\ :sup:`−14`. Table rounding gives 0.5 LSB, the final rounding 0.5
@@ -247,10 +254,11 @@ cubic step (mu6 = mu/6) and onto a constant product for c\ :sub:`1`.
      - x\ :sub:`1` − x\ :sub:`−1`
      - 15 bits, LSB 2\ :sup:`−13`
    * - mu6
-     - round(mu × 43691, 16), from products by 170 and 171 (the bytes of 43691)
+     - round(mu × 43691, 16), formed as mu × 2\ :sup:`16` − mu × 21845
      - unsigned 16 bits, LSB 2\ :sup:`−18`
    * - linear
-     - round(slope × 2\ :sup:`16` − cubic × 43691, 14), that is c\ :sub:`1`
+     - round(slope × 2\ :sup:`16` − cubic × 43691, 14), formed as (slope − cubic) × 2\ :sup:`16`
+       + cubic × 21845, that is c\ :sub:`1`
      - 19 bits, LSB 2\ :sup:`−16`
    * - inner
      - round(square × 2\ :sup:`16` + cubic × mu6, 17)
@@ -265,9 +273,38 @@ cubic step (mu6 = mu/6) and onto a constant product for c\ :sub:`1`.
 The constant 43691 is 2\ :sup:`18`/6 rounded. Every product by mu or mu6 is made as four
 16 by 4 products (4-bit groups of mu, unsigned) in one stage and summed with the addend and the
 rounding constant in the next. A 16 by 8 product with its carry-propagate adder fills a whole
-cycle after synthesis, so the narrower products are used to keep setup margin. The constant
-product cubic × 43691 is made as products by 170 and 171 (its two bytes) beside the cubic step,
-once per input sample.
+cycle after synthesis, so the narrower products are used to keep setup margin.
+
+Each rail has two such multiplier groups, each with its adder one cycle behind it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Cycle
+     - Group a and adder a
+     - Group b and adder b
+   * - T + 3, T + 4
+     - mu × 21845 of the first and second output (I rail only)
+     -
+   * - T + 4, T + 5
+     - mu6 sums
+     -
+   * - T + 5, T + 6
+     - cubic × mu6
+     - cubic × 21845 at T + 6
+   * - T + 6, T + 7
+     - inner sums
+     - linear sum at T + 7
+   * - T + 7, T + 8
+     -
+     - inner × mu, then middle sums at T + 8, T + 9
+   * - T + 9, T + 10
+     -
+     - middle × mu, then output sums at T + 10, T + 11
+
+Neither group has work more than 4 cycles after its first product, so the next sample, at
+least 5 cycles later, never meets it, whatever the spacing.
 
 Only y is saturated. For taps within ±1.0 the Lagrange terms are bounded by the sums of the
 absolute weights: |c\ :sub:`3`| ≤ 4/3, |inner| ≤ 2, |linear| ≤ 2 and |middle| ≤ 2.25, and
@@ -309,7 +346,7 @@ gate opens during reset.
 Clock gating
 ------------
 
-Every sample-rate register group is behind its own ``clock_gate`` (24 in all), enabled by the
+Every sample-rate register group is behind its own ``clock_gate`` (26 in all), enabled by the
 valid of the sample or output that loads it. The loop registers open on ``loop_update``. The
 slot step, the phase, the NCO stages, the rotator stages, the delay line with the basis
 registers and the two linear-coefficient stages open on the stage valids of an accepted sample.
@@ -334,6 +371,7 @@ every valid cycle. Its stimulus covers:
 * gaps of up to 40 cycles in ``ddc_valid``
 * resets of 1, 3 and 8 cycles in mid-stream, with an update inside the reset and a sample and
   an update in the first cycle after it
+* a step just above 0.5 at spacings of 5, 6 and 7 cycles, with two outputs in every slot
 
 The bench measures the latency from the ``ddc_valid`` cycle of each output's earlier tap at
 5-cycle spacing.
@@ -345,7 +383,7 @@ The bench measures the latency from the ``ddc_valid`` cycle of each output's ear
    * - Result
      - Value
    * - Outputs compared (seed 1)
-     - 4,009, no mismatch
+     - 4,409, no mismatch
    * - Latency, first output
      - 23 cycles
    * - Latency, second output
@@ -359,8 +397,8 @@ Implementation
 Products and the two 32-bit accumulators are written out in ``corrector_multiplier`` (rows of
 partial products, 3:2 compressors and a carry-select final add) and ``corrector_adder``
 (carry-select in 8-bit blocks). Inferred products and adds were mapped to single ripple chains,
-which cost up to 260 ps in a stage. The figures below are from the unit estimate (LVT, SS
-corner, no wires, ideal clock).
+which cost up to 260 ps in a stage. The figures below are from the unit estimate of release 1.1
+(LVT, SS corner, no wires, ideal clock), before the folds below.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +556,9 @@ unit written out in ``corrector_multiplier`` or ``corrector_adder`` has its own 
      - in ``farrow`` (6,172)
      - B, adders a and b
 
-Each fold keeps every operation in its cycle, so no port cycle moves. The trial syntheses save
+Each fold keeps every step product and every output in its release 1.1 cycle, so no port cycle
+moves. Only the linear coefficient product moves, from T + 5 to T + 6, which is still before its
+first use at T + 8. The trial syntheses save
 the following cells in the ``u_corrector`` row:
 
 .. list-table::
@@ -554,3 +594,51 @@ The rotator stays as it is, since its four products and their sums fill register
 13, and a fold over more cycles would add cycles behind the newest tap. The two accumulators,
 the offset scaling and the basis filters do one operation per sample, or serve a one-cycle
 feedback loop, so sharing them would save only a multiplexer's worth.
+
+Folds made
+~~~~~~~~~~
+
+Both folds of the table are made. Each cell count is the ``u_corrector`` row of
+``scripts/count_cells.tcl`` on the ``make synth`` netlist of the RTL of the commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 20 14 14
+
+   * - Fold
+     - What is shared
+     - Cycles used
+     - Cells after
+     - Commit
+   * - none
+     - release 1.1
+     -
+     - 34,581
+     - 771a1bf
+   * - B
+     - mu6, linear coefficient product and the three Horner steps in two groups of four 16 by 4
+       units per rail, step sums in two adders per rail
+     - a: T + 3 to T + 6, b: T + 6 to T + 10
+     - 26,786
+     - ae81ae9
+   * - A
+     - NCO correction products of sine and cosine in one group of four 14 by 4 units and one
+       adder
+     - T + 3, T + 4 (sums T + 4, T + 5)
+     - 24,773
+     - 47b5dff
+
+Together they save 9,808 cells (28.4%) of the unit, and the synthesis of 47b5dff counts 116,482
+cells in all. Timing of the shared stages, which now have a multiplexer in front of each
+multiplier and adder, was not run at placement.
+
+The unit bench (``make -C tests/unit/corrector run``) passes with 4,409 outputs and its planted
+fault still fails. The top-level run ``two_outputs`` holds the folds' worst case: the timing
+loop takes the step down to 0.5, so every slot holds two outputs, first at a spacing of 5 cycles
+and then of 7. A second output handed the first output's mu6 operand fails that run with 1,238
+mismatches, and every other run that has a slot with two outputs fails as well. With the twelve
+runs, sign-off's mutants check catches 28 of 30 drawn mutants (2 proved equivalent) and 17 of 20
+in control logic, and coverage reaches 98.6% of lines and 98.0% of branches. The one corrector
+survivor lies in a rotator product (the low bit of a 12 by 4 product stuck at 0), which reaches
+the output only when the rotated sum sits exactly at a rounding step. The rotator is not folded,
+so no run was added for it.
