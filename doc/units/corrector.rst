@@ -307,7 +307,7 @@ Neither group has work more than 4 cycles after its first product, so the next s
 least 5 cycles later, never meets it, whatever the spacing.
 
 Only y is saturated. For taps within ±1.0 the Lagrange terms are bounded by the sums of the
-absolute weights: |c\ :sub:`3`| ≤ 4/3, |inner| ≤ 2, |linear| ≤ 2 and |middle| ≤ 2.25, and
+absolute weights: \|c\ :sub:`3`\| ≤ 4/3, \|inner\| ≤ 2, \|linear\| ≤ 2 and \|middle\| ≤ 2.25, and
 cubic stays within ±8 (32766 in its LSB). Each of these words holds at least ±4, so no
 intermediate can overflow, and y itself is bounded by 1.25, which the saturation at 14 bits
 covers. At mu = 0 every product is zero and y equals x\ :sub:`0` exactly.
@@ -636,7 +636,7 @@ The unit bench (``make -C tests/unit/corrector run``) passes with 4,409 outputs 
 fault still fails. The top-level run ``two_outputs`` holds the folds' worst case: the timing
 loop takes the step down to 0.5, so every slot holds two outputs, first at a spacing of 5 cycles
 and then of 7. A second output handed the first output's mu6 operand fails that run with 1,238
-mismatches, and every other run that has a slot with two outputs fails as well. With the twelve
+mismatches, and nine of the eleven release 1.1 runs fail with one to four. With the twelve
 runs, sign-off's mutants check catches 28 of 30 drawn mutants (2 proved equivalent) and 17 of 20
 in control logic, and coverage reaches 98.6% of lines and 98.0% of branches. The one corrector
 survivor lies in a rotator product (the low bit of a 12 by 4 product stuck at 0), which reaches
