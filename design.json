@@ -81,7 +81,8 @@
       "+test=plc_loss",
       "+test=reload",
       "+test=short_symbol",
-      "+test=plc_ncp_cells"
+      "+test=plc_ncp_cells",
+      "+test=two_outputs"
     ]
   },
   "spec": "doc/specification.rst",
