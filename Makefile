@@ -26,7 +26,7 @@ PLACED_DB := $(BUILD)/place/lesath_sync.odb
 # the database that the own checks and their faults read before the clock tree
 CHECK_DB ?= $(PLACED_DB)
 
-.PHONY: all synth floorplan global-place place cts global-route route eco final clock-tree clock-tree-fault clock-tree-insertion-fault slvt-share slvt-share-fault feed-points check-floorplan check-floorplan-fault picture early signoff clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route route eco final clock-tree clock-tree-fault clock-tree-insertion-fault clock-tree-loadless-fault slvt-share slvt-share-fault feed-points check-floorplan check-floorplan-fault picture early signoff clean FORCE
 all: place
 
 # content stamps
@@ -189,6 +189,19 @@ clock-tree-insertion-fault: $(FINAL_DB)
 	$(OPENROAD) $(BUILD)/check/planted_delay.tcl
 	! DB=$(BUILD)/check/planted_delay.odb $(OPENROAD) scripts/clock_tree.tcl > $(BUILD)/check/clock_tree_insertion_fault.log 2>&1
 	grep -E '^FAIL insertion' $(BUILD)/check/clock_tree_insertion_fault.log
+
+# the same script must fail on a copy of the database with a buffer on the
+# clk net that drives nothing
+clock-tree-loadless-fault: $(CHECK_DB)
+	@mkdir -p $(BUILD)/check
+	@printf '%s\n' 'read_db $(CHECK_DB)' 'set block [ord::get_db_block]' \
+	  'set buffer [odb::dbInst_create $$block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] planted_loadless]' \
+	  '[$$buffer findITerm A] connect [$$block findNet clk]' \
+	  '[$$buffer findITerm Y] connect [odb::dbNet_create $$block planted_loadless_net]' \
+	  'write_db $(BUILD)/check/planted_loadless.odb' > $(BUILD)/check/planted_loadless.tcl
+	$(OPENROAD) $(BUILD)/check/planted_loadless.tcl
+	! DB=$(BUILD)/check/planted_loadless.odb $(OPENROAD) scripts/clock_tree.tcl > $(BUILD)/check/clock_tree_loadless_fault.log 2>&1
+	grep -E '^FAIL 1 clock tree cells without load: planted_loadless' $(BUILD)/check/clock_tree_loadless_fault.log
 
 # SLVT share of the placed cells, and its plant, which moves every second
 # cell to SLVT in memory and must trip the 25% limit

@@ -58,7 +58,7 @@ four_state() {
 # the scan flush is left to make signoff, since Verilator takes over 30 GB on
 # the full netlist.
 clock_tree_fault() {
-  make clock-tree-fault
+  make clock-tree-fault && make clock-tree-loadless-fault
 }
 
 # the models of a placed design carry no clock tree, so only the planted

@@ -167,6 +167,46 @@ dict for {edge groups} $edges {
   }
 }
 
+# tree cells without load
+set block [ord::get_db_block]
+set todo [list [[$block findBTerm clk] getNet]]
+set seen {}
+set loadless {}
+while {$todo ne {}} {
+  set net [lindex $todo 0]
+  set todo [lrange $todo 1 end]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set driven [$output getNet]
+        incr loads [llength [$driven getBTerms]]
+        foreach other [$driven getITerms] {
+          incr loads [$other isInputSignal]
+        }
+        lappend todo $driven
+      }
+    }
+    if {$loads == 0} {
+      lappend loadless [$inst getName]
+    }
+  }
+}
+if {$loadless ne {}} {
+  puts "FAIL [llength $loadless] clock tree cells without load: [lrange $loadless 0 9]"
+  incr failures
+} else {
+  puts "clock tree cells: every one drives a load"
+}
+
 if {$failures > 0} {
   puts "clock tree: $failures failures"
   exit 1
