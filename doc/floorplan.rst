@@ -130,6 +130,66 @@ The NCP decoder is planned at 8 check-node units and built at 5. The register fi
 tracker came out near their estimates. The larger core lengthens the clock feeder and the paths
 from the corners to the edges, which the clock tree and port budget sections count in.
 
+Cells by unit and kind
+----------------------
+
+``make cell-kinds`` counts the cells of the synthesized netlist by unit and by kind
+(``scripts/cell_kinds.py``). A cell belongs to the unit whose instance it lies under, and cells
+outside the seven units (port registers, feedthrough registers and the reset synchronizers) form
+the top level row. Every buffer cell (``BUF*``) is counted in the row of synthesis buffers, in
+whichever unit it sits. The other cells take the first kind that fits, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Kind
+     - Cells
+   * - flops
+     - ``DFF*``, ``SDF*`` and ``ASYNC_DFF*``
+   * - clock gates
+     - ``ICG*`` cells and every cell inside a ``clock_gate`` wrapper (the reset term of the
+       enable)
+   * - flop inverters
+     - inverters whose input is a flop's output, directly or through buffers
+   * - feedback muxes
+     - the cell that drives a flop's D and reads that flop's own output, directly or through
+       its output inverter
+   * - multipliers
+     - every other cell inside a ``corrector_multiplier``, ``pilot_product`` or
+       ``classifier_equalizer``, the full adders and XORs of the arrays included
+   * - adders, XORs
+     - ``FA*``, ``HA*``, ``MAJ*``, ``XOR*`` and ``XNOR*`` cells outside the multipliers
+   * - other
+     - the rest, tie cells included
+
+A feedback mux that synthesis merged behind a further gate (the synchronous reset, most often) is
+not the cell in front of D, so it is counted as other logic. The rows must add up to the number of
+cell instances in the netlist and to the count of the Yosys report beside it, and the script fails
+on any cell that is neither a module of the netlist nor a cell of the kit. ``make
+cell-kinds-fault`` shows it failing on a netlist cut off halfway and on a report that gives one
+cell more. The SRAM macros are not counted. For release 1.1 (commit 771a1bf) the count gives:
+
+=================  =====  ==============  ==============  ============  ===========  ===========  =====  ======
+unit               flops  flop inverters  feedback muxes  adders, XORs  multipliers  clock gates  other   total
+=================  =====  ==============  ==============  ============  ===========  ===========  =====  ======
+corrector           1992             964               1          2991        18478           72   7523   32021
+NCP decoder         3228            2152             785          4002            0           33  18427   28627
+pilot engine        3576            2151             116          1379        13178           48   5784   26232
+loop controller     2161            1170             765          1588            0            9   9325   15018
+classifier           758             394               0             0         7117           18    917    9204
+registers            600             514             118             4            0           12   1455    2703
+PLC tracker          465             276               0           448            0           15    942    2146
+top level             39              37               0            30            0            0     56     162
+synthesis buffers                                                                                         10212
+total              12819            7658            1785         10442        38773          207  44429  126325
+=================  =====  ==============  ==============  ============  ===========  ===========  =====  ======
+
+Counted on the floorplan database instead (``make cell-kinds CELL_KINDS_DB=...``), after the
+floorplan has removed the synthesis buffers, given each tie load its own tie cell and swapped the
+flops to their scan twins, the same netlist gives 116,092 cells. The units are then exactly the
+figures of the size estimate above, and the top level holds 170 cells.
+
 Regions
 -------
 
