@@ -9,6 +9,45 @@ proc renames {args} {
   yosys opt -fast
   yosys splitnets
   yosys rename -wire t:*DFF*
+  drop_gated_enables
+}
+
+# registers that load on every edge of their own clock gate
+# where every flop behind a gate loads on exactly the gate's enable, the load
+# mux is dropped and the gate's reset term with it. The term only lets
+# registers with a synchronous reset see the reset, and without it these
+# registers hold through reset as their RTL enable makes them do.
+proc drop_gated_enables {} {
+  set registers 0
+  set gates 0
+  foreach gate [select_list t:clock_gate*] {
+    yosys select -set clock $gate %co1:+\[gclk\] $gate %d
+    yosys select -set enable $gate %ci1:+\[enable\] $gate %d
+    set loads [select_list @clock %co1 @clock %d]
+    set held [select_list @clock %co1:+\[C\] @clock %d t:\$_DFFE_PP_ %i @enable %co1:+\[E\] @enable %d %i]
+    if {[llength $held] == 0 || [llength $held] != [llength $loads] || [llength [select_list @clock x:* %i]] > 0} {
+      continue
+    }
+    regexp {^([^/]*)/(.*)$} $gate -> parent instance
+    yosys cd $parent
+    foreach flop $held {
+      yosys connect -port [lindex [split $flop /] 1] E 1'1
+    }
+    yosys cd ..
+    regexp {^[^$]*(.*)$} $parent -> path
+    yosys cd clock_gate[expr {$path eq "" ? "\$$parent" : $path}].$instance
+    yosys connect -port u_icg ENA enable
+    yosys cd ..
+    incr registers [llength $held]
+    incr gates
+  }
+  yosys opt_dff
+  yosys opt_clean
+  puts "gated load enables dropped: $registers flops behind $gates clock gates"
+}
+
+proc select_list {args} {
+  return [split [string trim [tee -q -s result.string select -list {*}$args]] "\n"]
 }
 
 # the stock speed script without its closing "buffer -c". Its buffers never
