@@ -18,6 +18,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 976
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# a port that only passes a signal on is written as an assign, not as a
+# buffer, since the floorplan would remove that buffer anyway
+export SYNTH_INSBUF = 0
+
 # one module per unit in the netlist, so cells keep their unit's name.
 # constants are still carried across the kept module ports.
 export SYNTH_HIERARCHICAL = 1
