@@ -78,8 +78,12 @@ proc select_list {args} {
   return [split [string trim [tee -q -s result.string select -list {*}$args]] "\n"]
 }
 
-# the stock speed script without its closing "buffer -c". Its buffers never
-# reach placement, since the floorplan removes every buffer before sizing.
+# technology mapping
+# modules whose placed paths have 100 ps of slack or more at SS are mapped
+# for area against the clock period. The others, the multipliers and
+# accumulators among them, keep the stock speed script. Neither keeps the
+# speed script's closing "buffer -c", since the floorplan removes every
+# buffer before sizing.
 proc abc {args} {
   set speed [open $::env(SCRIPTS_DIR)/abc_speed.script]
   set script [read $speed]
@@ -91,8 +95,20 @@ proc abc {args} {
   set output [open $unbuffered w]
   puts -nonewline $output $script
   close $output
+
+  set area $::env(OBJECTS_DIR)/abc_area_at_period.script
+  set output [open $area w]
+  set steps [list strash "&get -n" "&fraig -x" &put dc2 strash "&get -n" "&dch -f" \
+    "&nf -D $::env(ABC_CLOCK_PERIOD_IN_PS)" &put topo "stime -c" "upsize -c" "dnsize -c"]
+  puts $output [join $steps "\n"]
+  close $output
+
   set index [expr {[lsearch -exact $args -script] + 1}]
-  yosys abc {*}[lreplace $args $index $index $unbuffered]
+  set area_modules {apb_register_file plc_tracker ncp_decoder ncp_buffer ncp_demapper loop_divider
+    cordic_vector farrow_control corrector nco nco_table sync_bit reset_sync}
+  yosys select -set area_modules {*}[lmap module $area_modules {string cat $module {$*}}]
+  yosys abc {*}[lreplace $args $index $index $area] @area_modules
+  yosys abc {*}[lreplace $args $index $index $unbuffered] @area_modules %n
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl
