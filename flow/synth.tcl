@@ -25,8 +25,10 @@ proc drop_gated_enables {} {
     yosys select -set clock $gate %co1:+\[gclk\] $gate %d
     yosys select -set enable $gate %ci1:+\[enable\] $gate %d
     set loads [select_list @clock %co1 @clock %d]
-    set held [select_list @clock %co1:+\[C\] @clock %d t:\$_DFFE_PP_ %i @enable %co1:+\[E\] @enable %d %i]
-    if {[llength $held] == 0 || [llength $held] != [llength $loads] || [llength [select_list @clock x:* %i]] > 0} {
+    set held [select_list @clock %co1:+\[C\] @clock %d t:\$_DFFE_PP_ %i \
+      @enable %co1:+\[E\] @enable %d %i]
+    set ports [select_list @clock x:* %i]
+    if {[llength $held] == 0 || [llength $held] != [llength $loads] || [llength $ports] > 0} {
       continue
     }
     regexp {^([^/]*)/(.*)$} $gate -> parent instance
