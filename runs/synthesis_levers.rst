@@ -26,6 +26,16 @@ locked constraints, ideal clocks and placement parasitics, by this script:
 It gives the same worst slack and TNS as the last lines of ``build/place/place.log``. The worst
 slack of every module was taken from the slack of each cell's output pin on the same session.
 
+The count script reproduces 126,325 on the baseline netlist, the figure of release 1.1, and
+116,092 on its floorplan database, the plan's figure. ``make cell-kinds-fault`` makes it fail on
+the netlist cut off at half its size and on a stat report with one cell more:
+
+.. code-block:: text
+
+   CELL KINDS FAIL: the netlist ends inside a statement
+   CELL KINDS FAIL: build/cell_kinds/fault/synth_stat.txt gives 104845 cells besides macros, the rows 104844
+   cell-kinds-fault: the count failed on the truncated netlist and on the altered stat report
+
 Where the synthesis buffers come from
 -------------------------------------
 
@@ -278,7 +288,8 @@ gated enables alone account for 4,447 of the 5,321 cells, all in the NCP decoder
      - 38
 
 The kept levers take release 1.1's RTL from 126,325 to 104,844 cells on release 1.0's basis
-(104,835 without the last 9 buffers). The placed worst slack of the kept trials lies between
+(104,835 without the last 9 buffers), and ``make synth`` at the last commit gives the same count
+and table. The placed worst slack of the kept trials lies between
 -11.6 and -17.8 ps, against -27.9 ps in the baseline. It sits on the APB ports, the Farrow
 filter and the equalizer's product registers, which keep the speed mapping, and moves with their
 placement and with ABC's result on them, which changes a little whenever the netlist around them
@@ -293,6 +304,44 @@ end):
    -17.8 u_corrector/u_farrow/g_rail[1].second[0]$_DFF_P_ -> u_corrector/u_farrow/g_rail[1].cubic[14]$_DFF_P_
    -14.4 u_classifier/i_1[1]$_DFF_P_ -> u_classifier/u_equalizer/iq_low[22]$_DFF_P_
    -10.6 apb_prdata_s[30] -> apb_prdata_n[30]
+
+On the plan's basis (``make cell-kinds CELL_KINDS_DB=...`` on the floorplan database, without
+synthesis buffers and after the scan swap) the last trial gives 104,813 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Release 1.1
+     - Last trial
+   * - Corrector
+     - 32,004
+     - 30,565
+   * - NCP decoder
+     - 28,621
+     - 22,398
+   * - Pilot engine
+     - 26,230
+     - 24,986
+   * - Loop controller
+     - 15,018
+     - 14,027
+   * - Classifier
+     - 9,204
+     - 8,753
+   * - Registers
+     - 2,699
+     - 2,006
+   * - PLC tracker
+     - 2,146
+     - 1,883
+   * - Top level and reset synchronizers
+     - 170
+     - 195
+   * - Total
+     - 116,092
+     - 104,813
 
 Gate-level runs
 ---------------
