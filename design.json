@@ -81,8 +81,7 @@
       "+test=plc_loss",
       "+test=reload",
       "+test=short_symbol",
-      "+test=plc_ncp_cells",
-      "+test=two_outputs"
+      "+test=fold_worst"
     ]
   },
   "spec": "doc/specification.rst",

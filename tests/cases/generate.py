@@ -882,20 +882,23 @@ def rounding_step(random):
     return a, b, c, d
 
 
-def plc_ncp_cells():
-    builder = Builder("plc_ncp_cells", seed=12)
+def fold_worst():
+    builder = Builder("fold_worst", seed=12)
     random = builder.random
 
     # PLC and NCP cells alternate at the start of the band, and the 12-block 64-QAM field runs on
-    # to the data cells, which leave the decoder time to finish the field within the symbol
-    band = Band(0, -96, 95, pilots=0, plc_cells=0, ncp_cells=0)
+    # to the data cells, which leave the decoder time to finish the field within the symbol. The
+    # four pilots sit where the data cells begin.
+    band = Band(0, -112, 95, pilots=0, plc_cells=0, ncp_cells=0)
     band.plc = band.centered[1:16:2]
     band.ncp = band.centered[0:16:2] + band.centered[16:104]
+    band.pilots = [-4, -2, 1, 3]
     band.types = {c: TYPE_DATA for c in band.centered}
     band.types.update({c: TYPE_PLC for c in band.plc})
     band.types.update({c: TYPE_NCP for c in band.ncp})
-    cells = Channel(band, random, sigma=0.02)
-    first = start_up(builder, band, loop_enable=0)
+    band.types.update({c: TYPE_CONT_PILOT for c in band.pilots})
+    cells = Channel(band, random, common=0.03, slope=0.025, sigma=0.02)
+    first = start_up(builder, band, frequency=-3e-3, time_gain=loop.Gain.encode(0, 0, 0))
     length = symbol_length(band)
     extremes = [32767, -32768, -32767, -1, 0, 1]
 
@@ -919,41 +922,42 @@ def plc_ncp_cells():
             out.append((index, i, q, ci, cq))
         return out
 
-    cycle = symbol_stream(builder, source, first - length, 10)
-    ddc_until(builder, first - length, cycle + 100)
+    cycle = symbol_stream(builder, source, first - length, 21)
+
+    # The pilot slope walks the step down to its limit of 0.5, with an update every second
+    # symbol. The cells alone decide the updates, so a first model run finds them. Samples come 5
+    # cycles apart until the third update at 0.5 and 7 apart after it, and the 7-cycle grid is
+    # placed so that no sample falls next to an update.
+    updates = LesathSync().run(builder.stimulus).loop_updates
+    halved = [start for start, _, step in updates if step == corrector.STEP_MIN]
+    if len(halved) < 5:
+        raise SystemExit("fold_worst: the step reaches 0.5 too late")
+    middle = halved[2]
+    ddc_until(builder, first - length, middle)
+    gap_five = list(builder.stimulus.ddc)
+    for offset in range(7):
+        builder.stimulus.ddc = list(gap_five)
+        ddc_until(builder, middle + CELL_GAP + offset, cycle + 100, gap=7)
+        if all(abs(sample - update[0]) > 1 for sample, *_ in builder.stimulus.ddc
+               for update in updates):
+            break
+    else:
+        raise SystemExit("fold_worst: every 7-cycle grid meets a loop update")
+
     status_reads(builder, cycle + 600)
     builder.notes.append("PLC and NCP cells alternate back to back at the start of each symbol, "
                          "ahead of a full 12-block 64-QAM field. Every PLC cell and a quarter of "
-                         "the NCP cells carry random or full-scale values and coefficients.")
+                         "the NCP cells carry random or full-scale values and coefficients. At the "
+                         "same time the timing loop takes the resampler step down to 0.5, where "
+                         "every slot holds two outputs, first with samples 5 cycles apart and then "
+                         "7.")
     return finish(builder)
-def two_outputs():
-    builder = Builder("two_outputs", seed=12)
-    band = Band(0, -6, 5, pilots=4, plc_cells=0, ncp_cells=0)
-    cells = Channel(band, builder.random, common=0.03, slope=0.025)
-    first = start_up(builder, band, frequency=-3e-3, time_gain=loop.Gain.encode(0, 0, 0))
-    length = symbol_length(band)
-    cycle = symbol_stream(builder, lambda number: cells.symbol_values(), first - length, 250)
-
-    # the pilot slope walks the step down to its limit of 0.5, and the last third of the
-    # samples comes 7 cycles apart in place of 5
-    middle = first + (cycle - first) * 2 // 3
-    ddc_until(builder, first - length, middle)
-    ddc_until(builder, middle + 2 * CELL_GAP, cycle + 100, gap=7)
-    builder.notes.append("The timing loop takes the resampler step through 0.79, 0.69 and 0.58 "
-                         "to 0.5, where every slot holds two outputs, first with samples 5 "
-                         "cycles apart and then 7.")
-    result = finish(builder)
-    halved = [update[0] for update in result[0].loop_updates if update[2] == corrector.STEP_MIN]
-    if len(halved) < 2:
-        raise SystemExit("two_outputs: the step reaches 0.5 too late")
-    return result
 
 
 RUNS = {"workload": workload, "core_reset": core_reset, "apb_reset": apb_reset,
         "powerup": powerup, "commit": commit, "map8k": map8k, "fullscale": fullscale,
         "chain": chain, "plc_loss": plc_loss, "reload": reload,
-        "short_symbol": short_symbol, "plc_ncp_cells": plc_ncp_cells,
-        "two_outputs": two_outputs}
+        "short_symbol": short_symbol, "fold_worst": fold_worst}
 
 
 def main(names):
