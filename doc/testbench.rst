@@ -225,6 +225,11 @@ its files and the workload flag.
      - Symbols shorter than a loop update with the loop enabled, closing next to each cycle in
        which the loop controller reads the pilot sums
      -
+   * - ``fold_worst``
+     - The worst case of the corrector and equalizer folds: a resampler step of 0.5, so every
+       slot holds two outputs, at sample spacings of 5 and then 7 cycles, while PLC and NCP
+       cells arrive back to back with PLC cells at random, full-scale and rounding-step values
+     - R21
 
 Workload figures
 ----------------
@@ -285,9 +290,10 @@ Sign-off builds and runs the bench from ``design.json``.
 
    signoff run signoff/lesath_sync.toml --only design,bench
 
-The eleven runs take about 6 s of simulation together (5.4 s on the present RTL, 0.7 s of it
-``short_symbol``), against the 40 s that sign-off allows. On the mutated netlist a run takes about
-twice as long, and sign-off stops each run after 14 s of processor time.
+The twelve runs take about 4 s of simulation together (4.2 s in sign-off's bench at commit
+1ba310d, 1.1 s of it ``map8k`` and 0.25 s ``fold_worst``), against the 40 s that sign-off
+allows. On the mutated netlist a run takes about twice as long, and sign-off stops each run after
+14 s of processor time.
 
 A single run can be built and repeated by hand from the repository root. The clock gate wrapper
 instantiates the kit cell ``ICGx1_ASAP7_75t_L``, so a hand build also needs a model of that cell,
@@ -316,7 +322,7 @@ seed, so it stays the same from run to run unless the drawn code itself changes.
      - Caught
      - Bar
    * - All modules
-     - 28 of 30
+     - 29 of 30
      - 26
    * - Control logic
      - 17 of 20

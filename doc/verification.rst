@@ -96,10 +96,11 @@ PLC and data cells carry random 16-QAM and 64-QAM points.
 Runs
 ----
 
-The bench has eleven runs, about 490,000 ``clk`` cycles in all, which Verilator runs in about 6
-seconds on the present RTL. Outside ``short_symbol``, every symbol lasts at least 2,500 cycles
-while the loop is enabled, longer than one loop update (2,048 cycles), as a real 4K symbol lasts
-more than 21,000 cycles. Cycle counts include setup.
+The bench has twelve runs, the eleven of release 1.1 and ``fold_worst``, about 518,000 ``clk``
+cycles in all, which Verilator runs in a few seconds on the present RTL. Outside
+``short_symbol`` and ``fold_worst``, every symbol lasts at least 2,500 cycles while the loop is
+enabled, longer than one loop update (2,048 cycles), as a real 4K symbol lasts more than 21,000
+cycles. Cycle counts include setup.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +185,16 @@ more than 21,000 cycles. Cycle counts include setup.
        span in turn decides both errors, with shifts of 6 and 2, so that a change in the low bits
        of an error stays in the integrators. Status is read at the end.
      -
+   * - ``fold_worst``
+     - 27,200
+     - The worst case of the corrector and equalizer folds, with the loop enabled. Symbols of 208
+       cells, in which PLC and NCP cells alternate over the first 16 and 88 more NCP cells
+       complete a 12-block 64-QAM field. The data cells after the field hold four pilots. Every
+       PLC cell is random, at the extremes or at a rounding step of both parts, and a quarter of
+       the NCP cells are at the extremes. The pilot slope takes the step through 0.79, 0.70 and
+       0.57 to 0.5, where every slot holds two outputs, with samples 5 cycles apart and then 7
+       (see `Fold worst case`_).
+     - R21
 
 Short symbols
 ~~~~~~~~~~~~~
@@ -208,6 +219,37 @@ generator therefore runs the model, reads the corrector's accumulator at the end
 corrects the tilt (``FULLSCALE_TILT``) by a secant search until the resting mu is 32,771 and the
 last step is exactly 1.0. With the present models the stored tilt is already right and the run
 is made once.
+
+Fold worst case
+~~~~~~~~~~~~~~~
+
+``fold_worst`` drives the DDC samples and the cells side by side, since they enter at their own
+ports. The four pilots turn by 0.025 turn per subcarrier and symbol, with a frequency offset of
+−3·10\ :sup:`−3` on the samples. With timing shifts of 0 (span limit 0) the first update leaves
+the step at 1.0 and the next four take it to 0.5. A symbol of 1,040 cycles lets an update start
+at every second symbol. The updates depend on the cells alone, so the generator first runs the
+model without samples to find them. The samples then come 5 cycles apart up to the third update
+at 0.5 and 7 cycles apart after it, on a grid that the generator places so that no sample falls
+within a cycle of an update. From the first update at 0.5 on, every slot holds two outputs (832
+slots at a spacing of 5 and 759 at 7), and 2,199 of the run's 4,084 slots do in all.
+
+Two faults were planted in the RTL at commit 1ba310d, one at a time, and the bench was built by
+hand as in :doc:`testbench` and run on all twelve runs. Both were then removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Fault
+     - ``fold_worst``
+     - Release 1.1 runs
+   * - ``farrow``: ``mu_sixth`` is not loaded when ``sixth_valid`` was also high in the cycle
+       before, so the second output of a slot takes the first output's mu / 6
+     - Fails, 2,199 ``fft_`` mismatches
+     - Nine of eleven fail with 1 to 4 mismatches, ``chain`` and ``plc_loss`` pass
+   * - ``classifier_equalizer``: negation constant ``NEGATE`` 256 in place of 257
+     - Fails, 17 ``plc_`` mismatches, the ten printed each one LSB low in ``plc_i``
+     - All eleven pass
 
 Vector files
 ------------

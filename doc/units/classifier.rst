@@ -324,10 +324,11 @@ multipliers (-166 ps in the unit synthesis). The committed form feeds the four p
 one carry-save sum, which leaves one carry chain. The other units came within 32 cells of their
 release 1.1 counts in both runs.
 
-The top-level run ``plc_ncp_cells`` holds the fold's worst case. PLC and NCP cells alternate back
-to back ahead of a 12-block 64-QAM field, and its PLC cells carry random, full-scale and
+The top-level run ``fold_worst`` holds the fold's worst case. PLC and NCP cells alternate back to
+back ahead of a 12-block 64-QAM field, and its PLC cells carry random, full-scale and
 rounding-step values (products one below or at a rounding step of both parts), which show both
-passes on ``plc_i`` and ``plc_q``.
+passes on ``plc_i`` and ``plc_q``. A negation constant of 256 in place of 257 fails that run on 17
+``plc_`` beats, while every release 1.1 run passes with it.
 
 Implementation
 --------------

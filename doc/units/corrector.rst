@@ -633,12 +633,13 @@ cells in all. Timing of the shared stages, which now have a multiplexer in front
 multiplier and adder, was not run at placement.
 
 The unit bench (``make -C tests/unit/corrector run``) passes with 4,409 outputs and its planted
-fault still fails. The top-level run ``two_outputs`` holds the folds' worst case: the timing
+fault still fails. The top-level run ``fold_worst`` holds the folds' worst case: the timing
 loop takes the step down to 0.5, so every slot holds two outputs, first at a spacing of 5 cycles
-and then of 7. A second output handed the first output's mu6 operand fails that run with 1,238
-mismatches, and nine of the eleven release 1.1 runs fail with one to four. With the twelve
-runs, sign-off's mutants check catches 28 of 30 drawn mutants (2 proved equivalent) and 17 of 20
-in control logic, and coverage reaches 98.6% of lines and 98.0% of branches. The one corrector
-survivor lies in a rotator product (the low bit of a 12 by 4 product stuck at 0), which reaches
-the output only when the rotated sum sits exactly at a rounding step. The rotator is not folded,
-so no run was added for it.
+and then of 7. A second output handed the first output's mu6 operand fails that run with 2,199
+mismatches, and nine of the eleven release 1.1 runs fail with one to four. With the twelve runs
+at commit 1ba310d, sign-off's mutants check catches 29 of 30 drawn mutants (2 proved
+equivalent) and 17 of 20 in control logic, and coverage reaches 98.9% of lines and 98.1% of
+branches. No mutant survives in the corrector. The rotator mutant that survived the earlier runs
+(the low bit of a 12 by 4 product stuck at 0, which reaches the output only when the rotated sum
+sits exactly at a rounding step) fails ``fold_worst`` on a single ``fft_`` beat, so that catch
+rests on one sample of the run.
