@@ -253,6 +253,91 @@ For each span the engine sums, over the products that are added:
 No sum can overflow, so the accumulators neither wrap nor saturate. W carries the weight in units
 of 4096 subcarriers (w / 4096).
 
+Fold table
+----------
+
+A pilot arrives at most once in five cycles, so the worst case for every operator is a pilot in
+every slot (beats in cycles t, t + 5, t + 10 and so on). The table lists each multiplier and wide
+adder with its use in that case, in the cycles of the schedule above for the pilot beat of cycle t.
+An operator is on a port's latency path when its result must reach the sums ahead of the close
+marker, because the marker sets the ``pil_valid`` cycle, and with it the loop update and the DDC
+sample that takes the new pair. When a symbol's last pilot is the cell just before the closing
+start, its span 16 product reaches its sum two cycles ahead of the marker, so no such operator can
+take more than one extra cycle.
+
+The cells saved come from a trial synthesis (``make synth``, then ``scripts/count_cells.tcl`` on
+the netlist) of release 1.1's RTL (commit 771a1bf) with that fold alone applied. They are the
+difference from ``u_pilot`` in release 1.1's netlist, 27,988 cells on the same count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 13 10 11 13 12 24
+
+   * - Operator
+     - Width
+     - Uses per slot
+     - Cycles
+     - Latency path
+     - Cells saved
+     - Fold
+   * - Real products x\ :sub:`I` h\ :sub:`I`, x\ :sub:`Q` h\ :sub:`Q`, x\ :sub:`Q` h\ :sub:`I`,
+       x\ :sub:`I` h\ :sub:`Q` (stages 1 to 3)
+     - four 16 × 16
+     - 12
+     - t + 4 to t + 8
+     - yes
+     - not tried
+     - None. The three history words of a pilot are read in consecutive cycles, so the four
+       multipliers are busy in three cycles of the five. Three multipliers would take four
+       cycles, with a history word held for two of them, and would use the one spare cycle
+       ahead of the marker.
+   * - Complex sums (stage 4)
+     - two 33-bit
+     - 6
+     - t + 7 to t + 9
+     - yes
+     - none
+     - None. Six sums in five cycles need two adders.
+   * - Weighted products w P\ :sub:`I`, w P\ :sub:`Q` (stages 5 to 8)
+     - two 13 × 25
+     - 6
+     - t + 8 to t + 13
+     - yes
+     - none
+     - None. Six products in five cycles need two multipliers.
+   * - Weight square w\ :sup:`2` (stages 1 to 3)
+     - 13 × 13
+     - 3, all equal
+     - t + 4 to t + 6
+     - no
+     - 1,199
+     - One 13 by 5-bit digit product a cycle, four digits for each pilot, with the result held
+       for the pilot's three sums. The weight, which is the same for the three spans, is held
+       once instead of being carried through seven stages.
+   * - Span sums S, W, Q, M, N
+     - three sets of five 32-bit, one 20-bit and one 8-bit adders
+     - 3, one per span
+     - t + 12, t + 13, t + 14
+     - no, each sum keeps its cycle
+     - 2,880
+     - One set of adders for the three spans, each product taking its span's sums through a
+       multiplexer.
+   * - Weight w
+     - 13-bit subtract
+     - 1
+     - t + 1 to t + 5
+     - no
+     - not tried
+     - None. One use in each slot.
+
+The counters and slot pointers (4 to 16 bits) are left out, since none is used more than once in
+a slot.
+
+Synthesis does not give the same count twice for the same RTL. Across the release 1.1 netlist and
+the two trials, ``u_corrector``, whose RTL is unchanged, moved by up to 127 cells, and
+``pilot_product`` moved by 334 cells in the span sums trial, which leaves it unchanged. Figures
+closer than a few hundred cells are therefore not told apart.
+
 Pilots for tracking
 -------------------
 
