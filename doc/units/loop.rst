@@ -261,6 +261,96 @@ is \|M\|, and when a symbol closes in cycle 98 + 667 *s* it mixes the two symbol
 close at least five cycles apart, so the span 1 sums read in cycle 1 are always those of the
 symbol that started the update.
 
+Fold table
+----------
+
+The controller has one update in flight at a time, and an update takes 2,030 of the 2,048
+cycles between ``pil_valid`` and ``loop_update``, so every operator below already serves many
+steps of the update in turn. The whole update is on a port's latency path, since
+``loop_update`` sets the DDC sample that takes the new pair. The uses are those of one update,
+which measures all three spans whether or not they are valid.
+
+The cells saved come from a trial synthesis (``make synth``, then ``scripts/count_cells.tcl`` on
+the netlist) of release 1.1's RTL (commit 771a1bf) with that fold alone applied. They are the
+difference from ``u_loop`` in release 1.1's netlist, 16,526 cells on the same count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 16 12 19 8 10 16
+
+   * - Operator
+     - Width
+     - Uses per update
+     - Cycles
+     - Latency path
+     - Cells saved
+     - Fold
+   * - CORDIC coordinate adders (x, y, u, v, z)
+     - five, each a low half of 17 bits with carry and a high half of 17 bits
+     - 96 for each half
+     - low halves in the second and high halves in the third cycle of each three-cycle
+       micro-rotation
+     - yes
+     - not tried
+     - None. Each half adder serves one cycle of the three, but sharing one adder between the
+       halves needs a multiplexer on both of its inputs.
+   * - CORDIC shifts
+     - four 34-bit arithmetic shifts by 0 to 31
+     - 96
+     - first cycle of each micro-rotation
+     - yes
+     - not tried
+     - None. A narrower shift would take more than one cycle a micro-rotation, and the update
+       has 18 cycles to spare against 96 micro-rotations.
+   * - Divider adders (magnitude, multiply step, trial subtraction, rounding, sign)
+     - ten half adders of 15 to 19 bits
+     - 12 quotients, each with 32 multiply steps and 33 trial subtractions
+     - one state each, 138 cycles a quotient
+     - yes
+     - not tried
+     - None. Each half adder serves one state, as in the CORDIC.
+   * - Divider compares
+     - three of 35 bits, each as an 18-bit and a 17-bit compare
+     - 12 each
+     - one state each
+     - yes
+     - not tried
+     - None, as above.
+   * - Controller adders (weight size, spread, phase, difference, unwrap, timing error)
+     - 10 to 20 bits, each split in two halves
+     - 3 each, one a span, or 1 (timing error)
+     - one state each
+     - yes
+     - not tried
+     - None, as above.
+   * - Integrators and the next pair
+     - two adders, each a low half of 20 bits and a high half of 19 bits
+     - 2 for each half
+     - INTEGRATE and OUTPUT, low and high
+     - yes
+     - not tried
+     - None, as above.
+   * - Slope scale
+     - 8-bit count by the constant 2,608
+     - 3
+     - CORDIC state of each span
+     - yes
+     - not tried
+     - None. A product by a constant, formed once a span.
+   * - Gain shifts
+     - four 33-bit arithmetic shifts by 0 to 31
+     - 1 each
+     - SHIFT state
+     - yes
+     - not tried
+     - None. One use in an update.
+
+No operator is idle for a whole slot while work waits for it, so there is nothing to fold in the
+sense of the pilot engine, and the only fold left is to share an adder between states. In release
+1.1's netlist the unit's 16,526 cells hold 2,161 flip-flops, 1,385 inverters and 1,493 buffers,
+and the rest is the logic of the operators above, their operand multiplexers and the state
+decoding.
+
 Size and timing
 ---------------
 
