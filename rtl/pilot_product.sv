@@ -51,13 +51,65 @@ module pilot_product (
     assign stage_clk[k] = gated;
   end
 
+  // The weight is taken once, as a pilot's span 2 product enters, and held through the weighted
+  // products of its three spans, because the next pilot's products may enter meanwhile.
+  logic [4:0]         span_last;
+  logic signed [12:0] pilot_weight;
+  logic               pilot_clk;
+
+  assign span_last[0] = in_valid & (in_tag[1:0] == 2'd2);
+
+  for (genvar k = 1; k <= 4; k++) begin : g_last
+    assign span_last[k] = valid[k] & (tag[k][1:0] == 2'd2);
+  end
+
+  clock_gate u_pilot_gate (.clk(clk), .rst_n(rst_n), .enable(span_last[0]), .test_enable(test_enable), .gclk(pilot_clk));
+
+  always_ff @(posedge pilot_clk) begin
+    pilot_weight <= weight;
+  end
+
+  // weight square by 4-bit digits, most significant first, the top digit being the sign
+  logic               square_clk;
+  logic               hold_clk;
+  logic signed [4:0]  square_digit;
+  logic signed [17:0] square_term;
+  logic signed [26:0] square_step;
+  logic signed [26:0] square_partial;
+
+  always_comb begin
+    if (span_last[1]) begin
+      square_digit = {5{pilot_weight[12]}};
+    end else if (span_last[2]) begin
+      square_digit = {1'b0, pilot_weight[11:8]};
+    end else if (span_last[3]) begin
+      square_digit = {1'b0, pilot_weight[7:4]};
+    end else begin
+      square_digit = {1'b0, pilot_weight[3:0]};
+    end
+  end
+
+  assign square_term = pilot_weight * square_digit;
+  assign square_step = (span_last[1] ? 27'sd0 : (square_partial <<< 4)) + 27'(square_term);
+
+  clock_gate u_square_gate (.clk(clk), .rst_n(rst_n), .enable(|span_last[3:1]), .test_enable(test_enable), .gclk(square_clk));
+  clock_gate u_hold_gate (.clk(clk), .rst_n(rst_n), .enable(span_last[4]), .test_enable(test_enable), .gclk(hold_clk));
+
+  always_ff @(posedge square_clk) begin
+    square_partial <= square_step;
+  end
+
+  // square and weight for the pilot's three span sums
+  always_ff @(posedge hold_clk) begin
+    weight_square <= square_step[24:0];
+    out_weight <= pilot_weight;
+  end
+
   // partial products by 4-bit digits of the multiplier, the top digit signed
   logic signed [3:0][20:0] ii_part;
   logic signed [3:0][20:0] qq_part;
   logic signed [3:0][20:0] qi_part;
   logic signed [3:0][20:0] iq_part;
-  logic signed [3:0][17:0] square_part;
-  logic signed [12:0]      weight_1;
 
   always_ff @(posedge stage_clk[1]) begin
     for (int k = 0; k < 4; k++) begin
@@ -66,11 +118,6 @@ module pilot_product (
       qi_part[k] <= current_q * digit(history_i, k);
       iq_part[k] <= current_i * digit(history_q, k);
     end
-    for (int k = 0; k < 3; k++) begin
-      square_part[k] <= weight * $signed({1'b0, weight[4 * k +: 4]});
-    end
-    square_part[3] <= weight[12] ? 18'(-weight) : 18'sd0;
-    weight_1 <= weight;
   end
 
   // digit pairs, with the rounding half of the 8-bit narrowing added to ii and qi
@@ -78,8 +125,6 @@ module pilot_product (
   logic signed [1:0][25:0] qq_pair;
   logic signed [1:0][25:0] qi_pair;
   logic signed [1:0][25:0] iq_pair;
-  logic signed [1:0][22:0] square_pair;
-  logic signed [12:0]      weight_2;
 
   always_ff @(posedge stage_clk[2]) begin
     ii_pair[0] <= pair_low(ii_part) + 26'sd128;
@@ -90,9 +135,6 @@ module pilot_product (
     qq_pair[1] <= pair_high(qq_part);
     qi_pair[1] <= pair_high(qi_part);
     iq_pair[1] <= pair_high(iq_part);
-    square_pair[0] <= 23'($signed(square_part[0])) + (23'($signed(square_part[1])) <<< 4);
-    square_pair[1] <= 23'($signed(square_part[2])) + (23'($signed(square_part[3])) <<< 4);
-    weight_2 <= weight_1;
   end
 
   // whole real products
@@ -100,19 +142,12 @@ module pilot_product (
   logic signed [31:0] qq;
   logic signed [31:0] qi;
   logic signed [31:0] iq;
-  logic signed [26:0] square_sum;
-  logic [24:0]        square_3;
-  logic signed [12:0] weight_3;
-
-  assign square_sum = 27'($signed(square_pair[0])) + (27'($signed(square_pair[1])) <<< 8);
 
   always_ff @(posedge stage_clk[3]) begin
     ii <= join_pair(ii_pair);
     qq <= join_pair(qq_pair);
     qi <= join_pair(qi_pair);
     iq <= join_pair(iq_pair);
-    square_3 <= square_sum[24:0];
-    weight_3 <= weight_2;
   end
 
   // complex product narrowed by 8 bits, which never saturates because 25 bits hold every sum
@@ -120,8 +155,6 @@ module pilot_product (
   logic signed [32:0] imag_sum;
   logic signed [24:0] product_i;
   logic signed [24:0] product_q;
-  logic [24:0]        square_4;
-  logic signed [12:0] weight_4;
 
   assign real_sum = 33'(ii) + 33'(qq);
   assign imag_sum = 33'(qi) - 33'(iq);
@@ -129,8 +162,6 @@ module pilot_product (
   always_ff @(posedge stage_clk[4]) begin
     product_i <= real_sum[32:8];
     product_q <= imag_sum[32:8];
-    square_4 <= square_3;
-    weight_4 <= weight_3;
   end
 
   // weighted partial products by 5-bit digits of the product, the top digit signed
@@ -138,20 +169,16 @@ module pilot_product (
   logic signed [4:0][18:0] weighted_q_part;
   logic signed [24:0]      product_i_5;
   logic signed [24:0]      product_q_5;
-  logic [24:0]             square_5;
-  logic signed [12:0]      weight_5;
 
   always_ff @(posedge stage_clk[5]) begin
     for (int k = 0; k < 4; k++) begin
-      weighted_i_part[k] <= weight_4 * $signed({1'b0, product_i[5 * k +: 5]});
-      weighted_q_part[k] <= weight_4 * $signed({1'b0, product_q[5 * k +: 5]});
+      weighted_i_part[k] <= pilot_weight * $signed({1'b0, product_i[5 * k +: 5]});
+      weighted_q_part[k] <= pilot_weight * $signed({1'b0, product_q[5 * k +: 5]});
     end
-    weighted_i_part[4] <= weight_4 * $signed(product_i[24:20]);
-    weighted_q_part[4] <= weight_4 * $signed(product_q[24:20]);
+    weighted_i_part[4] <= pilot_weight * $signed(product_i[24:20]);
+    weighted_q_part[4] <= pilot_weight * $signed(product_q[24:20]);
     product_i_5 <= product_i;
     product_q_5 <= product_q;
-    square_5 <= square_4;
-    weight_5 <= weight_4;
   end
 
   // digit pairs, with the rounding half of the 12-bit narrowing
@@ -159,16 +186,12 @@ module pilot_product (
   logic signed [2:0][24:0] weighted_q_pair;
   logic signed [24:0]      product_i_6;
   logic signed [24:0]      product_q_6;
-  logic [24:0]             square_6;
-  logic signed [12:0]      weight_6;
 
   always_ff @(posedge stage_clk[6]) begin
     weighted_i_pair <= weighted_pairs(weighted_i_part);
     weighted_q_pair <= weighted_pairs(weighted_q_part);
     product_i_6 <= product_i_5;
     product_q_6 <= product_q_5;
-    square_6 <= square_5;
-    weight_6 <= weight_5;
   end
 
   // lower 20 bits of the weighted product
@@ -178,8 +201,6 @@ module pilot_product (
   logic signed [18:0] weighted_q_top;
   logic signed [24:0] product_i_7;
   logic signed [24:0] product_q_7;
-  logic [24:0]        square_7;
-  logic signed [12:0] weight_7;
 
   always_ff @(posedge stage_clk[7]) begin
     weighted_i_low <= 36'($signed(weighted_i_pair[0])) + (36'($signed(weighted_i_pair[1])) <<< 10);
@@ -188,8 +209,6 @@ module pilot_product (
     weighted_q_top <= weighted_q_pair[2][18:0];
     product_i_7 <= product_i_6;
     product_q_7 <= product_q_6;
-    square_7 <= square_6;
-    weight_7 <= weight_6;
   end
 
   // weighted product, narrowed by 12 bits
@@ -204,8 +223,6 @@ module pilot_product (
     slope_q <= narrow_25($signed(weighted_q[38:12]));
     common_i <= product_i_7;
     common_q <= product_q_7;
-    weight_square <= square_7;
-    out_weight <= weight_7;
   end
 
   function automatic logic signed [25:0] pair_low(input logic signed [3:0][20:0] part);
