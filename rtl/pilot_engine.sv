@@ -339,6 +339,40 @@ module pilot_engine
   assign marker = sum_valid & sum_tag[3];
   assign emit = sum_valid & sum_tag[4];
 
+  // one set of adders for the three spans, whose products leave the pipeline in separate cycles
+  logic [1:0]  sum_span;
+  logic        clear_sums;
+  logic [31:0] next_common_i;
+  logic [31:0] next_common_q;
+  logic [31:0] next_slope_i;
+  logic [31:0] next_slope_q;
+  logic [31:0] next_square;
+  logic [19:0] next_weight;
+  logic [7:0]  next_count;
+
+  assign sum_span = sum_tag[1:0];
+  assign clear_sums = !rst_n || marker;
+
+  always_comb begin
+    if (clear_sums) begin
+      next_common_i = '0;
+      next_common_q = '0;
+      next_slope_i = '0;
+      next_slope_q = '0;
+      next_square = '0;
+      next_weight = '0;
+      next_count = '0;
+    end else begin
+      next_common_i = common_i[sum_span] + 32'(sum_common_i);
+      next_common_q = common_q[sum_span] + 32'(sum_common_q);
+      next_slope_i = slope_i[sum_span] + 32'(sum_slope_i);
+      next_slope_q = slope_q[sum_span] + 32'(sum_slope_q);
+      next_square = weight_square[sum_span] + 32'(sum_square);
+      next_weight = weight_sum[sum_span] + 20'(sum_weight);
+      next_count = count[sum_span] + 8'd1;
+    end
+  end
+
   for (genvar s = 0; s < 3; s++) begin : g_sum
     logic        add;
     logic [31:0] span_common_i;
@@ -350,28 +384,18 @@ module pilot_engine
     logic [7:0]  span_count;
     logic        span_clk;
 
-    assign add = sum_valid & sum_tag[2] & (sum_tag[1:0] == 2'(s));
+    assign add = sum_valid & sum_tag[2] & (sum_span == 2'(s));
 
     clock_gate u_sum_gate (.clk(clk), .rst_n(rst_n), .enable(add | marker), .test_enable(test_enable), .gclk(span_clk));
 
     always_ff @(posedge span_clk) begin
-      if (!rst_n || marker) begin
-        span_common_i <= '0;
-        span_common_q <= '0;
-        span_slope_i <= '0;
-        span_slope_q <= '0;
-        span_square <= '0;
-        span_weight <= '0;
-        span_count <= '0;
-      end else begin
-        span_common_i <= span_common_i + 32'(sum_common_i);
-        span_common_q <= span_common_q + 32'(sum_common_q);
-        span_slope_i <= span_slope_i + 32'(sum_slope_i);
-        span_slope_q <= span_slope_q + 32'(sum_slope_q);
-        span_square <= span_square + 32'(sum_square);
-        span_weight <= span_weight + 20'(sum_weight);
-        span_count <= span_count + 8'd1;
-      end
+      span_common_i <= next_common_i;
+      span_common_q <= next_common_q;
+      span_slope_i <= next_slope_i;
+      span_slope_q <= next_slope_q;
+      span_square <= next_square;
+      span_weight <= next_weight;
+      span_count <= next_count;
     end
 
     assign common_i[s] = span_common_i;
