@@ -163,12 +163,28 @@ def write(rows, sums, excess):
         out.write(f"{len(rows):08x}\n{len(sums):08x}\n{excess:08x}\n")
 
 
+def plant(rows):
+    """Copy of rows with bit 14 of I flipped in the first pilot of the fifth symbol."""
+    rows = [dict(row) for row in rows]
+    starts = 0
+    for row in rows:
+        cell = row["cell"]
+        if cell is None:
+            continue
+        starts += cell[0]
+        if starts == 5 and cell[2] == pilot.TYPE_CONT_PILOT:
+            row["cell"] = cell[:3] + (((cell[3] ^ 0x4000) + 0x8000) % 0x10000 - 0x8000, cell[4])
+            return rows
+    raise SystemExit("plant: no pilot in the fifth symbol")
+
+
 def main():
-    seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
+    arguments = [a for a in sys.argv[1:] if a != "--plant"]
+    seed = int(arguments[0]) if arguments else 1
     rng = np.random.default_rng(seed)
     rows = build(rng)
     sums, excess = expected(rows)
-    write(rows, sums, excess)
+    write(plant(rows) if "--plant" in sys.argv else rows, sums, excess)
     print(f"{len(rows)} cycles, {len(sums)} closed symbols, {excess} pilots over 128")
     subprocess.run(["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                     "--x-initial", "unique", "--timescale", "1ns/1ps", "--top-module", "pilot_tb", "-Mdir", str(BUILD / "obj")]
