@@ -53,13 +53,13 @@ module pilot_product (
 
   // The weight is taken once, as a pilot's span 2 product enters, and held through the weighted
   // products of its three spans, because the next pilot's products may enter meanwhile.
-  logic [4:0]         span_last;
+  logic [5:0]         span_last;
   logic signed [12:0] pilot_weight;
   logic               pilot_clk;
 
   assign span_last[0] = in_valid & (in_tag[1:0] == 2'd2);
 
-  for (genvar k = 1; k <= 4; k++) begin : g_last
+  for (genvar k = 1; k <= 5; k++) begin : g_last
     assign span_last[k] = valid[k] & (tag[k][1:0] == 2'd2);
   end
 
@@ -69,39 +69,38 @@ module pilot_product (
     pilot_weight <= weight;
   end
 
-  // weight square by 4-bit digits, most significant first, the top digit being the sign
+  // weight square by 4-bit digits, the sign first, with the digit, its product and the running
+  // sum in successive stages
   logic               square_clk;
   logic               hold_clk;
   logic signed [4:0]  square_digit;
   logic signed [17:0] square_term;
-  logic signed [26:0] square_step;
   logic signed [26:0] square_partial;
+  logic signed [26:0] square_sum;
 
-  always_comb begin
-    if (span_last[1]) begin
-      square_digit = {5{pilot_weight[12]}};
-    end else if (span_last[2]) begin
-      square_digit = {1'b0, pilot_weight[11:8]};
-    end else if (span_last[3]) begin
-      square_digit = {1'b0, pilot_weight[7:4]};
-    end else begin
-      square_digit = {1'b0, pilot_weight[3:0]};
-    end
-  end
+  assign square_sum = (square_partial <<< 4) + 27'(square_term);
 
-  assign square_term = pilot_weight * square_digit;
-  assign square_step = (span_last[1] ? 27'sd0 : (square_partial <<< 4)) + 27'(square_term);
-
-  clock_gate u_square_gate (.clk(clk), .rst_n(rst_n), .enable(|span_last[3:1]), .test_enable(test_enable), .gclk(square_clk));
-  clock_gate u_hold_gate (.clk(clk), .rst_n(rst_n), .enable(span_last[4]), .test_enable(test_enable), .gclk(hold_clk));
+  clock_gate u_square_gate (.clk(clk), .rst_n(rst_n), .enable(|span_last[4:0]), .test_enable(test_enable), .gclk(square_clk));
 
   always_ff @(posedge square_clk) begin
-    square_partial <= square_step;
+    if (span_last[0]) begin
+      square_digit <= {5{weight[12]}};
+    end else if (span_last[1]) begin
+      square_digit <= {1'b0, pilot_weight[11:8]};
+    end else if (span_last[2]) begin
+      square_digit <= {1'b0, pilot_weight[7:4]};
+    end else begin
+      square_digit <= {1'b0, pilot_weight[3:0]};
+    end
+    square_term <= pilot_weight * square_digit;
+    square_partial <= span_last[2] ? 27'(square_term) : square_sum;
   end
 
   // square and weight for the pilot's three span sums
+  clock_gate u_hold_gate (.clk(clk), .rst_n(rst_n), .enable(span_last[5]), .test_enable(test_enable), .gclk(hold_clk));
+
   always_ff @(posedge hold_clk) begin
-    weight_square <= square_step[24:0];
+    weight_square <= square_sum[24:0];
     out_weight <= pilot_weight;
   end
 
