@@ -217,7 +217,10 @@ The weight of a pilot is its centred index w = ``cls_index`` - c, with c = 2048 
 formed from 13 by 6-bit partial products on 5-bit digits of P (the top digit signed), added in
 three further stages, the last of which also saturates. Its largest
 magnitude is 4096 times 2\ :sup:`23`, which fits 25 bits after the shift, so it never saturates
-either. The squared weight w\ :sup:`2` is exact in 25 bits.
+either. The squared weight w\ :sup:`2` is exact in 25 bits. Because w is the same for a
+pilot's three spans, w\ :sup:`2` is formed once for each pilot, one 13 by 5-bit digit product a
+cycle with the most significant digit (the sign) first, and held with w for the pilot's three
+sums.
 
 For each span the engine sums, over the products that are added:
 
@@ -338,6 +341,39 @@ the two trials, ``u_corrector``, whose RTL is unchanged, moved by up to 127 cell
 ``pilot_product`` moved by 334 cells in the span sums trial, which leaves it unchanged. Figures
 closer than a few hundred cells are therefore not told apart.
 
+Folds made
+----------
+
+Two rows of the fold table are folded. Each keeps every sum, and so every ``pil_`` output, in the
+cycle of release 1.1, for the pilot beat of cycle t in the schedule above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - Row
+     - Commit
+     - Cycles used
+     - Cells saved
+   * - Weight square
+     - 5e6d9cd, 3699d85
+     - w is taken at the end of t + 6, as the span 16 product enters, and held through t + 11,
+       which covers the weighted products in t + 8 to t + 10. The digits of w are chosen in
+       t + 6 to t + 9, their products with w formed in t + 7 to t + 10 and added in t + 8 to
+       t + 11, so that a stage holds one product or one add. w\ :sup:`2` and w are then held
+       from t + 12 to t + 16, across the pilot's sums in t + 12 to t + 14.
+     - 1,199 in the trial of its first form (5e6d9cd) alone
+   * - Span sums
+     - b50a9bc
+     - One set of adders serves the span whose product leaves the pipeline, span 1 in t + 12,
+       span 4 in t + 13 and span 16 in t + 14, and the close marker still clears all three.
+     - 2,880 in the trial of this fold alone
+
+With both folds, ``make synth`` and ``scripts/count_cells.tcl`` at commit 3699d85 give ``u_pilot``
+23,711 cells against 27,988 in release 1.1's netlist, 4,277 fewer, and 122,031 cells in all
+against 126,325. The two trials alone sum to 4,079, which differs from the joint figure by less
+than the run-to-run spread noted above.
+
 Pilots for tracking
 -------------------
 
@@ -406,9 +442,10 @@ gains were not measured.
 Size and timing
 ---------------
 
-The capture registers, the staging word, the slot counts, each of the eight product stages, each
-span's sums and the ``pil_`` outputs sit behind their own ``clock_gate``, enabled by the beat,
-the stage valid or the close marker. The product registers and the staging word have no reset,
+The capture registers, the staging word, the slot counts, each of the eight product stages, the
+held weight, the square steps, the held square, each span's sums and the ``pil_`` outputs sit
+behind their own ``clock_gate``, enabled by the beat, the stage valid, the span 16 product's
+stage valid or the close marker. The product registers and the staging word have no reset,
 because a valid or a slot count qualifies every use of them.
 
 .. list-table::
@@ -422,8 +459,10 @@ because a valid or a slot count qualifies every use of them.
    * - Setup slack, same run
      - +2 ps, in the 16 by 5-bit digit products of the first stage
 
-The flip-flops are mostly the product pipeline (about 1,800), the sums and the outputs (1,128)
-and the store wrappers' read registers (256).
+These two figures are those of the RTL before the folds and were not measured again.
+In the full synthesis with both folds (``make synth`` at commit 3699d85), ``u_pilot`` has 23,711
+cells with 3,327 flip-flops and 19 clock gates. The flip-flops are mostly the product pipeline
+(1,481), the sums and the outputs (1,128) and the store wrappers' read registers (258).
 
 Reset and settings
 ------------------
@@ -441,7 +480,7 @@ Unit test
 ``model/pilot.py`` and compares every ``pil_valid`` cycle and every ``pil_`` field, then the excess
 count. The store starts with random contents, and the model raises an error if a product that is
 added ever uses a store word never written since the last clear. One run of about 44,000 cycles
-closes 98 symbols and takes about 12 seconds with the Verilator build.
+closes 98 symbols and takes about 5 seconds with the Verilator build.
 
 .. list-table::
    :header-rows: 1
@@ -460,4 +499,5 @@ closes 98 symbols and takes about 12 seconds with the Verilator build.
        again, 20 symbols
 
 Cell values are random over the full 16-bit range, with -32768 and 32767 in one cell of twenty.
-A single flipped bit in one pilot of the stimulus given to the RTL makes the run fail.
+``make -C tests/unit/pilot plant`` flips bit 14 of I in the first pilot of the fifth symbol in
+the stimulus given to the RTL alone, and passes only when the run then fails (3 sums differ).
