@@ -272,7 +272,10 @@ which measures all three spans whether or not they are valid.
 
 The cells saved come from a trial synthesis (``make synth``, then ``scripts/count_cells.tcl`` on
 the netlist) of release 1.1's RTL (commit 771a1bf) with that fold alone applied. They are the
-difference from ``u_loop`` in release 1.1's netlist, 16,526 cells on the same count.
+difference from ``u_loop`` in release 1.1's netlist, 16,526 cells on the same count. Only the
+CORDIC adders were tried. The two halves of a coordinate take their operands from the same
+registers, which makes them the cheapest pair to share, and any other sharing needs multiplexers
+with more inputs.
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +294,9 @@ difference from ``u_loop`` in release 1.1's netlist, 16,526 cells on the same co
      - low halves in the second and high halves in the third cycle of each three-cycle
        micro-rotation
      - yes
-     - not tried
-     - None. Each half adder serves one cycle of the three, but sharing one adder between the
-       halves needs a multiplexer on both of its inputs.
+     - -507
+     - None. One adder for both halves of each coordinate needs a multiplexer on both of its
+       inputs, and the trial grew by 507 cells.
    * - CORDIC shifts
      - four 34-bit arithmetic shifts by 0 to 31
      - 96
