@@ -297,6 +297,8 @@ module pilot_engine
   // products
   logic               sum_valid;
   logic [4:0]         sum_tag;
+  logic               next_valid;
+  logic [1:0]         next_span;
   logic signed [24:0] sum_common_i;
   logic signed [24:0] sum_common_q;
   logic signed [24:0] sum_slope_i;
@@ -317,6 +319,8 @@ module pilot_engine
     .weight        (p1_weight),
     .out_valid     (sum_valid),
     .out_tag       (sum_tag),
+    .next_valid    (next_valid),
+    .next_span     (next_span),
     .common_i      (sum_common_i),
     .common_q      (sum_common_q),
     .slope_i       (sum_slope_i),
@@ -339,8 +343,40 @@ module pilot_engine
   assign marker = sum_valid & sum_tag[3];
   assign emit = sum_valid & sum_tag[4];
 
-  // one set of adders for the three spans, whose products leave the pipeline in separate cycles
-  logic [1:0]  sum_span;
+  // One set of adders serves the three spans, whose products leave the pipeline in separate
+  // cycles. The span's sums are selected a cycle ahead, so the adders start from a register. A
+  // span's sums never change in the cycle before its own product arrives, except at a close.
+  logic               select_clk;
+  logic [31:0]        selected_common_i;
+  logic [31:0]        selected_common_q;
+  logic [31:0]        selected_slope_i;
+  logic [31:0]        selected_slope_q;
+  logic [31:0]        selected_square;
+  logic [19:0]        selected_weight;
+  logic [7:0]         selected_count;
+
+  clock_gate u_select_gate (.clk(clk), .rst_n(rst_n), .enable(next_valid), .test_enable(test_enable), .gclk(select_clk));
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_n || marker) begin
+      selected_common_i <= '0;
+      selected_common_q <= '0;
+      selected_slope_i <= '0;
+      selected_slope_q <= '0;
+      selected_square <= '0;
+      selected_weight <= '0;
+      selected_count <= '0;
+    end else begin
+      selected_common_i <= common_i[next_span];
+      selected_common_q <= common_q[next_span];
+      selected_slope_i <= slope_i[next_span];
+      selected_slope_q <= slope_q[next_span];
+      selected_square <= weight_square[next_span];
+      selected_weight <= weight_sum[next_span];
+      selected_count <= count[next_span];
+    end
+  end
+
   logic        clear_sums;
   logic [31:0] next_common_i;
   logic [31:0] next_common_q;
@@ -350,7 +386,6 @@ module pilot_engine
   logic [19:0] next_weight;
   logic [7:0]  next_count;
 
-  assign sum_span = sum_tag[1:0];
   assign clear_sums = !rst_n || marker;
 
   always_comb begin
@@ -363,13 +398,13 @@ module pilot_engine
       next_weight = '0;
       next_count = '0;
     end else begin
-      next_common_i = common_i[sum_span] + 32'(sum_common_i);
-      next_common_q = common_q[sum_span] + 32'(sum_common_q);
-      next_slope_i = slope_i[sum_span] + 32'(sum_slope_i);
-      next_slope_q = slope_q[sum_span] + 32'(sum_slope_q);
-      next_square = weight_square[sum_span] + 32'(sum_square);
-      next_weight = weight_sum[sum_span] + 20'(sum_weight);
-      next_count = count[sum_span] + 8'd1;
+      next_common_i = selected_common_i + 32'(sum_common_i);
+      next_common_q = selected_common_q + 32'(sum_common_q);
+      next_slope_i = selected_slope_i + 32'(sum_slope_i);
+      next_slope_q = selected_slope_q + 32'(sum_slope_q);
+      next_square = selected_square + 32'(sum_square);
+      next_weight = selected_weight + 20'(sum_weight);
+      next_count = selected_count + 8'd1;
     end
   end
 
@@ -384,7 +419,7 @@ module pilot_engine
     logic [7:0]  span_count;
     logic        span_clk;
 
-    assign add = sum_valid & sum_tag[2] & (sum_span == 2'(s));
+    assign add = sum_valid & sum_tag[2] & (sum_tag[1:0] == 2'(s));
 
     clock_gate u_sum_gate (.clk(clk), .rst_n(rst_n), .enable(add | marker), .test_enable(test_enable), .gclk(span_clk));
 
