@@ -80,7 +80,8 @@
       "+test=chain",
       "+test=plc_loss",
       "+test=reload",
-      "+test=short_symbol"
+      "+test=short_symbol",
+      "+test=dense_pilots"
     ]
   },
   "spec": "doc/specification.rst",

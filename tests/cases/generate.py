@@ -863,10 +863,39 @@ def short_symbol():
     return result
 
 
+def dense_pilots():
+    builder = Builder("dense_pilots", seed=12)
+
+    # every cell a continuous pilot, so that each symbol starts and ends with one and every pilot
+    # follows another by one cell gap
+    pilots = [int(c) for c in np.round(np.linspace(-1180, 1180, 40))]
+    band = Band(0, -2, 1, pilots=0, plc_cells=0, ncp_cells=0)
+    band.centered = pilots
+    band.pilots = pilots
+    band.types = {c: TYPE_CONT_PILOT for c in pilots}
+    band.plc = []
+    band.ncp = []
+    cells = Channel(band, builder.random)
+
+    # span 16 decides both errors, with small shifts so that an error in any span's sums stays in
+    # the integrators
+    first = start_up(builder, band, freq_gain=loop.Gain.encode(6, 2, 2),
+                     time_gain=loop.Gain.encode(6, 2, 2))
+    length = symbol_length(band)
+    cycle = symbol_stream(builder, lambda number: cells.symbol_values(), first - length, 60)
+    ddc_until(builder, first - length, cycle + 100)
+    status_reads(builder, cycle + 2600)
+    builder.notes.append("Symbols of 40 continuous pilots and no other cells, so pilots arrive "
+                         "every 5 cycles, and the first product of a symbol reaches the sums in "
+                         "the cycle after the close of the symbol before.")
+    return finish(builder)
+
+
 RUNS = {"workload": workload, "core_reset": core_reset, "apb_reset": apb_reset,
         "powerup": powerup, "commit": commit, "map8k": map8k, "fullscale": fullscale,
         "chain": chain, "plc_loss": plc_loss, "reload": reload,
-        "short_symbol": short_symbol}
+        "short_symbol": short_symbol,
+        "dense_pilots": dense_pilots}
 
 
 def main(names):
