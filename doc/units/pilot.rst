@@ -364,15 +364,40 @@ cycle of release 1.1, for the pilot beat of cycle t in the schedule above.
        from t + 12 to t + 16, across the pilot's sums in t + 12 to t + 14.
      - 1,199 in the trial of its first form (5e6d9cd) alone
    * - Span sums
-     - b50a9bc
+     - b50a9bc, 733725d
      - One set of adders serves the span whose product leaves the pipeline, span 1 in t + 12,
-       span 4 in t + 13 and span 16 in t + 14, and the close marker still clears all three.
-     - 2,880 in the trial of this fold alone
+       span 4 in t + 13 and span 16 in t + 14. The span's sums are copied into a register in the
+       cycle before (t + 11 to t + 13), so the adders start from a register, and the copy is
+       cleared when the close marker is in that cycle. A span's own sums change only at its own
+       product, at least five cycles apart, and at the close, which also clears all three.
+     - 2,880 in the trial of its first form (b50a9bc) alone
 
-With both folds, ``make synth`` and ``scripts/count_cells.tcl`` at commit 3699d85 give ``u_pilot``
-23,711 cells against 27,988 in release 1.1's netlist, 4,277 fewer, and 122,031 cells in all
-against 126,325. The two trials alone sum to 4,079, which differs from the joint figure by less
-than the run-to-run spread noted above.
+The first form of the span sums fold put the multiplexer in front of the adders, and
+``scripts/unit_timing.sh pilot_engine`` then gave a worst setup slack of -182.3 ps in those adds,
+so commit 733725d moved the multiplexer a cycle ahead, at the cost of the 188-bit copy.
+``make synth`` and ``scripts/count_cells.tcl`` give ``u_pilot`` these counts, against 27,988 in
+release 1.1's netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Commit
+     - ``u_pilot``
+     - Saved
+     - All units
+   * - 3699d85 (both folds, first form of the span sums)
+     - 23,711
+     - 4,277
+     - 122,031
+   * - 733725d (both folds as made)
+     - 25,090
+     - 2,898
+     - 123,741
+
+Between these two runs ``pilot_product``, whose RTL only gained two output wires, grew by 720
+cells, and ``pilot_engine`` by 656 with its 188 new flip-flops, so the cost of the copy is
+not known closer than the run-to-run spread.
 
 Pilots for tracking
 -------------------
@@ -443,7 +468,8 @@ Size and timing
 ---------------
 
 The capture registers, the staging word, the slot counts, each of the eight product stages, the
-held weight, the square steps, the held square, each span's sums and the ``pil_`` outputs sit
+held weight, the square steps, the held square, the selected span's sums, each span's sums and
+the ``pil_`` outputs sit
 behind their own ``clock_gate``, enabled by the beat, the stage valid, the span 16 product's
 stage valid or the close marker. The product registers and the staging word have no reset,
 because a valid or a slot count qualifies every use of them.
@@ -459,10 +485,12 @@ because a valid or a slot count qualifies every use of them.
    * - Setup slack, same run
      - +2 ps, in the 16 by 5-bit digit products of the first stage
 
-These two figures are those of the RTL before the folds and were not measured again.
-In the full synthesis with both folds (``make synth`` at commit 3699d85), ``u_pilot`` has 23,711
-cells with 3,327 flip-flops and 19 clock gates. The flip-flops are mostly the product pipeline
-(1,481), the sums and the outputs (1,128) and the store wrappers' read registers (258).
+These figures are those of ``scripts/unit_timing.sh pilot_engine`` on the RTL before the folds.
+After the folds (commit 733725d) the same script gives 18,664 cells and a worst setup slack of
+-29.0 ps, in the span sums' adds. In the full synthesis at that commit (``make synth``)
+``u_pilot`` has 25,090 cells with 3,515 flip-flops and 20 clock gates. The flip-flops are mostly
+the product pipeline (1,481), the sums and the outputs (1,128), the copy of the selected span's
+sums (188) and the store wrappers' read registers (258).
 
 Reset and settings
 ------------------
@@ -501,3 +529,9 @@ closes 98 symbols and takes about 5 seconds with the Verilator build.
 Cell values are random over the full 16-bit range, with -32768 and 32767 in one cell of twenty.
 ``make -C tests/unit/pilot plant`` flips bit 14 of I in the first pilot of the fifth symbol in
 the stimulus given to the RTL alone, and passes only when the run then fails (3 sums differ).
+
+The top-level run ``dense_pilots`` holds the worst case of both folds. Its symbols are 40
+continuous pilots and nothing else, so a pilot arrives every 5 cycles, each symbol starts and ends
+with one, and the first product of a symbol reaches the sums in the cycle after the close marker,
+where the copy of the selected sums must be cleared. Both loop errors use span 16 in that run.
+With that clear removed, the eleven runs of release 1.1 pass and ``dense_pilots`` fails.
