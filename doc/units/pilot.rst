@@ -289,11 +289,13 @@ difference from ``u_pilot`` in release 1.1's netlist, 27,988 cells on the same c
      - 12
      - t + 4 to t + 8
      - yes
-     - not tried
-     - None. The three history words of a pilot are read in consecutive cycles, so the four
+     - at most 2,843
+     - Not made. The three history words of a pilot are read in consecutive cycles, so the four
        multipliers are busy in three cycles of the five. Three multipliers would take four
-       cycles, with a history word held for two of them, and would use the one spare cycle
-       ahead of the marker.
+       cycles and use the one spare cycle ahead of the marker, with history words held for a
+       second cycle, operand multiplexers and registers that realign the real products for the
+       complex sums. The bound is a trial of commit 733725d with x\ :sub:`I` h\ :sub:`Q` left
+       out (22,247 cells against 25,090), before those costs.
    * - Complex sums (stage 4)
      - two 33-bit
      - 6
