@@ -471,28 +471,37 @@ Size and timing
 
 The capture registers, the staging word, the slot counts, each of the eight product stages, the
 held weight, the square steps, the held square, the selected span's sums, each span's sums and
-the ``pil_`` outputs sit
-behind their own ``clock_gate``, enabled by the beat, the stage valid, the span 16 product's
-stage valid or the close marker. The product registers and the staging word have no reset,
-because a valid or a slot count qualifies every use of them.
+the ``pil_`` outputs sit behind their own ``clock_gate``, enabled by the beat, the stage valid,
+the span 16 product's stage valid or the close marker. The product registers and the staging
+word have no reset, because a valid or a slot count qualifies every use of them.
+
+The unit synthesis is ``scripts/unit_timing.sh pilot_engine`` (SS, LVT, ideal clock, no wires),
+and the full synthesis is ``make synth`` counted by ``scripts/count_cells.tcl``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value
-   * - Cells, unit synthesis at SS, LVT, ideal clock
-     - 20,380 (3,570 flip-flops, 16 clock gates, 2 macros)
-   * - Setup slack, same run
-     - +2 ps, in the 16 by 5-bit digit products of the first stage
+     - Before the folds
+     - After the folds (733725d)
+   * - Cells, unit synthesis
+     - 20,380
+     - 18,664
+   * - Setup slack, unit synthesis
+     - +2.0 ps, in the 16 by 5-bit digit products of the first stage
+     - -29.0 ps, in the span sums' adds
+   * - Cells of ``u_pilot``, full synthesis
+     - 27,988 (release 1.1's netlist)
+     - 25,090
+   * - Flip-flops and clock gates, full synthesis
+     - 3,576 and 16
+     - 3,515 and 20
 
-These figures are those of ``scripts/unit_timing.sh pilot_engine`` on the RTL before the folds.
-After the folds (commit 733725d) the same script gives 18,664 cells and a worst setup slack of
--29.0 ps, in the span sums' adds. In the full synthesis at that commit (``make synth``)
-``u_pilot`` has 25,090 cells with 3,515 flip-flops and 20 clock gates. The flip-flops are mostly
-the product pipeline (1,481), the sums and the outputs (1,128), the copy of the selected span's
-sums (188) and the store wrappers' read registers (258).
+After the folds the flip-flops are mostly the product pipeline (1,481), the sums and the outputs
+(1,128), the copy of the selected span's sums (188) and the store wrappers' read registers (258).
+The unit synthesis maps these adds as ripple chains. Its miss on the span sums stays open until
+the full flow times a placed design with the folds.
 
 Reset and settings
 ------------------
