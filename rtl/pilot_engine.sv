@@ -345,7 +345,8 @@ module pilot_engine
 
   // One set of adders serves the three spans, whose products leave the pipeline in separate
   // cycles. The span's sums are selected a cycle ahead, so the adders start from a register. A
-  // span's sums never change in the cycle before its own product arrives, except at a close.
+  // span's sums never change in the cycle before its own product arrives, except at a close,
+  // which clears the copy as well.
   logic               select_clk;
   logic [31:0]        selected_common_i;
   logic [31:0]        selected_common_q;
