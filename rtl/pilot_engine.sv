@@ -297,8 +297,6 @@ module pilot_engine
   // products
   logic               sum_valid;
   logic [4:0]         sum_tag;
-  logic               next_valid;
-  logic [1:0]         next_span;
   logic signed [24:0] sum_common_i;
   logic signed [24:0] sum_common_q;
   logic signed [24:0] sum_slope_i;
@@ -319,8 +317,6 @@ module pilot_engine
     .weight        (p1_weight),
     .out_valid     (sum_valid),
     .out_tag       (sum_tag),
-    .next_valid    (next_valid),
-    .next_span     (next_span),
     .common_i      (sum_common_i),
     .common_q      (sum_common_q),
     .slope_i       (sum_slope_i),
@@ -344,101 +340,140 @@ module pilot_engine
   assign emit = sum_valid & sum_tag[4];
 
   // One set of adders serves the three spans, whose products leave the pipeline in separate
-  // cycles. The span's sums are selected a cycle ahead, so the adders start from a register. A
-  // span's sums never change in the cycle before its own product arrives, except at a close,
-  // which clears the copy as well.
-  logic               select_clk;
-  logic [31:0]        selected_common_i;
-  logic [31:0]        selected_common_q;
-  logic [31:0]        selected_slope_i;
-  logic [31:0]        selected_slope_q;
-  logic [31:0]        selected_square;
-  logic [19:0]        selected_weight;
-  logic [7:0]         selected_count;
-
-  clock_gate u_select_gate (.clk(clk), .rst_n(rst_n), .enable(next_valid), .test_enable(test_enable), .gclk(select_clk));
-
-  always_ff @(posedge select_clk) begin
-    if (!rst_n || marker) begin
-      selected_common_i <= '0;
-      selected_common_q <= '0;
-      selected_slope_i <= '0;
-      selected_slope_q <= '0;
-      selected_square <= '0;
-      selected_weight <= '0;
-      selected_count <= '0;
-    end else begin
-      selected_common_i <= common_i[next_span];
-      selected_common_q <= common_q[next_span];
-      selected_slope_i <= slope_i[next_span];
-      selected_slope_q <= slope_q[next_span];
-      selected_square <= weight_square[next_span];
-      selected_weight <= weight_sum[next_span];
-      selected_count <= count[next_span];
-    end
-  end
-
+  // cycles. A 32-bit sum adds its low half in the product's cycle and its high half, with the
+  // carry, in the next one, alongside the next span's low half. A close comes at least two cycles
+  // after a product, so it finds every high half added.
   logic        clear_sums;
-  logic [31:0] next_common_i;
-  logic [31:0] next_common_q;
-  logic [31:0] next_slope_i;
-  logic [31:0] next_slope_q;
-  logic [31:0] next_square;
+  logic        add_low;
+  logic [1:0]  sum_span;
+  logic [16:0] low_common_i;
+  logic [16:0] low_common_q;
+  logic [16:0] low_slope_i;
+  logic [16:0] low_slope_q;
+  logic [16:0] low_square;
   logic [19:0] next_weight;
   logic [7:0]  next_count;
 
   assign clear_sums = !rst_n || marker;
+  assign add_low = sum_valid & sum_tag[2];
+  assign sum_span = sum_tag[1:0];
 
-  always_comb begin
-    if (clear_sums) begin
-      next_common_i = '0;
-      next_common_q = '0;
-      next_slope_i = '0;
-      next_slope_q = '0;
-      next_square = '0;
-      next_weight = '0;
-      next_count = '0;
+  assign low_common_i = {1'b0, common_i[sum_span][15:0]} + {1'b0, sum_common_i[15:0]};
+  assign low_common_q = {1'b0, common_q[sum_span][15:0]} + {1'b0, sum_common_q[15:0]};
+  assign low_slope_i = {1'b0, slope_i[sum_span][15:0]} + {1'b0, sum_slope_i[15:0]};
+  assign low_slope_q = {1'b0, slope_q[sum_span][15:0]} + {1'b0, sum_slope_q[15:0]};
+  assign low_square = {1'b0, weight_square[sum_span][15:0]} + {1'b0, sum_square[15:0]};
+  assign next_weight = weight_sum[sum_span] + 20'(sum_weight);
+  assign next_count = count[sum_span] + 8'd1;
+
+  // upper bits of the product and the carries, for the high halves in the next cycle
+  logic        add_high;
+  logic [1:0]  high_span;
+  logic [4:0]  high_carry;
+  logic [8:0]  high_common_i;
+  logic [8:0]  high_common_q;
+  logic [8:0]  high_slope_i;
+  logic [8:0]  high_slope_q;
+  logic [8:0]  high_square;
+  logic        high_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_high <= 1'b0;
     end else begin
-      next_common_i = selected_common_i + 32'(sum_common_i);
-      next_common_q = selected_common_q + 32'(sum_common_q);
-      next_slope_i = selected_slope_i + 32'(sum_slope_i);
-      next_slope_q = selected_slope_q + 32'(sum_slope_q);
-      next_square = selected_square + 32'(sum_square);
-      next_weight = selected_weight + 20'(sum_weight);
-      next_count = selected_count + 8'd1;
+      add_high <= add_low;
     end
   end
 
+  clock_gate u_high_gate (.clk(clk), .rst_n(rst_n), .enable(add_low), .test_enable(test_enable), .gclk(high_clk));
+
+  always_ff @(posedge high_clk) begin
+    high_span <= sum_span;
+    high_carry <= {low_square[16], low_slope_q[16], low_slope_i[16], low_common_q[16], low_common_i[16]};
+    high_common_i <= sum_common_i[24:16];
+    high_common_q <= sum_common_q[24:16];
+    high_slope_i <= sum_slope_i[24:16];
+    high_slope_q <= sum_slope_q[24:16];
+    high_square <= sum_square[24:16];
+  end
+
+  logic [15:0] next_high_common_i;
+  logic [15:0] next_high_common_q;
+  logic [15:0] next_high_slope_i;
+  logic [15:0] next_high_slope_q;
+  logic [15:0] next_high_square;
+
+  assign next_high_common_i = common_i[high_span][31:16] + {{7{high_common_i[8]}}, high_common_i} + {15'd0, high_carry[0]};
+  assign next_high_common_q = common_q[high_span][31:16] + {{7{high_common_q[8]}}, high_common_q} + {15'd0, high_carry[1]};
+  assign next_high_slope_i = slope_i[high_span][31:16] + {{7{high_slope_i[8]}}, high_slope_i} + {15'd0, high_carry[2]};
+  assign next_high_slope_q = slope_q[high_span][31:16] + {{7{high_slope_q[8]}}, high_slope_q} + {15'd0, high_carry[3]};
+  assign next_high_square = weight_square[high_span][31:16] + {7'd0, high_square} + {15'd0, high_carry[4]};
+
   for (genvar s = 0; s < 3; s++) begin : g_sum
     logic        add;
-    logic [31:0] span_common_i;
-    logic [31:0] span_common_q;
-    logic [31:0] span_slope_i;
-    logic [31:0] span_slope_q;
-    logic [31:0] span_square;
+    logic        add_upper;
+    logic [15:0] span_common_i_low;
+    logic [15:0] span_common_q_low;
+    logic [15:0] span_slope_i_low;
+    logic [15:0] span_slope_q_low;
+    logic [15:0] span_square_low;
+    logic [15:0] span_common_i_high;
+    logic [15:0] span_common_q_high;
+    logic [15:0] span_slope_i_high;
+    logic [15:0] span_slope_q_high;
+    logic [15:0] span_square_high;
     logic [19:0] span_weight;
     logic [7:0]  span_count;
-    logic        span_clk;
+    logic        low_clk;
+    logic        upper_clk;
 
-    assign add = sum_valid & sum_tag[2] & (sum_tag[1:0] == 2'(s));
+    assign add = add_low & (sum_span == 2'(s));
+    assign add_upper = add_high & (high_span == 2'(s));
 
-    clock_gate u_sum_gate (.clk(clk), .rst_n(rst_n), .enable(add | marker), .test_enable(test_enable), .gclk(span_clk));
+    clock_gate u_sum_gate (.clk(clk), .rst_n(rst_n), .enable(add | marker), .test_enable(test_enable), .gclk(low_clk));
+    clock_gate u_upper_gate (.clk(clk), .rst_n(rst_n), .enable(add_upper | marker), .test_enable(test_enable), .gclk(upper_clk));
 
-    always_ff @(posedge span_clk) begin
-      span_common_i <= next_common_i;
-      span_common_q <= next_common_q;
-      span_slope_i <= next_slope_i;
-      span_slope_q <= next_slope_q;
-      span_square <= next_square;
-      span_weight <= next_weight;
-      span_count <= next_count;
+    always_ff @(posedge low_clk) begin
+      if (clear_sums) begin
+        span_common_i_low <= '0;
+        span_common_q_low <= '0;
+        span_slope_i_low <= '0;
+        span_slope_q_low <= '0;
+        span_square_low <= '0;
+        span_weight <= '0;
+        span_count <= '0;
+      end else begin
+        span_common_i_low <= low_common_i[15:0];
+        span_common_q_low <= low_common_q[15:0];
+        span_slope_i_low <= low_slope_i[15:0];
+        span_slope_q_low <= low_slope_q[15:0];
+        span_square_low <= low_square[15:0];
+        span_weight <= next_weight;
+        span_count <= next_count;
+      end
     end
 
-    assign common_i[s] = span_common_i;
-    assign common_q[s] = span_common_q;
-    assign slope_i[s] = span_slope_i;
-    assign slope_q[s] = span_slope_q;
-    assign weight_square[s] = span_square;
+    always_ff @(posedge upper_clk) begin
+      if (clear_sums) begin
+        span_common_i_high <= '0;
+        span_common_q_high <= '0;
+        span_slope_i_high <= '0;
+        span_slope_q_high <= '0;
+        span_square_high <= '0;
+      end else begin
+        span_common_i_high <= next_high_common_i;
+        span_common_q_high <= next_high_common_q;
+        span_slope_i_high <= next_high_slope_i;
+        span_slope_q_high <= next_high_slope_q;
+        span_square_high <= next_high_square;
+      end
+    end
+
+    assign common_i[s] = {span_common_i_high, span_common_i_low};
+    assign common_q[s] = {span_common_q_high, span_common_q_low};
+    assign slope_i[s] = {span_slope_i_high, span_slope_i_low};
+    assign slope_q[s] = {span_slope_q_high, span_slope_q_low};
+    assign weight_square[s] = {span_square_high, span_square_low};
     assign weight_sum[s] = span_weight;
     assign count[s] = span_count;
   end

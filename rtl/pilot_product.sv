@@ -11,8 +11,6 @@ module pilot_product (
   input  logic signed [12:0] weight,
   output logic               out_valid,
   output logic [4:0]         out_tag,
-  output logic               next_valid,
-  output logic [1:0]         next_span,
   output logic signed [24:0] common_i,
   output logic signed [24:0] common_q,
   output logic signed [24:0] slope_i,
@@ -39,8 +37,6 @@ module pilot_product (
 
   assign out_valid = valid[STAGES];
   assign out_tag = tag[STAGES];
-  assign next_valid = valid[STAGES-1];
-  assign next_span = tag[STAGES-1][1:0];
 
   logic [STAGES:1] stage_clk;
   logic [STAGES:1] stage_enable;
