@@ -366,17 +366,19 @@ cycle of release 1.1, for the pilot beat of cycle t in the schedule above.
        from t + 12 to t + 16, across the pilot's sums in t + 12 to t + 14.
      - 1,199 in the trial of its first form (5e6d9cd) alone
    * - Span sums
-     - b50a9bc, 733725d
-     - One set of adders serves the span whose product leaves the pipeline, span 1 in t + 12,
-       span 4 in t + 13 and span 16 in t + 14. The span's sums are copied into a register in the
-       cycle before (t + 11 to t + 13), so the adders start from a register, and the copy is
-       cleared when the close marker is in that cycle. A span's own sums change only at its own
-       product, at least five cycles apart, and at the close, which also clears all three.
+     - b50a9bc, 733725d, 03144b7
+     - One set of adders serves the span whose product leaves the pipeline. The low halves of
+       the 32-bit sums, the weight sum and the count are added in t + 12 (span 1), t + 13
+       (span 4) and t + 14 (span 16), and the high halves with their carries one cycle later,
+       in t + 13 to t + 15. The earliest close after this pilot reaches the sums in t + 16, so
+       every sum is whole when the ``pil_`` outputs take it.
      - 2,880 in the trial of its first form (b50a9bc) alone
 
-The first form of the span sums fold put the multiplexer in front of the adders, and
-``scripts/unit_timing.sh pilot_engine`` then gave a worst setup slack of -182.3 ps in those adds,
-so commit 733725d moved the multiplexer a cycle ahead, at the cost of the 188-bit copy.
+The span sums fold took three forms. Its first form put the multiplexer in front of whole 32-bit
+adds, and ``scripts/unit_timing.sh pilot_engine`` gave a worst setup slack of -182.3 ps in them.
+The second (733725d) copied the span's sums into a 188-bit register a cycle ahead and still
+missed by 29.0 ps. The form made (03144b7) splits each 32-bit add into halves on consecutive
+cycles, as the loop controller does, and meets the estimate (see Size and timing).
 ``make synth`` and ``scripts/count_cells.tcl`` give ``u_pilot`` these counts, against 27,988 in
 release 1.1's netlist:
 
@@ -388,18 +390,23 @@ release 1.1's netlist:
      - ``u_pilot``
      - Saved
      - All units
-   * - 3699d85 (both folds, first form of the span sums)
+   * - 3699d85 (first form of the span sums)
      - 23,711
      - 4,277
      - 122,031
-   * - 733725d (both folds as made)
+   * - 733725d (second form)
      - 25,090
      - 2,898
      - 123,741
+   * - 03144b7 (both folds as made)
+     - 24,586
+     - 3,402
+     - 122,889
 
-Between these two runs ``pilot_product``, whose RTL only gained two output wires, grew by 720
-cells, and ``pilot_engine`` by 656 with its 188 new flip-flops, so the cost of the copy is
-not known closer than the run-to-run spread.
+``pilot_product`` is the same RTL at 3699d85 and 03144b7, and its count moved from 15,075 to
+15,872 cells between the two runs, so these figures are good to several hundred cells. The
+engine itself (``pilot_engine`` without the product pipeline and the store wrappers) has
+7,205 cells at 3699d85 and 7,271 at 03144b7.
 
 Pilots for tracking
 -------------------
@@ -470,9 +477,10 @@ Size and timing
 ---------------
 
 The capture registers, the staging word, the slot counts, each of the eight product stages, the
-held weight, the square steps, the held square, the selected span's sums, each span's sums and
-the ``pil_`` outputs sit behind their own ``clock_gate``, enabled by the beat, the stage valid,
-the span 16 product's stage valid or the close marker. The product registers and the staging
+held weight, the square steps, the held square, the high-half operands, the low and the high
+halves of each span's sums and the ``pil_`` outputs sit behind their own ``clock_gate``, enabled
+by the beat, the stage valid, the span 16 product's stage valid, the add of a half or the close
+marker. The product registers and the staging
 word have no reset, because a valid or a slot count qualifies every use of them.
 
 The unit synthesis is ``scripts/unit_timing.sh pilot_engine`` (SS, LVT, ideal clock, no wires),
@@ -484,24 +492,22 @@ and the full synthesis is ``make synth`` counted by ``scripts/count_cells.tcl``.
 
    * - Figure
      - Before the folds
-     - After the folds (733725d)
+     - After the folds (03144b7)
    * - Cells, unit synthesis
      - 20,380
-     - 18,664
+     - 17,789
    * - Setup slack, unit synthesis
      - +2.0 ps, in the 16 by 5-bit digit products of the first stage
-     - -29.0 ps, in the span sums' adds
+     - +0.2 ps, in the low halves of the span sums
    * - Cells of ``u_pilot``, full synthesis
      - 27,988 (release 1.1's netlist)
-     - 25,090
+     - 24,586
    * - Flip-flops and clock gates, full synthesis
      - 3,576 and 16
-     - 3,515 and 20
+     - 3,380 and 23
 
 After the folds the flip-flops are mostly the product pipeline (1,481), the sums and the outputs
-(1,128), the copy of the selected span's sums (188) and the store wrappers' read registers (258).
-The unit synthesis maps these adds as ripple chains. Its miss on the span sums stays open until
-the full flow times a placed design with the folds.
+(1,128), the store wrappers' read registers (258) and the high-half operands and carries (53).
 
 Reset and settings
 ------------------
@@ -543,6 +549,7 @@ the stimulus given to the RTL alone, and passes only when the run then fails (3 
 
 The top-level run ``dense_pilots`` holds the worst case of both folds. Its symbols are 40
 continuous pilots and nothing else, so a pilot arrives every 5 cycles, each symbol starts and ends
-with one, and the first product of a symbol reaches the sums in the cycle after the close marker,
-where the copy of the selected sums must be cleared. Both loop errors use span 16 in that run.
-With that clear removed, the eleven runs of release 1.1 pass and ``dense_pilots`` fails.
+with one, and both loop errors use span 16. Each close then reaches the sums in the cycle after
+the high halves of the last pilot's span 16 product, and the first product of the next symbol
+in the cycle after the close. It is the only bench run in which a product reaches the sums in
+the cycle after a close.
