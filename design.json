@@ -81,7 +81,8 @@
       "+test=plc_loss",
       "+test=reload",
       "+test=short_symbol",
-      "+test=fold_worst"
+      "+test=fold_worst",
+      "+test=dense_pilots"
     ]
   },
   "spec": "doc/specification.rst",

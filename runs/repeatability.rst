@@ -17,17 +17,65 @@ as in run 31: synthesis, floorplan, global placement, placement and the clock tr
 threads, detailed routing and the ECO stage on twelve. Each stage was then run again from run
 32's own input database, one stage at a time, and the output's MD5 compared with run 32's.
 
-RESULTS_TABLE
+.. list-table:: Stage products of run 32 and of the reruns (MD5 of the database, first eight digits)
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Stage
+     - Run 32
+     - Reruns from run 32's input
+   * - synthesis
+     - 64a0ee20 (netlist)
+     - not rerun here; CI's clean clones have rebuilt it byte for byte before
+   * - floorplan
+     - 65dd251d
+     - 1 of 1 equal
+   * - global placement
+     - 17b7743c
+     - 7 runs of release 1.1's flow: 3 equal (one at 8 threads, one with the C library's
+       AVX, AVX2, AVX-512 and FMA paths masked), 4 gave 932f89a6; 6 runs with the fix below: 6 equal
+   * - placement
+     - 8f7264c2
+     - 2 of 2 equal
+   * - clock tree
+     - d7ef21e9
+     - 1 of 1 equal
+   * - global route
+     - 35aa32f0
+     - 1 of 1 equal
+   * - detailed route
+     - 09433f97
+     - not rerun (37 GB, one at a time)
+
 
 Cause
 -----
 
-CAUSE_TEXT
+The two global placement outcomes print the same log line for line and place every instance at
+the same location. They differ in nine scan nets, where flops of ``u_loop``, ``u_pilot`` and
+``u_regs/u_file`` follow each other in another order. The scan stitching in
+``flow/global_place.tcl`` (``flow/scan_stitch.tcl``) walks the flops through a Tcl array keyed by
+the database handles. A handle's name carries the object's address, which changes from run to run,
+so the array's order changes with it, and with that order the pairing of synchronizer stages and
+the chains' order. Thread count and the processor's vector units play no part (8 threads and the
+masked run gave run 32's database).
+
+Run 32 took the same path as the build on the other machine, figure for figure, from the swap stage
+on: setup +3.4 ps and hold -2.5 ps before the swaps, 29 cells to SLVT, 161 hold endpoints under
+5 ps in the first ECO round. Run 32 was stopped in that round's first route session, which had
+reached 990 violations at 40% of its first pass.
+
 
 Fix
 ---
 
-FIX_TEXT
+The stitching walks the flops in the database's own order (commit 968af02). The Makefile now sets
+the thread counts itself, four for the stages up to global route and twelve for detailed routing
+and the ECO stage, rather than taking ``THREADS`` from the environment, and ``make signoff``
+records each stage product's MD5, the processor and the tool versions in
+``build/signoff_steps/stage_checksums.txt``, which ``scripts/run_excerpts.sh`` copies into the run
+record. Two builds can then be compared stage by stage.
+
 
 What repeats
 ------------

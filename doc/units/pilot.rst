@@ -217,7 +217,10 @@ The weight of a pilot is its centred index w = ``cls_index`` - c, with c = 2048 
 formed from 13 by 6-bit partial products on 5-bit digits of P (the top digit signed), added in
 three further stages, the last of which also saturates. Its largest
 magnitude is 4096 times 2\ :sup:`23`, which fits 25 bits after the shift, so it never saturates
-either. The squared weight w\ :sup:`2` is exact in 25 bits.
+either. The squared weight w\ :sup:`2` is exact in 25 bits. Because w is the same for a
+pilot's three spans, w\ :sup:`2` is formed once for each pilot, one 13 by 5-bit digit product a
+cycle with the most significant digit (the sign) first, and held with w for the pilot's three
+sums.
 
 For each span the engine sums, over the products that are added:
 
@@ -252,6 +255,158 @@ For each span the engine sums, over the products that are added:
 
 No sum can overflow, so the accumulators neither wrap nor saturate. W carries the weight in units
 of 4096 subcarriers (w / 4096).
+
+Fold table
+----------
+
+A pilot arrives at most once in five cycles, so the worst case for every operator is a pilot in
+every slot (beats in cycles t, t + 5, t + 10 and so on). The table lists each multiplier and wide
+adder with its use in that case, in the cycles of the schedule above for the pilot beat of cycle t.
+An operator is on a port's latency path when its result must reach the sums ahead of the close
+marker, because the marker sets the ``pil_valid`` cycle, and with it the loop update and the DDC
+sample that takes the new pair. When a symbol's last pilot is the cell just before the closing
+start, its span 16 product reaches its sum two cycles ahead of the marker, so no such operator can
+take more than one extra cycle.
+
+The cells saved come from a trial synthesis (``make synth``, then ``scripts/count_cells.tcl`` on
+the netlist) of release 1.1's RTL (commit 771a1bf) with that fold alone applied. They are the
+difference from ``u_pilot`` in release 1.1's netlist, 27,988 cells on the same count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 13 10 11 13 12 24
+
+   * - Operator
+     - Width
+     - Uses per slot
+     - Cycles
+     - Latency path
+     - Cells saved
+     - Fold
+   * - Real products x\ :sub:`I` h\ :sub:`I`, x\ :sub:`Q` h\ :sub:`Q`, x\ :sub:`Q` h\ :sub:`I`,
+       x\ :sub:`I` h\ :sub:`Q` (stages 1 to 3)
+     - four 16 × 16
+     - 12
+     - t + 4 to t + 8
+     - yes
+     - at most 2,843
+     - Not made. The three history words of a pilot are read in consecutive cycles, so the four
+       multipliers are busy in three cycles of the five. Three multipliers would take four
+       cycles and use the one spare cycle ahead of the marker, with history words held for a
+       second cycle, operand multiplexers and registers that realign the real products for the
+       complex sums. The bound is a trial of commit 733725d with x\ :sub:`I` h\ :sub:`Q` left
+       out (22,247 cells against 25,090), before those costs.
+   * - Complex sums (stage 4)
+     - two 33-bit
+     - 6
+     - t + 7 to t + 9
+     - yes
+     - none
+     - None. Six sums in five cycles need two adders.
+   * - Weighted products w P\ :sub:`I`, w P\ :sub:`Q` (stages 5 to 8)
+     - two 13 × 25
+     - 6
+     - t + 8 to t + 13
+     - yes
+     - none
+     - None. Six products in five cycles need two multipliers.
+   * - Weight square w\ :sup:`2` (stages 1 to 3)
+     - 13 × 13
+     - 3, all equal
+     - t + 4 to t + 6
+     - no
+     - 1,199
+     - One 13 by 5-bit digit product a cycle, four digits for each pilot, with the result held
+       for the pilot's three sums. The weight, which is the same for the three spans, is held
+       once instead of being carried through seven stages.
+   * - Span sums S, W, Q, M, N
+     - three sets of five 32-bit, one 20-bit and one 8-bit adders
+     - 3, one per span
+     - t + 12, t + 13, t + 14
+     - no, each sum keeps its cycle
+     - 2,880
+     - One set of adders for the three spans, each product taking its span's sums through a
+       multiplexer.
+   * - Weight w
+     - 13-bit subtract
+     - 1
+     - t + 1 to t + 5
+     - no
+     - not tried
+     - None. One use in each slot.
+
+The counters and slot pointers (4 to 16 bits) are left out, since none is used more than once in
+a slot.
+
+Synthesis does not give the same count twice for the same RTL. Across the release 1.1 netlist and
+the two trials, ``u_corrector``, whose RTL is unchanged, moved by up to 127 cells, and
+``pilot_product`` moved by 334 cells in the span sums trial, which leaves it unchanged. Figures
+closer than a few hundred cells are therefore not told apart.
+
+Folds made
+----------
+
+Two rows of the fold table are folded. Each keeps every sum, and so every ``pil_`` output, in the
+cycle of release 1.1, for the pilot beat of cycle t in the schedule above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - Row
+     - Commit
+     - Cycles used
+     - Cells saved
+   * - Weight square
+     - 5e6d9cd, 3699d85
+     - w is taken at the end of t + 6, as the span 16 product enters, and held through t + 11,
+       which covers the weighted products in t + 8 to t + 10. The digits of w are chosen in
+       t + 6 to t + 9, their products with w formed in t + 7 to t + 10 and added in t + 8 to
+       t + 11, so that a stage holds one product or one add. w\ :sup:`2` and w are then held
+       from t + 12 to t + 16, across the pilot's sums in t + 12 to t + 14.
+     - 1,199 in the trial of its first form (5e6d9cd) alone
+   * - Span sums
+     - b50a9bc, 733725d, 03144b7
+     - One set of adders serves the span whose product leaves the pipeline. The low halves of
+       the 32-bit sums, the weight sum and the count are added in t + 12 (span 1), t + 13
+       (span 4) and t + 14 (span 16), and the high halves with their carries one cycle later,
+       in t + 13 to t + 15. The earliest close after this pilot reaches the sums in t + 16, so
+       every sum is whole when the ``pil_`` outputs take it.
+     - 2,880 in the trial of its first form (b50a9bc) alone
+
+The span sums fold took three forms. Its first form put the multiplexer in front of whole 32-bit
+adds, and ``scripts/unit_timing.sh pilot_engine`` gave a worst setup slack of -182.3 ps in them.
+The second (733725d) copied the span's sums into a 188-bit register a cycle ahead and still
+missed by 29.0 ps. The form made (03144b7) splits each 32-bit add into halves on consecutive
+cycles, as the loop controller does, and meets the estimate (see Size and timing).
+``make synth`` and ``scripts/count_cells.tcl`` give ``u_pilot`` these counts, against 27,988 in
+release 1.1's netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Commit
+     - ``u_pilot``
+     - Saved
+     - All units
+   * - 3699d85 (first form of the span sums)
+     - 23,711
+     - 4,277
+     - 122,031
+   * - 733725d (second form)
+     - 25,090
+     - 2,898
+     - 123,741
+   * - 03144b7 (both folds as made)
+     - 24,586
+     - 3,402
+     - 122,889
+
+``pilot_product`` is the same RTL at 3699d85 and 03144b7, and its count moved from 15,075 to
+15,872 cells between the two runs, so these figures are good to several hundred cells. The
+engine itself (``pilot_engine`` without the product pipeline and the store wrappers) has
+7,205 cells at 3699d85 and 7,271 at 03144b7.
 
 Pilots for tracking
 -------------------
@@ -321,24 +476,38 @@ gains were not measured.
 Size and timing
 ---------------
 
-The capture registers, the staging word, the slot counts, each of the eight product stages, each
-span's sums and the ``pil_`` outputs sit behind their own ``clock_gate``, enabled by the beat,
-the stage valid or the close marker. The product registers and the staging word have no reset,
-because a valid or a slot count qualifies every use of them.
+The capture registers, the staging word, the slot counts, each of the eight product stages, the
+held weight, the square steps, the held square, the high-half operands, the low and the high
+halves of each span's sums and the ``pil_`` outputs sit behind their own ``clock_gate``, enabled
+by the beat, the stage valid, the span 16 product's stage valid, the add of a half or the close
+marker. The product registers and the staging
+word have no reset, because a valid or a slot count qualifies every use of them.
+
+The unit synthesis is ``scripts/unit_timing.sh pilot_engine`` (SS, LVT, ideal clock, no wires),
+and the full synthesis is ``make synth`` counted by ``scripts/count_cells.tcl``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value
-   * - Cells, unit synthesis at SS, LVT, ideal clock
-     - 20,380 (3,570 flip-flops, 16 clock gates, 2 macros)
-   * - Setup slack, same run
-     - +2 ps, in the 16 by 5-bit digit products of the first stage
+     - Before the folds
+     - After the folds (03144b7)
+   * - Cells, unit synthesis
+     - 20,380
+     - 17,789
+   * - Setup slack, unit synthesis
+     - +2.0 ps, in the 16 by 5-bit digit products of the first stage
+     - +0.2 ps, in the low halves of the span sums
+   * - Cells of ``u_pilot``, full synthesis
+     - 27,988 (release 1.1's netlist)
+     - 24,586
+   * - Flip-flops and clock gates, full synthesis
+     - 3,576 and 16
+     - 3,380 and 23
 
-The flip-flops are mostly the product pipeline (about 1,800), the sums and the outputs (1,128)
-and the store wrappers' read registers (256).
+After the folds the flip-flops are mostly the product pipeline (1,481), the sums and the outputs
+(1,128), the store wrappers' read registers (258) and the high-half operands and carries (53).
 
 Reset and settings
 ------------------
@@ -356,7 +525,7 @@ Unit test
 ``model/pilot.py`` and compares every ``pil_valid`` cycle and every ``pil_`` field, then the excess
 count. The store starts with random contents, and the model raises an error if a product that is
 added ever uses a store word never written since the last clear. One run of about 44,000 cycles
-closes 98 symbols and takes about 12 seconds with the Verilator build.
+closes 98 symbols and takes about 5 seconds with the Verilator build.
 
 .. list-table::
    :header-rows: 1
@@ -375,4 +544,12 @@ closes 98 symbols and takes about 12 seconds with the Verilator build.
        again, 20 symbols
 
 Cell values are random over the full 16-bit range, with -32768 and 32767 in one cell of twenty.
-A single flipped bit in one pilot of the stimulus given to the RTL makes the run fail.
+``make -C tests/unit/pilot plant`` flips bit 14 of I in the first pilot of the fifth symbol in
+the stimulus given to the RTL alone, and passes only when the run then fails (3 sums differ).
+
+The top-level run ``dense_pilots`` holds the worst case of both folds. Its symbols are 40
+continuous pilots and nothing else, so a pilot arrives every 5 cycles, each symbol starts and ends
+with one, and both loop errors use span 16. Each close then reaches the sums in the cycle after
+the high halves of the last pilot's span 16 product, and the first product of the next symbol
+in the cycle after the close. It is the only bench run in which a product reaches the sums in
+the cycle after a close.
