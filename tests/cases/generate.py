@@ -951,6 +951,9 @@ def fold_worst():
                          "same time the timing loop takes the resampler step down to 0.5, where "
                          "every slot holds two outputs, first with samples 5 cycles apart and then "
                          "7.")
+    return finish(builder)
+
+
 def dense_pilots():
     builder = Builder("dense_pilots", seed=12)
 
