@@ -10,7 +10,6 @@ proc renames {args} {
   yosys splitnets
   yosys rename -wire t:*DFF*
   drop_gated_enables
-  store_inverted
 }
 
 # registers that load on every edge of their own clock gate
@@ -47,33 +46,6 @@ proc drop_gated_enables {} {
   yosys opt_dff
   yosys opt_clean
   puts "gated load enables dropped: $registers flops behind $gates clock gates"
-}
-
-# flops stored inverted
-# the only flop with a scan twin has just QN, so every flop needs an inverter
-# on its output. Where D is driven by logic of the same module, the flop stores
-# the inverted value instead, so that QN is the register itself and the
-# inversion goes into the gate that drives D. Flops fed straight from a port or
-# another flop keep the usual mapping, and so do the synchronizers, the
-# layered decoder and the Farrow filter, which came out larger with it, and the
-# pilot products and the equalizer, whose placed timing got worse.
-proc store_inverted {} {
-  yosys dfflegalize -cell \$_DFF_P_ x t:\$_DFF_P_ t:\$_DFFE_* t:\$_SDFF*
-  yosys select -set logic t:\$_AND_ t:\$_OR_ t:\$_XOR_ t:\$_XNOR_ t:\$_NOT_ t:\$_MUX_ t:\$_NAND_ t:\$_NOR_ \
-    t:\$_ANDNOT_ t:\$_ORNOT_ t:\$_NMUX_ t:\$_AOI3_ t:\$_OAI3_ t:\$_AOI4_ t:\$_OAI4_
-  yosys select -set inverted @logic %co1:+\[Y\] @logic %d %co1:+\[D\] t:\$_DFF_P_ %i \
-    sync_bit\$* %d reset_sync\$* %d ncp_layered\$* %d farrow\$* %d \
-    pilot_product\$* %d classifier_equalizer\$* %d
-  set map $::env(OBJECTS_DIR)/flop_inverted.v
-  set output [open $map w]
-  puts $output {module \$_DFF_P_ (input D, input C, output Q);}
-  puts $output {  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(C), .D(~D), .QN(Q));}
-  puts $output {endmodule}
-  close $output
-  puts "flops stored inverted: [llength [select_list @inverted]] of [llength [select_list t:\$_DFF_P_]]"
-  yosys techmap -map $map @inverted
-  yosys techmap
-  yosys opt -fast
 }
 
 proc select_list {args} {
