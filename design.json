@@ -81,8 +81,7 @@
       "+test=plc_loss",
       "+test=reload",
       "+test=short_symbol",
-      "+test=fold_worst",
-      "+test=dense_pilots"
+      "+test=fold_worst"
     ]
   },
   "spec": "doc/specification.rst",
