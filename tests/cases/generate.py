@@ -886,8 +886,8 @@ def fold_worst():
     builder = Builder("fold_worst", seed=12)
     random = builder.random
 
-    # first part, the pilot engine's span sums: every cell a continuous pilot, so that each
-    # symbol starts and ends with one and every pilot follows another by one cell gap
+    # Pilot engine part. Every cell is a continuous pilot, so that each symbol starts and ends
+    # with one and every pilot follows another by one cell gap.
     pilots = [int(c) for c in np.round(np.linspace(-1180, 1180, 40))]
     dense = Band(0, -2, 1, pilots=0, plc_cells=0, ncp_cells=0)
     dense.centered = pilots
@@ -906,9 +906,9 @@ def fold_worst():
                           first - dense_length, 60)
     status_reads(builder, cycle)
 
-    # second part, the corrector and equalizer folds: PLC and NCP cells alternate at the start of
-    # the band, and the 12-block 64-QAM field runs on to the data cells, which leave the decoder
-    # time to finish the field within the symbol. The four pilots sit where the data cells begin.
+    # Corrector and equalizer part. PLC and NCP cells alternate at the start of the band, and the
+    # 12-block 64-QAM field runs on to the data cells, which leave the decoder time to finish the
+    # field within the symbol. The four pilots sit where the data cells begin.
     band = Band(0, -112, 95, pilots=0, plc_cells=0, ncp_cells=0)
     band.plc = band.centered[1:16:2]
     band.ncp = band.centered[0:16:2] + band.centered[16:104]
