@@ -886,26 +886,6 @@ def fold_worst():
     builder = Builder("fold_worst", seed=12)
     random = builder.random
 
-    # Pilot engine part. Every cell is a continuous pilot, so that each symbol starts and ends
-    # with one and every pilot follows another by one cell gap.
-    pilots = [int(c) for c in np.round(np.linspace(-1180, 1180, 40))]
-    dense = Band(0, -2, 1, pilots=0, plc_cells=0, ncp_cells=0)
-    dense.centered = pilots
-    dense.pilots = pilots
-    dense.types = {c: TYPE_CONT_PILOT for c in pilots}
-    dense.plc = []
-    dense.ncp = []
-    dense_cells = Channel(dense, random)
-
-    # span 16 decides both errors, with small shifts so that an error in any span's sums stays in
-    # the integrators
-    first = start_up(builder, dense, freq_gain=loop.Gain.encode(6, 2, 2),
-                     time_gain=loop.Gain.encode(6, 2, 2))
-    dense_length = symbol_length(dense)
-    cycle = symbol_stream(builder, lambda number: dense_cells.symbol_values(),
-                          first - dense_length, 60)
-    status_reads(builder, cycle)
-
     # Corrector and equalizer part. PLC and NCP cells alternate at the start of the band, and the
     # 12-block 64-QAM field runs on to the data cells, which leave the decoder time to finish the
     # field within the symbol. The four pilots sit where the data cells begin.
@@ -918,25 +898,8 @@ def fold_worst():
     band.types.update({c: TYPE_NCP for c in band.ncp})
     band.types.update({c: TYPE_CONT_PILOT for c in band.pilots})
     cells = Channel(band, random, common=0.03, slope=0.025, sigma=0.02)
+    first = start_up(builder, band, frequency=-3e-3, time_gain=loop.Gain.encode(0, 0, 0))
     length = symbol_length(band)
-
-    # Dense symbols run on while the channel is disabled and the map reloaded. The last symbol
-    # ahead of the enable is one of the new band, because the enable lands 500 cycles ahead of
-    # its start and a dense symbol is shorter.
-    stop = cycle
-    while int((stop - 500) / 10.24) < builder.worst + 9 * ACCESS_MAX_PCLK:
-        stop += dense_length
-    builder.pclk = max(builder.pclk, int((stop - 900) / 10.24))
-    builder.write(regs.REG_CONTROL, 2)
-    builder.commit(when=int((stop - 500) / 10.24))
-    builder.idle_until(stop + 600)
-    builder.load_map(band.map_words())
-    resume = stop + length
-    while int((resume - 500) / 10.24) < builder.worst + 9 * ACCESS_MAX_PCLK + 5:
-        resume += dense_length
-    builder.configure(time_gain=loop.Gain.encode(0, 0, 0), before=resume)
-    cycle = symbol_stream(builder, lambda number: dense_cells.symbol_values(), cycle,
-                          (resume - length - cycle) // dense_length)
     extremes = [32767, -32768, -32767, -1, 0, 1]
 
     # PLC cells take any value, so both passes of the equalizer show on plc_i and plc_q, and a
@@ -959,22 +922,18 @@ def fold_worst():
             out.append((index, i, q, ci, cq))
         return out
 
-    switch = cycle
-    cycle = symbol_stream(builder, source, switch, 21)
+    cycle = symbol_stream(builder, source, first - length, 21)
 
     # The pilot slope walks the step down to its limit of 0.5, with an update every second
     # symbol. The cells alone decide the updates, so a first model run finds them. Samples come 5
     # cycles apart until the third update at 0.5 and 7 apart after it, and the 7-cycle grid is
-    # placed so that no sample falls next to an update. The new band's samples carry a large
-    # frequency offset.
+    # placed so that no sample falls next to an update.
     updates = LesathSync().run(builder.stimulus).loop_updates
-    halved = [start for start, _, step in updates if step == corrector.STEP_MIN and start > switch]
+    halved = [start for start, _, step in updates if step == corrector.STEP_MIN]
     if len(halved) < 5:
         raise SystemExit("fold_worst: the step reaches 0.5 too late")
     middle = halved[2]
-    ddc_until(builder, first - dense_length, switch - 1)
-    builder.ddc_plan = (CELL_GAP, -3e-3, builder.ddc_plan[2])
-    ddc_until(builder, switch, middle)
+    ddc_until(builder, first - length, middle)
     gap_five = list(builder.stimulus.ddc)
     for offset in range(7):
         builder.stimulus.ddc = list(gap_five)
@@ -986,16 +945,48 @@ def fold_worst():
         raise SystemExit("fold_worst: every 7-cycle grid meets a loop update")
 
     status_reads(builder, cycle + 600)
-    builder.notes.append("Symbols of 40 continuous pilots and no other cells come first, so "
-                         "pilots arrive every 5 cycles, and the first product of a symbol reaches "
-                         "the sums in the cycle after the close of the symbol before.")
+
+    # Pilot engine part, after a core reset that returns the loop to a step of 1.0. Every cell is
+    # a continuous pilot, so that each symbol starts and ends with one and every pilot follows
+    # another by one cell gap. The reset edges fall between samples and cells.
+    grid = first - length
+    assert_cycle = clear_of(builder.commit_cycle() + 400, grid)
+    release = clear_of(assert_cycle + 300, grid)
+    builder.reset(0, assert_cycle, 0)
+    builder.reset(0, release, 1)
+    builder.pclk = max(builder.pclk, int(release / 10.24) + 30)
+    pilots = [int(c) for c in np.round(np.linspace(-1180, 1180, 40))]
+    dense = Band(0, -2, 1, pilots=0, plc_cells=0, ncp_cells=0)
+    dense.centered = pilots
+    dense.pilots = pilots
+    dense.types = {c: TYPE_CONT_PILOT for c in pilots}
+    dense.plc = []
+    dense.ncp = []
+    dense_cells = Channel(dense, random)
+    builder.load_map(dense.map_words())
+
+    # span 16 decides both errors, with small shifts so that an error in any span's sums stays in
+    # the integrators
+    builder.configure(freq_gain=loop.Gain.encode(6, 2, 2), time_gain=loop.Gain.encode(6, 2, 2))
+    restart = builder.commit_cycle() + MARGIN
+    restart += (grid - restart) % CELL_GAP
+    dense_length = symbol_length(dense)
+    cycle = symbol_stream(builder, lambda number: dense_cells.symbol_values(),
+                          restart - dense_length, 60)
+    builder.ddc_plan = (CELL_GAP, 1.2e-4, builder.ddc_plan[2])
+    ddc_until(builder, restart - dense_length, cycle + 100)
+    status_reads(builder, cycle + 2600)
+    builder.notes.append("PLC and NCP cells alternate back to back at the start of each symbol, "
+                         "ahead of a full 12-block 64-QAM field. Every PLC cell and a quarter of "
+                         "the NCP cells carry random or full-scale values and coefficients. At the "
+                         "same time the timing loop takes the resampler step down to 0.5, where "
+                         "every slot holds two outputs, first with samples 5 cycles apart and then "
+                         "7.")
     builder.notes.append("")
-    builder.notes.append("The map is then reloaded for symbols in which PLC and NCP cells "
-                         "alternate back to back at the start, ahead of a full 12-block 64-QAM "
-                         "field. Every PLC cell and a quarter of the NCP cells carry random or "
-                         "full-scale values and coefficients. At the same time the timing loop "
-                         "takes the resampler step down to 0.5, where every slot holds two "
-                         "outputs, first with samples 5 cycles apart and then 7.")
+    builder.notes.append("After a core reset, symbols of 40 continuous pilots and no other cells "
+                         "follow, so pilots arrive every 5 cycles, and the first product of a "
+                         "symbol reaches the sums in the cycle after the close of the symbol "
+                         "before.")
     return finish(builder)
 
 
