@@ -226,11 +226,11 @@ its files and the workload flag.
        which the loop controller reads the pilot sums
      -
    * - ``fold_worst``
-     - The worst case of the pilot engine, corrector and equalizer folds. First symbols of 40
-       continuous pilots, one every 5 cycles, with span 16 deciding both loop errors. Then,
-       with a new type map, a resampler step of 0.5, so every slot holds two outputs, at sample
-       spacings of 5 and then 7 cycles, while PLC and NCP cells arrive back to back with PLC
-       cells at random, full-scale and rounding-step values
+     - The worst case of the corrector, equalizer and pilot engine folds. First a resampler
+       step of 0.5, so every slot holds two outputs, at sample spacings of 5 and then 7 cycles,
+       while PLC and NCP cells arrive back to back with PLC cells at random, full-scale and
+       rounding-step values. Then, after a core reset and a new type map, symbols of 40
+       continuous pilots, one every 5 cycles, with span 16 deciding both loop errors
      - R21
 
 Workload figures

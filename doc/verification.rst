@@ -96,7 +96,7 @@ PLC and data cells carry random 16-QAM and 64-QAM points.
 Runs
 ----
 
-The bench has twelve runs, the eleven of release 1.1 and ``fold_worst``, about 545,000 ``clk``
+The bench has twelve runs, the eleven of release 1.1 and ``fold_worst``, about 546,000 ``clk``
 cycles in all, which Verilator runs in a few seconds on the present RTL. Outside
 ``short_symbol`` and ``fold_worst``, every symbol lasts at least 2,500 cycles while the loop is
 enabled, longer than one loop update (2,048 cycles), as a real 4K symbol lasts more than 21,000
@@ -186,15 +186,16 @@ cycles. Cycle counts include setup.
        of an error stays in the integrators. Status is read at the end.
      -
    * - ``fold_worst``
-     - 54,100
-     - The worst case of the pilot engine, corrector and equalizer folds, with the loop enabled.
-       First 66 symbols of 40 continuous pilots and no other cells, with span 16 deciding both
-       errors. Then the map is reloaded for symbols of 208 cells, in which PLC and NCP cells
-       alternate over the first 16 and 88 more NCP cells complete a 12-block 64-QAM field. The
-       data cells after the field hold four pilots. Every PLC cell is random, at the extremes or
-       at a rounding step of both parts, and a quarter of the NCP cells are at the extremes. The
-       pilot slope takes the step through 0.79, 0.70 and 0.57 to 0.5, where every slot holds two
-       outputs, with samples 5 cycles apart and then 7 (see `Fold worst case`_).
+     - 56,000
+     - The worst case of the corrector, equalizer and pilot engine folds, with the loop enabled.
+       First symbols of 208 cells, in which PLC and NCP cells alternate over the first 16 and 88
+       more NCP cells complete a 12-block 64-QAM field. The data cells after the field hold four
+       pilots. Every PLC cell is random, at the extremes or at a rounding step of both parts,
+       and a quarter of the NCP cells are at the extremes. The pilot slope takes the step
+       through 0.79, 0.70 and 0.57 to 0.5, where every slot holds two outputs, with samples 5
+       cycles apart and then 7. Then, after a core reset and a new map, 60 symbols of 40
+       continuous pilots and no other cells, with span 16 deciding both errors (see
+       `Fold worst case`_).
      - R21
 
 Short symbols
@@ -224,39 +225,38 @@ is made once.
 Fold worst case
 ~~~~~~~~~~~~~~~
 
-``fold_worst`` holds the worst case of every fold made in release 2.0, in two parts. The bench
-allows twelve runs, so the parts share one run, and each part has its own type map and loop
-gains, written through the APB.
+``fold_worst`` holds the worst case of every fold made in release 2.0, in two parts with a core
+reset between them. The bench allows twelve runs, so the parts share one run. Each part loads
+its own type map and loop gains through the APB, and the reset returns the loop to a step of
+1.0 and a frequency of zero for the second part. Every list of the run begins with the vectors
+of ``fold_worst`` at commit bfb1760, and after the reset every output beat and APB read carries
+the values of ``dense_pilots`` at that commit, the separate run that the second part replaces.
 
-The first part is the worst case of the pilot engine's span sums and weight square (see
-:doc:`units/pilot`). Every cell is a continuous pilot, 40 to a symbol of 200 cycles, so a pilot
-arrives every 5 cycles and each symbol starts and ends with one. Each close then reaches the sums
-in the cycle after the high halves of the last pilot's span 16 product, and the first product of
-the next symbol reaches them in the cycle after the close. No other run has a product in the
-cycle after a close. Both loop gains use span limit 2 with shifts of 6 and 2, so span 16 decides
-both errors and a change in the low bits of any span's sums stays in the integrators. The channel
-is enabled for 66 of these symbols, with six loop updates.
-
-The channel is then disabled, and pilot symbols run on while the map is reloaded with the band
-of the second part. Its new settings apply at the second symbol of the new band, so no pilot
-symbol is classified with the new map.
-
-The second part is the worst case of the corrector and equalizer folds. It drives the DDC samples
+The first part is the worst case of the corrector and equalizer folds. It drives the DDC samples
 and the cells side by side, since they enter at their own ports. The four pilots turn by 0.025
 turn per subcarrier and symbol, with a frequency offset of −3·10\ :sup:`−3` on the samples. With
-timing shifts of 0 (span limit 0) the first update leaves the step within 10\ :sup:`−5` of 1.0,
-where the first part left it, and the next four take it to 0.5. A symbol of 1,040 cycles lets an
-update start at every second symbol. The updates depend on the cells alone, so the generator
-first runs the model without samples to find them. The samples then come 5 cycles apart up to
-the third update at 0.5 and 7 cycles apart after it, on a grid that the generator places so that
-no sample falls within a cycle of an update. From the first update at 0.5 on, 1,589 of the 1,591
-slots hold two outputs (832 at a spacing of 5, the rest at 7 and one at the 9-cycle join of the
-grids), and 2,198 of the run's 7,564 slots do in all.
+timing shifts of 0 (span limit 0) the first update leaves the step at 1.0 and the next four take
+it to 0.5. A symbol of 1,040 cycles lets an update start at every second symbol. The updates
+depend on the cells alone, so the generator first runs the model without samples to find them.
+The samples then come 5 cycles apart up to the third update at 0.5 and 7 cycles apart after it,
+on a grid that the generator places so that no sample falls within a cycle of an update. From
+the first update at 0.5 to the reset, 1,589 of 1,591 slots hold two outputs (832 at a spacing of
+5, the rest at 7 and one at the 9-cycle join of the grids), and 2,199 of the part's 4,084 slots
+do in all.
 
-Three faults were planted, one at a time, in a copy of the RTL at commit 367a9bb, and the bench
+``rst_n`` falls at cycle 26,840, after the status reads of the first part, and rises at 27,140,
+while no samples or cells arrive. The second part is the worst case of the pilot engine's span
+sums and weight square (see :doc:`units/pilot`). Every cell is a continuous pilot, 40 to a symbol
+of 200 cycles, so a pilot arrives every 5 cycles and each symbol starts and ends with one. Each
+close then reaches the sums in the cycle after the high halves of the last pilot's span 16
+product, and the first product of the next symbol reaches them in the cycle after the close. No
+other run has a product in the cycle after a close. Both loop gains use span limit 2 with shifts
+of 6 and 2, so span 16 decides both errors and a change in the low bits of any span's sums stays
+in the integrators. The 60 symbols give six loop updates.
+
+Three faults were planted, one at a time, in a copy of the RTL at commit ea7c5a1, and the bench
 was built from the copy by hand as in :doc:`testbench`. Each build ran the twelve runs and the
-vectors of ``dense_pilots``, the separate run that the first part replaces (commit bfb1760). The
-working tree was not changed.
+vectors of ``dense_pilots`` from commit bfb1760. The working tree was not changed.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,7 @@ working tree was not changed.
      - Release 1.1 runs
    * - ``farrow``: ``mu_sixth`` is not loaded when ``sixth_valid`` was also high in the cycle
        before, so the second output of a slot takes the first output's mu / 6
-     - Fails, 2,198 mismatches, all but one in the second part
+     - Fails, 2,200 ``fft_`` mismatches, one of them in the second part
      - Fails, 1 ``fft_`` mismatch
      - Nine of eleven fail with 1 to 4 mismatches, ``chain`` and ``plc_loss`` pass
    * - ``classifier_equalizer``: negation constant ``NEGATE`` 256 in place of 257
@@ -277,13 +277,15 @@ working tree was not changed.
      - All eleven pass
    * - ``pilot_engine``: the clear of the span sums is taken one cycle after the close marker,
        and is dropped when a product reaches the sums in that cycle
-     - Fails, 8,250 ``fft_`` mismatches, the first at cycle 18,123 in the first part
+     - Fails, 909 ``fft_`` mismatches, the first at cycle 45,258 in the second part
      - Fails, 909 ``fft_`` mismatches
      - All eleven pass
 
-The third fault leaves every run alone in which no product follows a close by one cycle, since
-the sums are then the same at the next product. In the first part every close is followed so,
-no sums are ever cleared, and both errors come from span 16 sums that grow from symbol to symbol.
+The first part alone, run from the vectors of ``fold_worst`` at commit bfb1760, fails the first
+fault with 2,199 mismatches and the second with 17, and passes the third. The third fault leaves
+every run alone in which no product follows a close by one cycle, since the sums are then the
+same at the next product. In the second part every close is followed so, the sums are never
+cleared at a close, and both errors come from span 16 sums that grow from symbol to symbol.
 
 Vector files
 ------------

@@ -547,12 +547,11 @@ Cell values are random over the full 16-bit range, with -32768 and 32767 in one 
 ``make -C tests/unit/pilot plant`` flips bit 14 of I in the first pilot of the fifth symbol in
 the stimulus given to the RTL alone, and passes only when the run then fails (3 sums differ).
 
-The first part of the top-level run ``fold_worst`` holds the worst case of both folds. Its
+The second part of the top-level run ``fold_worst`` holds the worst case of both folds. Its
 symbols are 40 continuous pilots and nothing else, so a pilot arrives every 5 cycles, each symbol
 starts and ends with one, and both loop errors use span 16. Each close then reaches the sums in
 the cycle after the high halves of the last pilot's span 16 product, and the first product of
 the next symbol in the cycle after the close. No other bench run has a product reach the sums in
-the cycle after a close.
-A clear of the sums taken one cycle after the close, and dropped when a product arrives in that
-cycle, fails this run and passes the eleven runs of release 1.1 (Verification chapter,
-section Fold worst case).
+the cycle after a close. A clear of the sums taken one cycle after the close, and dropped when a
+product arrives in that cycle, fails this run and passes the eleven runs of release 1.1
+(Verification chapter, section Fold worst case).
