@@ -292,8 +292,8 @@ Sign-off builds and runs the bench from ``design.json``.
 
    signoff run signoff/lesath_sync.toml --only design,bench
 
-The twelve runs take about 4 s of simulation together (4.2 s in sign-off's bench at commit
-1ba310d, 1.1 s of it ``map8k`` and 0.25 s ``fold_worst``), against the 40 s that sign-off
+The twelve runs take about 4 s of simulation together (3.8 s in sign-off's bench at commit
+ea7c5a1, 0.75 s of it ``map8k`` and 0.49 s ``fold_worst``), against the 40 s that sign-off
 allows. On the mutated netlist a run takes about twice as long, and sign-off stops each run after
 14 s of processor time.
 
