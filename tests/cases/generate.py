@@ -886,9 +886,9 @@ def fold_worst():
     builder = Builder("fold_worst", seed=12)
     random = builder.random
 
-    # PLC and NCP cells alternate at the start of the band, and the 12-block 64-QAM field runs on
-    # to the data cells, which leave the decoder time to finish the field within the symbol. The
-    # four pilots sit where the data cells begin.
+    # Corrector and equalizer part. PLC and NCP cells alternate at the start of the band, and the
+    # 12-block 64-QAM field runs on to the data cells, which leave the decoder time to finish the
+    # field within the symbol. The four pilots sit where the data cells begin.
     band = Band(0, -112, 95, pilots=0, plc_cells=0, ncp_cells=0)
     band.plc = band.centered[1:16:2]
     band.ncp = band.centered[0:16:2] + band.centered[16:104]
@@ -945,48 +945,55 @@ def fold_worst():
         raise SystemExit("fold_worst: every 7-cycle grid meets a loop update")
 
     status_reads(builder, cycle + 600)
+
+    # Pilot engine part, after a core reset that returns the loop to a step of 1.0. Every cell is
+    # a continuous pilot, so that each symbol starts and ends with one and every pilot follows
+    # another by one cell gap. The reset edges fall between samples and cells.
+    grid = first - length
+    assert_cycle = clear_of(builder.commit_cycle() + 400, grid)
+    release = clear_of(assert_cycle + 300, grid)
+    builder.reset(0, assert_cycle, 0)
+    builder.reset(0, release, 1)
+    builder.pclk = max(builder.pclk, int(release / 10.24) + 30)
+    pilots = [int(c) for c in np.round(np.linspace(-1180, 1180, 40))]
+    dense = Band(0, -2, 1, pilots=0, plc_cells=0, ncp_cells=0)
+    dense.centered = pilots
+    dense.pilots = pilots
+    dense.types = {c: TYPE_CONT_PILOT for c in pilots}
+    dense.plc = []
+    dense.ncp = []
+    dense_cells = Channel(dense, random)
+    builder.load_map(dense.map_words())
+
+    # span 16 decides both errors, with small shifts so that an error in any span's sums stays in
+    # the integrators
+    builder.configure(freq_gain=loop.Gain.encode(6, 2, 2), time_gain=loop.Gain.encode(6, 2, 2))
+    restart = builder.commit_cycle() + MARGIN
+    restart += (grid - restart) % CELL_GAP
+    dense_length = symbol_length(dense)
+    cycle = symbol_stream(builder, lambda number: dense_cells.symbol_values(),
+                          restart - dense_length, 60)
+    builder.ddc_plan = (CELL_GAP, 1.2e-4, builder.ddc_plan[2])
+    ddc_until(builder, restart - dense_length, cycle + 100)
+    status_reads(builder, cycle + 2600)
     builder.notes.append("PLC and NCP cells alternate back to back at the start of each symbol, "
                          "ahead of a full 12-block 64-QAM field. Every PLC cell and a quarter of "
                          "the NCP cells carry random or full-scale values and coefficients. At the "
                          "same time the timing loop takes the resampler step down to 0.5, where "
                          "every slot holds two outputs, first with samples 5 cycles apart and then "
                          "7.")
-    return finish(builder)
-
-
-def dense_pilots():
-    builder = Builder("dense_pilots", seed=12)
-
-    # every cell a continuous pilot, so that each symbol starts and ends with one and every pilot
-    # follows another by one cell gap
-    pilots = [int(c) for c in np.round(np.linspace(-1180, 1180, 40))]
-    band = Band(0, -2, 1, pilots=0, plc_cells=0, ncp_cells=0)
-    band.centered = pilots
-    band.pilots = pilots
-    band.types = {c: TYPE_CONT_PILOT for c in pilots}
-    band.plc = []
-    band.ncp = []
-    cells = Channel(band, builder.random)
-
-    # span 16 decides both errors, with small shifts so that an error in any span's sums stays in
-    # the integrators
-    first = start_up(builder, band, freq_gain=loop.Gain.encode(6, 2, 2),
-                     time_gain=loop.Gain.encode(6, 2, 2))
-    length = symbol_length(band)
-    cycle = symbol_stream(builder, lambda number: cells.symbol_values(), first - length, 60)
-    ddc_until(builder, first - length, cycle + 100)
-    status_reads(builder, cycle + 2600)
-    builder.notes.append("Symbols of 40 continuous pilots and no other cells, so pilots arrive "
-                         "every 5 cycles, and the first product of a symbol reaches the sums in "
-                         "the cycle after the close of the symbol before.")
+    builder.notes.append("")
+    builder.notes.append("After a core reset, symbols of 40 continuous pilots and no other cells "
+                         "follow, so pilots arrive every 5 cycles, and the first product of a "
+                         "symbol reaches the sums in the cycle after the close of the symbol "
+                         "before.")
     return finish(builder)
 
 
 RUNS = {"workload": workload, "core_reset": core_reset, "apb_reset": apb_reset,
         "powerup": powerup, "commit": commit, "map8k": map8k, "fullscale": fullscale,
         "chain": chain, "plc_loss": plc_loss, "reload": reload,
-        "short_symbol": short_symbol, "fold_worst": fold_worst,
-        "dense_pilots": dense_pilots}
+        "short_symbol": short_symbol, "fold_worst": fold_worst}
 
 
 def main(names):
