@@ -24,7 +24,7 @@ PLACED_DB := $(BUILD)/place/lesath_sync.odb
 # the database that the own checks and their faults read before the clock tree
 CHECK_DB ?= $(PLACED_DB)
 
-.PHONY: all synth floorplan global-place place cts global-route route eco final clock-tree clock-tree-fault clock-tree-insertion-fault slvt-share slvt-share-fault feed-points check-floorplan check-floorplan-fault picture early signoff clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route route eco final clock-tree clock-tree-fault clock-tree-insertion-fault slvt-share slvt-share-fault feed-points check-floorplan check-floorplan-fault check-floorplan-height-fault picture early signoff clean FORCE
 all: place
 
 # content stamps
@@ -206,8 +206,9 @@ check-floorplan: $(CHECK_DB)
 	FLOORPLAN=$(FLOORPLAN_DB) PLACED=$(CHECK_DB) $(if $(UNLEGALIZED),UNLEGALIZED=1) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a copy of the placed design with one south
-# feedthrough pin moved off its north partner's x offset.
-check-floorplan-fault: $(CHECK_DB)
+# feedthrough pin moved off its north partner's x offset, and on one whose die
+# is a row taller, off the height step.
+check-floorplan-fault: $(CHECK_DB) check-floorplan-height-fault
 	@mkdir -p $(BUILD)/check
 	@printf '%s\n' 'read_db $(CHECK_DB)' \
 	  'place_pin -pin_name {ts_s[5]} -layer M5 -location {40 0} -pin_size {0.024 0.2} -force_to_die_boundary' \
@@ -216,6 +217,16 @@ check-floorplan-fault: $(CHECK_DB)
 	! FLOORPLAN=$(FLOORPLAN_DB) PLACED=$(BUILD)/check/moved_pin.odb $(if $(UNLEGALIZED),UNLEGALIZED=1) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/moved_pin.log 2>&1
 	grep -E '^FAIL .*feedthrough' $(BUILD)/check/moved_pin.log
+
+check-floorplan-height-fault: $(CHECK_DB)
+	@mkdir -p $(BUILD)/check
+	@printf '%s\n' 'read_db $(CHECK_DB)' 'set block [ord::get_db_block]' 'set die [$$block getDieArea]' \
+	  '$$block setDieArea [odb::Rect taller [$$die xMin] [$$die yMin] [$$die xMax] [expr {[$$die yMax] + [ord::microns_to_dbu 0.27]}]]' \
+	  'write_db $(BUILD)/check/tall_die.odb' > $(BUILD)/check/tall_die.tcl
+	$(OPENROAD) $(BUILD)/check/tall_die.tcl
+	! FLOORPLAN=$(FLOORPLAN_DB) PLACED=$(BUILD)/check/tall_die.odb $(if $(UNLEGALIZED),UNLEGALIZED=1) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/tall_die.log 2>&1
+	grep -E '^FAIL .*die height' $(BUILD)/check/tall_die.log
 
 # layout picture, cells coloured by unit
 PICTURE_DB ?= $(PLACED_DB)

@@ -17,6 +17,18 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7
 # and rebuffer that takes most of an hour at 130,000 cells.
 global_placement -timing_driven -timing_driven_net_reweight_overflow 40 -density $place_density
 source $flow_dir/response_column.tcl
+
+# the response column's cells now stand at mid-height, in the channel below
+# the register file's region, so they leave its group.
+foreach port [get_ports {apb_prdata_n[*] apb_pready_n apb_pslverr_n}] {
+  set chain [north_chain [$block findBTerm [get_name $port]]]
+  lappend chain {*}[south_chain [$block findBTerm [regsub {_n(\[|$)} [get_name $port] {_s\1}]] [lindex $chain end]]
+  foreach cell $chain {
+    if {[$cell getGroup] ne "NULL"} {
+      [$cell getGroup] removeInst $cell
+    }
+  }
+}
 source $flow_dir/scan_stitch.tcl
 
 # ports are buffered once the chains exist, so that the scan ports get theirs too.

@@ -4,12 +4,15 @@ set out [open $::env(BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-# each cell by its unit, the macros and the pins
+# each cell by its unit, the fixed port, transport and feedthrough
+# registers, the macros, the unit regions and the pins
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     set group sram
+  } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+    set group kept
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     continue
   } elseif {[regexp {^(u_[a-z]+)/} $name -> unit]} {
@@ -18,6 +21,11 @@ foreach inst [$block getInsts] {
     set group top
   }
   puts $out "$group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $out "region [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
 }
 foreach port [$block getBTerms] {
   if {[$port getSigType] in {POWER GROUND}} {

@@ -50,9 +50,14 @@ foreach inst [$block getInsts] {
 puts [format "      placed utilization %.1f%% with taps and repair buffers" [expr {100 * $placed / ($core_width * $core_height)}]]
 
 # outline
-set ratio [expr {$core_width / $core_height}]
-judge [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
-  [format "core %.2f x %.2f um, ratio %.3f against %.1f" $core_width $core_height $ratio $aspect_ratio]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set steps [expr {$die_height / $height_step}]
+judge [expr {abs($steps - round($steps)) * $height_step < 0.5 / $dbu}] \
+  [format "die height %.3f um, %.3f steps of %.2f um" $die_height $steps $height_step]
+set site_width [um [[lindex [$block getRows] 0] getSpacing]]
+judge [expr {abs($die_width - $aspect_ratio * $die_height) <= $site_width / 2}] \
+  [format "die width %.3f um against %.1f x %.3f um, within half a site" $die_width $aspect_ratio $die_height]
 
 # srams
 set srams {}
@@ -77,8 +82,8 @@ foreach inst $srams {
 }
 
 # each pair faces its channel, the west macro mirrored and the east one in R0
-proc check_pair {unit master channel side} {
-  global srams core dbu
+proc check_pair {unit master channel} {
+  global srams core dbu block
   set pair {}
   foreach inst $srams {
     if {[[$inst getMaster] getName] eq $master && [string match $unit/* [$inst getName]]} {
@@ -96,15 +101,20 @@ proc check_pair {unit master channel side} {
     "$unit pair faces its channel ([$west getOrient] west, [$east getOrient] east)"
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   judge [expr {abs($gap - $channel) <= 1.0}] [format "$unit channel %.2f um against %.1f" $gap $channel]
-  set center [expr {([$core xMin] + [$core xMax]) / 2}]
-  if {$side eq "west"} {
-    judge [expr {[[$east getBBox] xMax] <= $center}] "$unit pair west of the core center"
-  } else {
-    judge [expr {[[$west getBBox] xMin] >= $center}] "$unit pair east of the core center"
+  set region [$block findRegion $unit]
+  set inside 0
+  if {$region ne "NULL"} {
+    foreach box [$region getBoundaries] {
+      if {[[$west getBBox] xMin] >= [$box xMin] && [[$east getBBox] xMax] <= [$box xMax] &&
+          [[$west getBBox] yMin] >= [$box yMin] && [[$west getBBox] yMax] <= [$box yMax]} {
+        set inside 1
+      }
+    }
   }
+  judge $inside "$unit pair inside its unit's region"
 }
-check_pair u_pilot fakeram_256x128 $pilot_channel west
-check_pair u_classifier fakeram_256x64 $map_channel east
+check_pair u_pilot fakeram_256x128 $pilot_channel
+check_pair u_classifier fakeram_256x64 $map_channel
 
 # no row and no cell may come within the halo of a macro.
 set halo [expr {int($macro_halo * $dbu) - 1}]
@@ -154,6 +164,8 @@ proc side_of {box} {
 set feedthrough {^(apb_\w+|ts|id|scan_si|scan_so|scan_en|test_mode)_([ns])(\[\d+\])?$}
 set misplaced {}
 set bad_layers {}
+set off_layer {}
+set side_pins 0
 set pin_x [dict create]
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -192,8 +204,15 @@ foreach port [$block getBTerms] {
   if {$side ne $expected} {
     lappend misplaced "$name on $side, not $expected"
   }
+  if {$side in {west east}} {
+    incr side_pins
+    if {$layer ni $side_layers} {
+      lappend off_layer "$name on $layer"
+    }
+  }
 }
 judge [expr {[llength $misplaced] == 0}] [string trim "pins on their sides [lrange $misplaced 0 4]"]
+judge [expr {[llength $off_layer] == 0}] [string trim "$side_pins west and east pins on [join $side_layers {, }] alone [lrange $off_layer 0 4]"]
 judge [expr {[llength $bad_layers] == 0}] [string trim "pins on [join $signal_layers {, }] [lrange $bad_layers 0 4]"]
 
 set unmatched {}
@@ -205,6 +224,104 @@ dict for {name edges} $pin_x {
   }
 }
 judge [expr {[llength $unmatched] == 0}] [string trim "[dict size $pin_x] feedthrough pairs at equal x offsets and layers [lrange $unmatched 0 4]"]
+
+# registers at their pins
+# each register named in the settings is traced to its pin through at most
+# four cells (port buffer, output inverter, input gate, hold buffers). A port
+# register must lie within the reach of its pin, a feedthrough register within
+# the reach of its north pin's column at mid-height, and every one of them,
+# the transport register too, outside every unit region and its group.
+proc trace {net forward depth} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {($forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]) || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach next [$inst getITerms] {
+      if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+        set pin [trace [$next getNet] $forward [expr {$depth - 1}]]
+        if {$pin ne {}} {
+          return $pin
+        }
+      }
+    }
+  }
+  return {}
+}
+
+set fences {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set counts [dict create port 0 transport 0 feedthrough 0]
+set worst [dict create port 0.0 feedthrough 0.0]
+set far {}
+set inside {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set kind {}
+  foreach {group patterns} [list port $port_registers transport $transport_registers feedthrough $feedthrough_registers] {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        set kind $group
+      }
+    }
+  }
+  if {$kind eq {}} {
+    continue
+  }
+  dict incr counts $kind
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach fence $fences {
+    lassign $fence x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend inside $name
+      break
+    }
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    lappend inside "$name in [[$inst getGroup] getName]"
+  }
+  if {$kind eq "transport"} {
+    continue
+  }
+  set pin [trace [[$inst findITerm QN] getNet] 1 4]
+  if {$pin eq {}} {
+    set pin [trace [[$inst findITerm D] getNet] 0 4]
+  }
+  if {$pin eq {}} {
+    lappend far "$name reaches no pin"
+    continue
+  }
+  set pin_box [[$block findBTerm $pin] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {$kind eq "port" ? ([$pin_box yMin] + [$pin_box yMax]) / 2 : $middle}]
+  set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  dict set worst $kind [expr {max([dict get $worst $kind], $distance)}]
+  if {$distance > $port_register_reach} {
+    lappend far [format "%s %.2f um from %s" $name $distance $pin]
+  }
+}
+judge [expr {[llength $far] == 0 && [dict get $counts port] > 0 && [dict get $counts feedthrough] > 0}] \
+  [string trim [format "%d port registers within %.1f um of their pins (largest %.2f um), %d feedthrough registers within %.1f um of their columns at mid-height (largest %.2f um) %s" \
+  [dict get $counts port] $port_register_reach [dict get $worst port] [dict get $counts feedthrough] $port_register_reach \
+  [dict get $worst feedthrough] [lrange $far 0 4]]]
+judge [expr {[llength $inside] == 0 && [dict get $counts transport] > 0}] \
+  [string trim "[dict get $counts port] port, [dict get $counts transport] transport and [dict get $counts feedthrough] feedthrough registers outside the unit regions [lrange $inside 0 4]"]
 
 # routing layers
 set top_level [[[$block getTech] findLayer [lindex $signal_layers end]] getRoutingLevel]
