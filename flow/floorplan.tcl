@@ -206,21 +206,33 @@ set east_x [snap_x [expr {$core_ux - $edge_strip}]]
 set open_width [expr {$east_x - $west_x - 3 * $region_channel}]
 set split_height [expr {$core_height - 2 * $region_channel}]
 set columns [list \
-  [expr {[dict get $unit_area u_corrector] + [dict get $unit_area u_regs]}] $split_height 0.0 \
-  [dict get $unit_area u_loop] $core_height 0.0 \
-  [dict get $unit_area u_pilot] $core_height $pilot_blocked \
-  [expr {[dict get $unit_area u_classifier] + [dict get $unit_area u_plc] + [dict get $unit_area u_ncp]}] $split_height $map_blocked]
-set cell_share 0.0
-set blocked_share 0.0
-foreach {area height blocked} $columns {
-  set cell_share [expr {$cell_share + $area / $height}]
-  set blocked_share [expr {$blocked_share + $blocked / $height}]
+  [expr {[dict get $unit_area u_corrector] + [dict get $unit_area u_regs]}] $split_height 0.0 0.0 \
+  [dict get $unit_area u_loop] $core_height 0.0 0.0 \
+  [dict get $unit_area u_pilot] $core_height $pilot_blocked [expr {2 * $pilot_macro_width + $pilot_channel + 2 * $macro_halo}] \
+  [expr {[dict get $unit_area u_classifier] + [dict get $unit_area u_plc] + [dict get $unit_area u_ncp]}] $split_height $map_blocked \
+  [expr {2 * $map_macro_width + $map_channel + 2 * $macro_halo}]]
+proc column_width {area height blocked least} {
+  global density
+  return [expr {max(($area / $density + $blocked) / $height, $least)}]
 }
-set density [expr {max($region_density, $cell_share / ($open_width - $blocked_share))}]
-set spare [expr {($open_width - $blocked_share - $cell_share / $density) / 3}]
+
+# the density is raised above the goal only where the columns would not fit
+set density $region_density
+set used_width 0.0
+foreach {area height blocked least} $columns {
+  set used_width [expr {$used_width + [column_width $area $height $blocked $least]}]
+}
+while {$used_width > $open_width} {
+  set density [expr {$density + 0.005}]
+  set used_width 0.0
+  foreach {area height blocked least} $columns {
+    set used_width [expr {$used_width + [column_width $area $height $blocked $least]}]
+  }
+}
+set spare [expr {($open_width - $used_width) / 3}]
 set column_x [list $west_x]
-foreach {area height blocked} $columns {
-  set x [expr {[lindex $column_x end] + ($area / $density + $blocked) / $height}]
+foreach {area height blocked least} $columns {
+  set x [expr {[lindex $column_x end] + [column_width $area $height $blocked $least]}]
   lappend column_x [snap_x $x] [snap_x [expr {$x + $region_channel + $spare}]]
 }
 lassign $column_x corrector_x0 corrector_x1 loop_x0 loop_x1 pilot_x0 pilot_x1 east_x0 east_x1
