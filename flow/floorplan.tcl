@@ -44,10 +44,17 @@ proc matching {patterns} {
   return $found
 }
 
-# the pin that a net reaches through at most depth cells, and those cells
+# the pin that a net reaches through at most depth cells, and those cells.
+# The clock, reset and test pins end a trace, since a valid register's reset
+# gate reaches the reset pin in two cells through the reset synchronizer.
 proc trace {net forward depth} {
   if {$net eq "NULL"} {
     return {}
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {clk pclk rst_n presetn scan_en_n scan_en_s test_mode_n test_mode_s}} {
+      return {}
+    }
   }
   foreach bterm [$net getBTerms] {
     return [list [$bterm getName] {}]
@@ -206,7 +213,7 @@ set east_x [snap_x [expr {$core_ux - $edge_strip}]]
 set open_width [expr {$east_x - $west_x - 3 * $region_channel}]
 set split_height [expr {$core_height - 2 * $region_channel}]
 set columns [list \
-  [expr {[dict get $unit_area u_corrector] + [dict get $unit_area u_regs]}] $split_height 0.0 0.0 \
+  [expr {[dict get $unit_area u_corrector] + [dict get $unit_area u_regs]}] [expr {$split_height - 2 * $region_channel}] 0.0 0.0 \
   [dict get $unit_area u_loop] $core_height 0.0 0.0 \
   [dict get $unit_area u_pilot] $core_height $pilot_blocked [expr {2 * $pilot_macro_width + $pilot_channel + 2 * $macro_halo}] \
   [expr {[dict get $unit_area u_classifier] + [dict get $unit_area u_plc] + [dict get $unit_area u_ncp]}] $split_height $map_blocked \
@@ -241,10 +248,11 @@ puts [format "region density %.1f%% over %.2f um of columns" [expr {100 * $densi
 
 # the register file takes the top of the corrector's column, under the APB
 # feedthroughs. A channel across the column at mid-height holds the response
-# column's selects and the timestamp and ID registers.
+# column's selects and the timestamp and ID registers, and one along the
+# north and south edges under the feedthrough pins holds their port buffers.
 set middle [expr {($core_ly + $core_uy) / 2}]
 set column_width [expr {$corrector_x1 - $corrector_x0}]
-set regs_y0 [snap_y [expr {$core_uy - [dict get $unit_area u_regs] / $density / $column_width}]]
+set regs_y0 [snap_y [expr {$core_uy - $region_channel - [dict get $unit_area u_regs] / $density / $column_width}]]
 set corrector_y1 [snap_y [expr {$regs_y0 - $region_channel}]]
 set middle_y0 [snap_y [expr {$middle - $region_channel / 2}]]
 set middle_y1 [snap_y [expr {$middle + $region_channel / 2}]]
@@ -268,46 +276,36 @@ set region_boxes [dict create \
   u_plc [list [list $east_x0 $plc_y0 $east_x1 $plc_y1]] \
   u_ncp [list [list $east_x0 $ncp_y0 $east_x1 $core_uy]]]
 
-# the channel at mid-height reaches past the last north feedthrough pin, and
-# cuts any later column that it crosses.
+# the channels at mid-height and along the north and south edges reach past
+# the last feedthrough pin, and cut any later column that they cross.
 set feedthrough_end [expr {$feedthrough_start + [llength [get_ports {apb_psel_n* apb_penable_n apb_pwrite_n apb_paddr_n* apb_pwdata_n*
   apb_pstrb_n* apb_pprot_n* apb_prdata_n* apb_pready_n apb_pslverr_n ts_n* id_n* scan_si_n* scan_en_n test_mode_n}]] * $feedthrough_pitch}]
-set channel_x1 [expr {max($corrector_x1, $feedthrough_end + $region_channel)}]
-dict for {unit boxes} $region_boxes {
-  if {$unit in {u_regs u_corrector}} {
-    continue
-  }
+set channel_x1 [snap_x [expr {max($corrector_x1, $feedthrough_end + $region_channel)}]]
+proc cut_band {boxes band_x1 band_y0 band_y1} {
   set cut {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    if {$x0 >= $channel_x1 || $y0 >= $middle_y1 || $y1 <= $middle_y0} {
+    if {$x0 >= $band_x1 || $y0 >= $band_y1 || $y1 <= $band_y0} {
       lappend cut $box
       continue
     }
-    lappend cut [list $x0 $y0 $x1 $middle_y0] [list $x0 $middle_y1 $x1 $y1]
-    if {$x1 > $channel_x1} {
-      lappend cut [list [snap_x $channel_x1] $middle_y0 $x1 $middle_y1]
+    foreach piece [list [list $x0 $y0 $x1 $band_y0] [list $x0 $band_y1 $x1 $y1] \
+        [list $band_x1 [expr {max($y0, $band_y0)}] $x1 [expr {min($y1, $band_y1)}]]] {
+      lassign $piece px0 py0 px1 py1
+      if {$px1 > $px0 && $py1 > $py0} {
+        lappend cut $piece
+      }
     }
   }
-  dict set region_boxes $unit $cut
+  return $cut
 }
-
-set grouped [dict create]
+set bands [list [list $middle_y0 $middle_y1] [list $core_ly [snap_y [expr {$core_ly + $region_channel}]]] \
+  [list [snap_y [expr {$core_uy - $region_channel}]] $core_uy]]
 dict for {unit boxes} $region_boxes {
-  set region [odb::dbRegion_create $block $unit]
-  $region setRegionType EXCLUSIVE
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  foreach band $bands {
+    set boxes [cut_band $boxes $channel_x1 {*}$band]
   }
-  dict set grouped $unit [odb::dbGroup_create $region $unit]
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^(u_[a-z]+)/} $name -> unit] && [dict exists $grouped $unit] && \
-      ![dict exists $kept_registers $name] && $name ni $kept_cells && ![[$inst getMaster] isBlock]} {
-    [dict get $grouped $unit] addInst $inst
-  }
+  dict set region_boxes $unit $boxes
 }
 
 # srams
@@ -336,6 +334,28 @@ proc place_pair {unit master center channel} {
 
 place_pair u_pilot fakeram_256x128 [expr {($pilot_x0 + $pilot_x1) / 2}] $pilot_channel
 place_pair u_classifier fakeram_256x64 [expr {($east_x0 + $east_x1) / 2}] $map_channel
+
+set grouped [dict create]
+dict for {unit boxes} $region_boxes {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  }
+  dict set grouped $unit [odb::dbGroup_create $region $unit]
+}
+# the macros join their unit's group too. The global placer sees only the
+# members of a region's group, so without them it counted the pilot pair as
+# free area (10,593 um2 for 6,618 um2 of free rows on release 1.1's netlist),
+# spread cells over it, and legalization could not seat them (DPL-0017).
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(u_[a-z]+)/} $name -> unit] && [dict exists $grouped $unit] && \
+      ![dict exists $kept_registers $name] && $name ni $kept_cells} {
+    [dict get $grouped $unit] addInst $inst
+  }
+}
 
 # pins
 # the north and south feedthroughs share their x offsets so that stacked

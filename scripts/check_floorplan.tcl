@@ -101,17 +101,19 @@ proc check_pair {unit master channel} {
     "$unit pair faces its channel ([$west getOrient] west, [$east getOrient] east)"
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   judge [expr {abs($gap - $channel) <= 1.0}] [format "$unit channel %.2f um against %.1f" $gap $channel]
+  # the region's boxes surround the pair, which is cut out of them
   set region [$block findRegion $unit]
   set inside 0
   if {$region ne "NULL"} {
-    foreach box [$region getBoundaries] {
-      if {[[$west getBBox] xMin] >= [$box xMin] && [[$east getBBox] xMax] <= [$box xMax] &&
-          [[$west getBBox] yMin] >= [$box yMin] && [[$west getBBox] yMax] <= [$box yMax]} {
-        set inside 1
-      }
-    }
+    set boxes [$region getBoundaries]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set inside [expr {[[$west getBBox] xMin] >= $x0 && [[$east getBBox] xMax] <= $x1 &&
+      [[$west getBBox] yMin] >= $y0 && [[$west getBBox] yMax] <= $y1}]
   }
-  judge $inside "$unit pair inside its unit's region"
+  judge $inside "$unit pair within its unit's region"
 }
 check_pair u_pilot fakeram_256x128 $pilot_channel
 check_pair u_classifier fakeram_256x64 $map_channel
@@ -234,6 +236,11 @@ judge [expr {[llength $unmatched] == 0}] [string trim "[dict size $pin_x] feedth
 proc trace {net forward depth} {
   if {$net eq "NULL"} {
     return {}
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {clk pclk rst_n presetn scan_en_n scan_en_s test_mode_n test_mode_s}} {
+      return {}
+    }
   }
   foreach bterm [$net getBTerms] {
     return [$bterm getName]
