@@ -1,13 +1,15 @@
 Floorplan, clocking and power grid
 ==================================
 
-The macro is a rectangle of 278.64 µm by 140.40 µm with a core of 276.48 µm by 138.24 µm,
-twice as wide east to west as it is tall. Samples enter on the west edge and leave for the FFT
-on the east edge, cells come back on the east edge, and the APB, timestamp, ID and scan
-feedthroughs cross from the north edge to the south edge over the west part. The four SRAMs
-stand on the south edge near the middle. The floorplan is built by ``flow/floorplan.tcl`` from the
-synthesized netlist, and every position is computed from the core size and found by instance
-name, so the same script serves any netlist.
+The macro is a rectangle twice as wide east to west as it is tall. Samples enter on the west
+edge and leave for the FFT on the east edge, cells come back on the east edge, and the APB,
+timestamp, ID and scan feedthroughs cross from the north edge to the south edge over the west
+part. The units stand in regions in the order of the data, from the corrector on the west edge
+to the classifier, PLC tracker and NCP decoder on the east edge, and the four SRAMs stand on the
+south edge inside their units' regions. The floorplan is built by ``flow/floorplan.tcl`` from
+the synthesized netlist. Every size, region and position is computed from the netlist's cell
+area and the core size, and every object is found by instance name, so the same script serves
+any netlist of the block.
 
 Outline
 -------
@@ -16,34 +18,48 @@ Synthesis (``flow/config.mk``) runs at the slow corner with LVT cells, keeps one
 so that every cell carries its unit's name, and propagates constants across the kept module
 ports. The core is sized from the first synthesis at 52% starting utilization. The flops are swapped to
 their scan twins right after the floorplan, so the count uses the ``SDFHx*`` area for every
-``DFFHQNx*`` (1.350 µm\ :sup:`2`/0.27 µm against 1.080 for the x1, 25% more).
+``DFFHQNx*`` (1.350 µm by 0.27 µm against 1.080 µm for the x1, 25% more). The buffers that
+synthesis inserted are removed before the count, since placement buffers every net again.
+
+The die height is a whole multiple of 2.16 µm, the least common multiple of the 0.27 µm row and
+the 0.048 µm M4 pitch, so that the west and east pins of every instance in the column of five
+lie on the chip's M4 tracks. The die width is exactly twice the height, which is a whole
+number of 0.054 µm sites, and the core lies 1.08 µm inside the die on every side, so the core
+is a whole number of rows and sites too. The height that gives exactly 52% lies between two
+steps. The script takes the step whose utilization lies nearer to 52%. One step changes the core
+area by 4.3 µm divided by the die height, which is 3.1% at 140 µm and 3.3% at the 132 µm
+expected for release 2.0, so the nearer step lands within 0.9 points of 52% and inside the check's band of
+51% to 53% for any die taller than about 115 µm. Rounding up would always land below 52%, by as
+much as 1.7 points.
+
+The outline below is that of release 1.1's netlist (commit 771a1bf, synthesized unchanged),
+which the regions and the placement trial use while release 2.0's reduced netlist is being
+prepared. Release 2.0's outline follows from its own first synthesis by the same script.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Value
+     - Release 1.1's netlist
    * - Standard cells after synthesis
      - 126,325
-   * - Standard cells without synthesis buffers
-     - 116,092
-   * - Cell area with scan flops
+   * - Cell area with scan flops, without synthesis buffers
      - 15,638 µm\ :sup:`2`
    * - Two ``fakeram_256x128`` and two ``fakeram_256x64``
      - 4,213 µm\ :sup:`2`
    * - Core area at 52%
-     - 38,176 µm\ :sup:`2`
-   * - Core, 512 rows of 0.27 µm
-     - 276.48 µm by 138.24 µm
-   * - Core margin on each side
-     - 1.08 µm
+     - 38,175 µm\ :sup:`2`
+   * - Die height for exactly 52%
+     - 139.78 µm
+   * - Neighbouring steps
+     - 138.24 µm (64 steps, 53.2%) and 140.40 µm (65 steps, 51.5%)
    * - Die
-     - 278.64 µm by 140.40 µm
-
-The height is the square root of half the area, rounded to whole rows, and the width is twice
-the height, rounded to whole sites (0.054 µm). The result is 51.9% of the core. The buffers that
-synthesis inserted (10,212) are removed before the count, since placement buffers every net again.
+     - 280.80 µm by 140.40 µm
+   * - Core, 512 rows of 0.27 µm
+     - 278.64 µm by 138.24 µm
+   * - Starting utilization
+     - 51.5%
 
 Size estimate
 -------------
@@ -133,60 +149,144 @@ from the corners to the edges, which the clock tree and port budget sections cou
 Regions
 -------
 
-The core is split at the halos of the pilot pair into three regions. Cells are not fenced, so
-the regions below are where the units are expected, pulled by their pins and macros. The
-estimate divides the units' cell area by the region's free row area, which leaves out the
-macros and their halos. The pilot engine spreads over its own region and the east, so those two
-are estimated together.
+Every unit is held in one exclusive region, so its cells are placed inside it and no other cell
+is. The regions stand in four columns from west to east in the order of the data:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 30 12 14 14
+   :widths: 14 22 64
+
+   * - Column
+     - Regions, south to north
+     - Reason
+   * - 1
+     - ``u_corrector``, ``u_regs``
+     - The corrector takes the west edge beside the DDC pins. The register file and bridge take
+       the top of the column, under the APB feedthrough pins (x = 12 µm to 48.5 µm).
+   * - 2
+     - ``u_loop``
+     - The loop controller lies between the corrector, which it steers, and the pilot engine,
+       which feeds it.
+   * - 3
+     - ``u_pilot``
+     - The pilot engine surrounds its SRAM pair, which stands in the middle of the column.
+   * - 4
+     - ``u_classifier``, ``u_plc``, ``u_ncp``
+     - The classifier and its type-map pair lie beside the east cell pins, the PLC tracker
+       next to the classifier, and the NCP decoder in the northeast beside its pins.
+
+``flow/floorplan.tcl`` finds each unit's cells by the instance name prefix (``u_loop/`` and so
+on) and puts them into a group on the region of the same name. The registers that stay with
+their pins (below) and the cells between them and their pins are left out. Each unit's cell area
+is counted with scan flops, as for the outline. The column widths are chosen so that every
+region has the same estimated density, 55% unless the columns would not fit at that density
+(the script then raises it in steps of 0.5 points). The estimate divides a unit's cell area by
+its region's free rows, which leave out the SRAMs and their 3 µm halos. A column with an SRAM
+pair is at least as wide as the pair with its halos, and the classifier's region is at least as
+tall as its pair and ten rows. The SRAMs join their unit's group as well, because the global
+placer sees only a group's members inside its region. Without them it counted the pilot pair
+as free area (10,593 µm\ :sup:`2` against 6,618 µm\ :sup:`2` of free rows), spread cells over
+the macros and packed the pair's channel to 93%, and legalization then failed (DPL-0017). In the east column the classifier's and the PLC tracker's
+heights follow from their areas, and the NCP decoder takes the rest.
+
+Channels stay outside every region. Clock buffers, repair buffers and the port buffers join no
+group, and the legalizer would move such a cell out of a region it stands in, so these channels
+give them room:
+
+* a strip of 4.32 µm along the west and east core edges for the port registers, their port
+  buffers and output inverters,
+* a channel of at least 2.16 µm between the columns, widened by the width that is left over
+  at 55% (5.29 µm to 5.35 µm on release 1.1's netlist), and one of 2.16 µm between the regions of a
+  column,
+* a channel of 2.16 µm across the first column at mid-height, which reaches at least 2.16 µm
+  past the last north feedthrough pin. It holds the timestamp and ID registers and the response
+  column's selects, which ``flow/response_column.tcl`` moves to mid-height. Those selects then
+  leave the register file's group (``flow/global_place.tcl``),
+* channels of 2.16 µm along the north and south core edges over the same width, for the port
+  buffers of the feedthrough pins. Without the south one, the legalizer found no site within
+  its reach of 27 µm for 15 port buffers that stood under the corrector's region (DPL-0036).
+
+Before each legalization, ``flow/place.tcl`` adds every cell without a group that stands inside
+a region (repair buffers, scan head inverters, the feedthrough taps) to that region's group, so
+the legalizer keeps it where it was placed, and moves every group member that stands outside
+its region's bounding box to the box's edge. The legalizer's search for a group member starts
+from the cell's corner and stops at once when that corner lies outside the bounding box, which
+failed the first trial (DPL-0017, a repair buffer 1.4 µm west of the loop controller's region).
+The clock tree stage and the ECO rounds must do the same for their buffers.
+
+The table gives the regions of release 1.1's netlist. The estimate is from the floorplan log,
+the placed figure from the log of ``flow/place.tcl``, with the repair buffers that joined the
+region and without taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 12 12 12 12
 
    * - Region
      - x (µm)
-     - Units expected
-     - Free (µm\ :sup:`2`)
+     - y (µm)
+     - Cells (µm\ :sup:`2`)
+     - Free rows (µm\ :sup:`2`)
      - Estimate
      - Placed
-   * - West
-     - 1.08 to 84.88
-     - corrector, loop controller, registers
-     - 11,581
-     - 57%
-     - 51.2%
-   * - Pilot
-     - 84.88 to 139.32
-     - pilot store interface and the band above the pair
-     - 3,560
-     - 44% with the east
-     - 43.1%
-   * - East
-     - 139.32 to 277.56
-     - pilot arithmetic, classifier, PLC tracker, NCP decoder
-     - 17,055
-     - 44% with the pilot region
-     - 54.1%
-   * - Core
-     - 1.08 to 277.56
-     -
-     - 32,196
-     - 49%
-     - 51.8%
-
-The west is the densest region in the estimate because the corrector and the loop controller
-came out 2.3 and 3 times their planned size. The placed figures include the repair and port
-buffers and leave out the taps (148 µm\ :sup:`2`). The placer did not follow the expected
-split: the pilot engine went to the southwest and the corrector split between the northwest
-and the southeast, so the placed densities are even while the data flow is not yet west to
-east. The clock tree comes on top of these figures.
+   * - ``u_regs``
+     - 5.40 to 68.04
+     - 125.55 to 137.16
+     - 402
+     - 727
+     - 55.3%
+     - 57.7%
+   * - ``u_corrector``
+     - 5.40 to 68.04
+     - 3.24 to 69.12, 71.28 to 123.39
+     - 4,064
+     - 7,391
+     - 55.0%
+     - 57.3%
+   * - ``u_loop``
+     - 73.39 to 100.76
+     - 1.08 to 139.32
+     - 2,080
+     - 3,785
+     - 54.9%
+     - 58.9%
+   * - ``u_pilot``
+     - 106.06 to 182.68
+     - 1.08 to 139.32
+     - 3,651
+     - 6,618
+     - 55.2%
+     - 59.3%
+   * - ``u_classifier``
+     - 187.97 to 275.40
+     - 1.08 to 48.87
+     - 1,163
+     - 2,123
+     - 54.8%
+     - 58.6%
+   * - ``u_plc``
+     - 187.97 to 275.40
+     - 51.03 to 57.51
+     - 316
+     - 567
+     - 55.8%
+     - 57.4%
+   * - ``u_ncp``
+     - 187.97 to 275.40
+     - 59.67 to 139.32
+     - 3,836
+     - 6,964
+     - 55.1%
+     - 58.2%
 
 SRAMs
 -----
 
 Both pairs stand flush with the south core edge with the long side upright. Each pair faces a
 channel that holds its interface logic. The macros' pins are all on the left edge in ``R0``, on
-M4, so the west macro of each pair is mirrored (``MY``) and the east one is not.
+M4, so the west macro of each pair is mirrored (``MY``) and the east one is not. The pilot pair
+is centered in the pilot engine's column with a 15 µm channel, and the type-map pair in the
+classifier's region with a 12 µm channel.
 
 .. list-table::
    :header-rows: 1
@@ -200,29 +300,27 @@ M4, so the west macro of each pair is mirrored (``MY``) and the east one is not.
    * - ``u_pilot/u_store_high/u_macro``
      - ``fakeram_256x128``
      - MY
-     - 87.88 to 104.60
+     - 120.150 to 136.870
      - 1.104 to 85.104
    * - ``u_pilot/u_store_low/u_macro``
      - ``fakeram_256x128``
      - R0
-     - 119.60 to 136.32
+     - 151.870 to 168.590
      - 1.104 to 85.104
    * - ``u_classifier/u_map_high/u_macro``
      - ``fakeram_256x64``
      - MY
-     - 185.72 to 202.44
+     - 208.980 to 225.700
      - 1.104 to 43.104
    * - ``u_classifier/u_map_low/u_macro``
      - ``fakeram_256x64``
      - R0
-     - 214.44 to 231.16
+     - 237.700 to 254.420
      - 1.104 to 43.104
 
-The pilot pair ends 3 µm (one halo) west of the core center and has a 15 µm channel. The
-type-map pair is centered three quarters of the way east, below the classifier, with a 12 µm
-channel. The macros are 24 nm above the core edge because ``place_macro`` puts their M4 pins on
-track. Each macro has a halo of 3 µm in which no row is cut, and blocks M1 to M4 only, so M5 to
-M7 carry signals and the clock over it.
+The macros are 24 nm above the core edge because ``place_macro`` puts their M4 pins on track.
+Each macro has a halo of 3 µm in which no row is cut, and blocks M1 to M4 only, so M5 to M7
+carry signals and the clock over it.
 
 Pins
 ----
@@ -261,12 +359,73 @@ Every north feedthrough pin has its south partner at the same x and on the same 
 routing. The clock and reset pins sit at the northwest corner, where the chip's clock spine
 ends. Signals use M1 to M7 only, since M8 and M9 carry the chip's power.
 
-The west and east pins lie on M4 alone. The column repeats the macro every 140.40 µm, which is
-2,925 M4 tracks of 0.048 µm, so the pins of all five instances lie on the chip's M4 tracks once
-the column's origin does. Release 1.0 put every second west and east pin on M6, whose 0.064 µm
+The west and east pins lie on M4 alone. The column repeats the macro at its die height, a whole
+number of 2.16 µm steps and so of 0.048 µm M4 tracks (140.40 µm is 2,925 tracks), so the pins
+of all five instances lie on the chip's M4 tracks once the column's origin does. Release 1.0 put every second west and east pin on M6, whose 0.064 µm
 pitch does not divide 140.40 µm: in channels 1 to 3 those pins fell 0.016 to 0.032 µm off the
 chip's M6 tracks, and the chip-level route trial found no access point on them
 (``doc/integration.rst``).
+
+Registers at the pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The registers that face the pins stay out of the unit regions, so that no region pulls a port
+register away from its edge. ``flow/settings.tcl`` names them by pattern, and the floorplan
+traces each one through at most two cells to its pin. The cells on that trace (the output
+inverter behind ``QN``, the reset gate ahead of a valid register's ``D``) stay out of the
+regions with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Registers
+     - Pins
+     - Count
+     - Placed
+   * - ``u_corrector/sample_*``
+     - ``ddc_*``
+     - 25
+     - beside the pin
+   * - ``u_classifier/*_1`` (``i``, ``q``, ``index``, ``coef_i``, ``coef_q``, ``valid``, ``start``)
+     - ``cell_*``
+     - 79
+     - beside the pin
+   * - ``u_corrector/fft_*``
+     - ``fft_*``
+     - 29
+     - beside the pin
+   * - ``u_plc/plc_*``
+     - ``plc_*``
+     - 67
+     - beside the pin
+   * - ``u_ncp/u_layered/ncp_*``
+     - ``ncp_*``
+     - 30
+     - beside the pin
+   * - ``u_corrector/transport_*``
+     - ``fft_*``
+     - 29
+     - in the column channel nearest halfway between the corrector and the east edge, level
+       with the pin
+   * - ``ts_s``, ``id_s``
+     - ``ts_n``, ``id_n``
+     - 35
+     - below the north pin, at mid-height
+
+Each register is fixed (``FIRM``) on the free site nearest its target outside every region,
+after the taps are placed, so global placement and legalization leave it there and the scan
+chains take it in by its position. The transport register splits the corrector's output run
+to the FFT pins into two cycles of about 100 µm each.
+
+A port register beside its pin lies 1.76 µm inward from the pin's centre (the 1.08 µm core
+margin, the 0.108 µm endcap and half the 1.35 µm ``SDFHx1``, less the 0.1 µm by which the
+pin's centre lies inside the die), in the row nearest the pin, so the largest distance on
+release 1.1's floorplan is 1.89 µm.
+The check allows 5 µm from the pin's centre to the register's centre. That leaves room for two
+more flop widths and several rows where neighbouring pins compete for a row, and it costs the
+port path well under 1 ps of wire. A feedthrough register is held to the same 5 µm from its
+pin pair's column at mid-height (0.68 µm at most on release 1.1's floorplan).
 
 Power grid
 ----------
@@ -535,11 +694,82 @@ head inverter.
 Placement
 ---------
 
-``flow/place.tcl`` runs timing-driven global placement at a target density of 0.62, stitches the
-chains, repairs slew, capacitance and fanout with LVT cells only, legalizes, and repairs setup
-at SS with LVT cells. The stages from the clock tree on may take SLVT cells where repair needs
-them. The thread count is fixed at eight (``THREADS``) so that runs repeat; detailed routing
-alone takes twelve. The measured results are kept in the run table under ``runs/``.
+``flow/global_place.tcl`` runs timing-driven global placement at a target density of 0.62,
+each region on its own and the cells outside the regions in the channels. The placer's own
+repairs are undone once it has reweighted the nets (``-keep_resize_below_overflow 0``), since
+their buffers would join no group. The script then moves the response column, stitches the
+chains and buffers the ports. ``flow/place.tcl`` repairs slew, capacitance and fanout with LVT
+cells only, legalizes, and repairs setup at SS with LVT cells, with the region members joined
+before each legalization. The stages from the clock tree on may take SLVT cells where repair
+needs them. The thread count is fixed (``THREADS``) so that runs repeat; detailed routing alone
+takes twelve. The measured results are kept in the run table under ``runs/``.
+
+Placement trial
+~~~~~~~~~~~~~~~
+
+The floorplan was tried through placement on release 1.1's netlist (commit 771a1bf, the
+synthesis of that commit copied into the build folder) with ``make place THREADS=4``, then
+``make check-floorplan`` and ``make picture``, against release 1.1's own placement of the same
+netlist on its 278.64 µm by 140.40 µm die. Timing is at SS from ``flow/place.tcl``'s own
+reports, with wires estimated from placement and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1's floorplan
+     - Unit regions
+   * - Global placement overflow at the end
+     - 0.099
+     - 0.098 to 0.100 in every region, 0.097 outside
+   * - Wire length after global placement
+     - 429,274 µm
+     - 454,866 µm
+   * - Buffers inserted by the repair before legalization
+     - 8
+     - 3,972
+   * - Wire length change in the first legalization
+     - 0%
+     - +25% (to 650,870 µm), largest move 51.4 µm
+   * - Worst setup slack before setup repair
+     - -83.3 ps
+     - -833.9 ps
+   * - Worst setup slack at the end of ``flow/place.tcl``
+     - -27.9 ps
+     - -340.7 ps
+   * - Total negative slack at the end
+     - -635.5 ps
+     - -132,338 ps
+   * - Cells outside the regions
+     -
+     - 184 µm\ :sup:`2`
+
+The regions hold their units as planned, every register stands at its pin and ``make
+check-floorplan`` passes, but the placement misses setup at SS by 340.7 ps against release
+1.1's 27.9 ps, so the floorplan is not yet ready for the clock tree. Global placement converged
+normally. The loss comes in the first legalization, which lengthened the wires by a quarter
+where release 1.1's lost nothing. Release 1.1 keeps the global placer's own repairs, while this
+flow undoes them (``-keep_resize_below_overflow 0``), so the repair before legalization inserts
+3,972 buffers in 1,089 nets, and the legalizer then seats every region's members inside their
+own region only.
+
+The worst paths run from the classifier's cell input registers (``u_classifier/q_1``,
+``i_1``, ``coef_i_1``), which stand at the east edge, into the equalizer's first product stage
+in the classifier's region (-340.7 ps to ``qq_low[22]``). Next come the pilot engine's product
+stage (-222.8 ps) and the NCP decoder's layered update (-214.6 ps), both inside their own
+regions, and the APB response feedthroughs (-90.4 ps against their 150 ps bound). An input
+register that feeds a multiplier in the same cycle cannot stand at the pin and next to its
+logic at once. Further trials are needed to find whether a deeper input stage, port
+registers at the region's edge facing the pin, or a placer that keeps its own repairs recovers
+the slack. Those trials were not run.
+
+.. figure:: ../runs/placement_regions.png
+   :width: 100%
+
+   The first placement in unit regions on release 1.1's netlist (``make picture``). The
+   region outlines are black, the registers fixed at their pins black, the SRAMs dark grey.
+
 
 Checks
 ------
@@ -549,17 +779,23 @@ databases with the settings of ``flow/settings.tcl``. It fails unless all of the
 
 * starting utilization from 51% to 53%, counted on the floorplan with scan flops and macros and
   without taps,
-* a core ratio within 1% of 2.0,
+* a die height that is a whole number of 2.16 µm steps (within half a database unit), and a
+  die width within half a site (0.027 µm) of twice the height,
 * four SRAMs flush with the south core edge within 50 nm, in ``R0`` or ``MY``, each pair facing
-  its channel (width within 1 µm of the setting), the pilot pair west and the type-map pair east
-  of the core center, with no row or cell inside a 3 µm halo, and obstructions on M1 to M4 only,
-* every port on its edge, the clock and reset pins within the top tenth of the west edge, and
-  every north feedthrough pin at the same x and layer as its south partner,
+  its channel (width within 1 µm of the setting) and inside its unit's region, with no row or
+  cell inside a 3 µm halo, and obstructions on M1 to M4 only,
+* every port on its edge, the clock and reset pins within the top tenth of the west edge, every
+  west and east pin on M4, and every north feedthrough pin at the same x and layer as its south
+  partner,
+* every port register within 5 µm of its pin, every feedthrough register within 5 µm of the
+  point below its north pin at mid-height, and every port, transport and feedthrough register
+  outside every region and every group,
 * pins on M1 to M7, no wire above M7, the flow routing signals on M2 to M7, and the supply pins
   on M7,
 * no flop without scan, and nine chains from ``scan_si_n[k]`` to ``scan_so_s[k]``, eight on
   ``clk`` and one on ``pclk``, that hold every scan flop, shift their data unchanged and do not
   end on a flop that samples the other domain or a reset pin.
 
-``make check-floorplan-fault`` moves ``ts_s[5]`` 40 µm along the south edge in a copy of the
-placed database and passes only if the check fails on it.
+``make check-floorplan-fault`` passes only if the check fails on two copies of the placed
+database: one with ``ts_s[5]`` moved 40 µm along the south edge, and one whose die is a row
+(0.27 µm) taller, off the height step (``make check-floorplan-height-fault``).
