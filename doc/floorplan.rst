@@ -700,7 +700,9 @@ repairs are undone once it has reweighted the nets (``-keep_resize_below_overflo
 their buffers would join no group. The script then moves the response column, stitches the
 chains and buffers the ports. ``flow/place.tcl`` repairs slew, capacitance and fanout with LVT
 cells only, legalizes, and repairs setup at SS with LVT cells, with the region members joined
-before each legalization. The stages from the clock tree on may take SLVT cells where repair
+before each legalization and a legalizer reach of the whole core, because a region member may
+go only to its own region. At the default reach of 500 sites and 100 rows, the legalization
+after setup repair failed on a pilot engine register (DPL-0017). The stages from the clock tree on may take SLVT cells where repair
 needs them. The thread count is fixed (``THREADS``) so that runs repeat; detailed routing alone
 takes twelve. The measured results are kept in the run table under ``runs/``.
 
