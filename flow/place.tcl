@@ -13,89 +13,32 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # placement repairs with LVT alone. RVT recovery and SLVT repair come with timing closure.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}]
 
-# region members
-# repair buffers, port buffers and the feedthrough taps join no group, and
-# the legalizer would move every one that stands inside a unit region out to
-# a channel. Before each legalization, a cell without a group that stands
-# inside a region joins that region's group and is moved wholly inside the
-# region's box. A group member that stands outside its region's bounding box
-# is moved to its edge: the legalizer's search for a group member starts from
-# the cell's corner and ends at once when that lies outside the bounding box
-# (DPL-0017 on release 1.1's netlist, for a repair buffer 1.4 um west of the
-# loop controller's region).
-proc clamp {inst x0 y0 x1 y1} {
-  set box [$inst getBBox]
-  set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
-  set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
-  if {$x != [$box xMin] || $y != [$box yMin]} {
-    $inst setLocation $x $y
-    return 1
-  }
-  return 0
+# fences released
+# the regions hold the units through global placement only. Held through
+# legalization, they pushed the repair buffers out of the regions into the
+# channels, up to 18,518 sites from where repair put them, and setup fell to
+# -204.5 ps at SS on release 2.0's netlist. The legalizer keeps every cell
+# without a group off a group's region, so the groups go, and the regions stay
+# in the database for the reports and the checks.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
 }
 
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set fences {}
-  set bounds [dict create]
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-      if {[dict exists $bounds $group]} {
-        lassign [dict get $bounds $group] x0 y0 x1 y1
-        dict set bounds $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-      } else {
-        dict set bounds $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set joined 0
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[$inst getGroup] ne "NULL"} {
-      incr moved [clamp $inst {*}[dict get $bounds [$inst getGroup]]]
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach fence $fences {
-      lassign $fence x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        clamp $inst $x0 $y0 $x1 $y1
-        incr joined
-        break
-      }
-    }
-  }
-  puts "region members: $joined cells joined, $moved members moved into their region's bounds"
-}
-
-# the legalizer may move a cell anywhere in the core (the reach is in um), not
-# only within its default 500 sites and 100 rows, since a region member may go
-# only to its own region. At the default, the legalization after setup repair
-# failed on a pilot engine register (DPL-0017 on release 1.1's netlist).
-set region_displacement {1000 200}
+# the region members packed into the pilot pair's channel need a reach beyond
+# the default 500 sites and 100 rows (DPL-0036 on 10 of its registers)
+set legalizer_reach {1000 200}
 
 # global placement, the response column, the scan chains and the port buffers
 # come from flow/global_place.tcl.
 estimate_parasitics -placement
 repair_design
-join_regions
-detailed_placement -max_displacement $region_displacement
+detailed_placement -max_displacement $legalizer_reach
 
 # setup repair at the slow corner, LVT only, before the clock tree. Hold waits
 # for the tree, since with ideal clocks it is not yet what sign-off sees.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns 100
-join_regions
-detailed_placement -max_displacement $region_displacement
+detailed_placement -max_displacement $legalizer_reach
 optimize_mirroring
 check_placement -verbose
 write_db $::env(OUTPUT)
@@ -112,8 +55,8 @@ report_tns -digits 1
 report_design_area
 
 # region densities
-# each region's cells over its free rows, with the cells that joined it and
-# without taps and macros
+# each unit's cells inside its region over the region's free rows, macros left
+# out; the unit's cells outside are its port registers and legalization's overflow
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach region [$block getRegions] {
@@ -129,24 +72,31 @@ foreach region [$block getRegions] {
     }
   }
   set used 0.0
+  set outside 0.0
   set count 0
-  foreach inst [[lindex [$region getGroups] 0] getInsts] {
+  set counted 0
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || ![string match [$region getName]/* [$inst getName]]} {
       continue
     }
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-    incr count
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        incr count
+        break
+      }
+    }
+    if {$count == $counted} {
+      set outside [expr {$outside + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set counted $count
   }
-  puts [format "region %-12s %6d cells, %8.1f um2 of %8.1f um2 free, density %.1f%%" [$region getName] $count \
-    [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {100 * $used / $free}]]
+  puts [format "region %-12s %6d cells, %8.1f um2 of %8.1f um2 free, density %.1f%%, %.1f um2 of the unit outside" \
+    [$region getName] $count [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {100 * $used / $free}] \
+    [expr {$outside / $dbu / $dbu}]]
 }
 
-set outside 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$inst getGroup] eq "NULL" && ![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
-    set outside [expr {$outside + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-puts [format "outside the regions: %.1f um2 of cells" [expr {$outside / $dbu / $dbu}]]

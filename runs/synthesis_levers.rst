@@ -90,6 +90,14 @@ fell to -52.2 ps on the equalizer's product registers. The pass now leaves out t
 decoder, the Farrow filter, the pilot products and the equalizer. It then stores 5,826 flops
 inverted and saves 3,776 cells, and the flop inverters fall from 7,086 to 4,462.
 
+The lever is not kept. Sign-off's ``rtl`` check pairs the netlist's registers with the RTL's by
+name and cannot take a register that holds the complement. On the floorplan database of main's
+RTL with every fold (``signoff run`` with ``--only rtl`` and the final netlist taken from
+``build/floorplan/lesath_sync.odb``), it found 137 of 258 outputs and 9,648 of 12,072 registers'
+next states differing from the RTL. The same RTL synthesized without the lever passed the check
+with 7 of 7 items, and ``flow/synth.tcl`` no longer stores any flop inverted (commit 72904d1). The
+lever's 2,536 cells on that RTL (92,765 against 90,229) stay unrecovered.
+
 Area mapping of modules with slack
 ----------------------------------
 
@@ -371,11 +379,11 @@ low failed the workload run:
 Not checked
 -----------
 
-Sign-off's ``equiv``, ``rtl`` and ``gatesim`` checks were not run on these netlists, and
-neither were the clock tree, routing or the scan flush. The gate-level runs above were made on the
-synthesized netlist only, not on a placed or final one. The flops stored inverted
-keep their names but hold the complement of the RTL register, and whether the ``rtl`` check
-pairs such a register by name is open until it runs. Dropping the reset term of the six gates is
+Sign-off's ``equiv``, ``rtl`` and ``gatesim`` checks were not run on these trial netlists. On
+release 2.0's RTL without inverted storage (commit 2023c42 with the lever taken out), ``size``,
+``equiv``, ``rtl`` and ``gatesim`` (24 of 24 items) pass with the final netlist taken from the
+floorplan database. The clock tree, routing and the scan flush were not run on any trial. The gate-level runs above were made on the
+synthesized netlist only, not on a placed or final one. Dropping the reset term of the six gates is
 exact only because no flop behind them has a reset, which the pass checks on every load of the
 gate. The placed timing above was read with ideal clocks and placement parasitics, and the flow
 repairs it later.

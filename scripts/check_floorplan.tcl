@@ -242,8 +242,11 @@ proc trace {net forward depth} {
       return {}
     }
   }
+  # a chain's last flop also drives its scan output, which is not its port
   foreach bterm [$net getBTerms] {
-    return [$bterm getName]
+    if {![string match scan_so_s* [$bterm getName]]} {
+      return [$bterm getName]
+    }
   }
   if {$depth == 0} {
     return {}
