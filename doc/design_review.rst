@@ -9,11 +9,9 @@ gives the failing case, its severity, the fix taken into the plan, the test or r
 it, and its status. Release 2.0 is in progress, so rows R20 to R25 give the status of that work
 as it stands.
 
-Bench results are those of the ten runs at commit 0e773c6, all of which pass, and the RTL has
-not changed since commit eb8f548. The back-end figures come from the run records in ``runs/``,
-the latest of which is routing run 11, and from the full sign-off of its final database
-(``runs/signoff.rst``). Rows written before that run keep their earlier figures where the
-final database was not measured for them.
+Rows R1 to R19 give the figures of the runs they name, on release 1.0's and 1.1's RTL (commit
+eb8f548). Rows R20 to R25 give those of release 2.0's RTL at commit 2023c42 and of its first
+placement, and name each run.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +231,9 @@ final database was not measured for them.
        the ``ncp_`` ports.
      - Release 1.1's eleven bench runs on their unchanged vectors. Bench figures
        ``check_node_units`` 5 and ``ncp_decode_cycles`` 73.
-     - ``CNU_COUNT`` is 5 in the package. On release 1.1's RTL the bench passes all eleven runs
-       with 5 units and 73 cycles (run 31's sign-off). Open for release 2.0's RTL.
+     - ``CNU_COUNT`` is 5 in the package. On release 2.0's RTL (commit 2023c42) the bench passes
+       all twelve runs with 5 units and 73 cycles, the eleven release 1.1 runs on vectors that
+       ``make vectors-check`` regenerates byte for byte. Release 2.0 has no sign-off run yet.
    * - R21
      - A folded mu/6 multiplier that hands the second output of a slot the first output's
        operand changes ``fft_`` data only in slots with two outputs. No release 1.1 run is known
@@ -247,7 +246,12 @@ final database was not measured for them.
        cells through the equalizer. The testbench takes any run by name and does not change.
      - Sign-off's mutants check with no survivor in a folded module. Coverage of every fold
        state.
-     - Open. The RTL holds no fold yet, and no run for a fold's worst case has been written.
+     - Run ``fold_worst`` holds every fold's worst case: the step at 0.5 with two outputs in
+       every slot at spacings of 5 and 7 cycles, PLC and NCP cells back to back ahead of a full
+       64-QAM field, and dense pilots. It fails on the planted mu/6 operand, equalizer constant
+       and span-sum faults, which the eleven release 1.1 runs miss or catch only in part. At
+       commit 2023c42 sign-off's mutants check catches 29 of 30 and 17 of 20, with no survivor
+       in a folded module, and coverage is 98.9% of lines and 98.2% of branches.
    * - R22
      - A die height in steps of 8.64 µm, the repeat of the M6 pitch, moves the core area by
        about 14% at this size. At 100,000 cells a 52% core needs a 132.35 µm die, and the
@@ -260,8 +264,10 @@ final database was not measured for them.
        M4 alone.
      - Floorplan check in CI: height modulo 2.16 µm, width twice the height, starting
        utilization. Chip-level route trial and stack of five at the new pitch.
-     - Open. Release 1.1's height of 140.40 µm is 65 times 2.16 µm, but the floorplan check
-       does not test the height yet, and the new outline is not drawn.
+     - ``make check-floorplan`` holds the height step, the width and the pin layers, and its
+       height fault (a die one row taller) fails as it must. Release 2.0's first floorplan is
+       259.20 µm by 129.60 µm (60 steps) at 52.7%. The chip-level route trial and the stack of
+       five at the new pitch have not run, since they need the final database.
    * - R23
      - A west region about 60 µm wide for ``u_corrector`` would hold its transport and output
        registers about 200 µm from the FFT pins, so the output would cross the core unregistered,
@@ -271,8 +277,9 @@ final database was not measured for them.
      - Port registers, the corrector's transport register and the feedthrough registers stay out
        of the unit regions and are placed by the pin script next to their pins.
      - Floorplan check in CI: the distance from each port register to its pin.
-     - Open. Release 1.1 has no unit regions, and the floorplan check does not measure that
-       distance yet.
+     - The floorplan check measures it. On release 2.0's first placement the 230 port
+       registers stand within 2.03 µm of their pins and the 35 feedthrough registers within
+       0.68 µm of their columns, all outside the unit regions.
    * - R24
      - The unit counts sum to 115,922 cells, not 126,325, because 10,212 synthesis buffers and
        170 top-level cells belong to no unit and the baseline was counted after the scan swap,
@@ -282,7 +289,9 @@ final database was not measured for them.
      - One committed count script on one basis, release 1.0's 126,325 cells with the synthesis
        buffers, with a top-level row so that the rows sum to the total.
      - The count script reproduces 126,325 on release 1.1's commit.
-     - Open. Sign-off counts 126,325 cells at synthesis on release 1.1 (run 31).
+     - ``make cell-kinds`` gives 126,325 cells on release 1.1's netlist, with every unit, the
+       top level and the synthesis buffers as rows, and fails on a truncated netlist
+       (``cell-kinds-fault``). Release 2.0's RTL gives 92,765 at commit 2023c42.
    * - R25
      - Issuing one row group a cycle was taken to meet 384 / ``CNU_COUNT`` at every count from 4
        to 24. At 23 units the issue alone takes 16 cycles against 16.7, and at 20 units with a

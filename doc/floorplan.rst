@@ -266,13 +266,13 @@ give them room:
   buffers of the feedthrough pins. Without the south one, the legalizer found no site within
   its reach of 27 µm for 15 port buffers that stood under the corrector's region (DPL-0036).
 
-Before each legalization, ``flow/place.tcl`` adds every cell without a group that stands inside
-a region (repair buffers, scan head inverters, the feedthrough taps) to that region's group, so
-the legalizer keeps it where it was placed, and moves every group member that stands outside
-its region's bounding box to the box's edge. The legalizer's search for a group member starts
-from the cell's corner and stops at once when that corner lies outside the bounding box, which
-failed the first trial (DPL-0017, a repair buffer 1.4 µm west of the loop controller's region).
-The clock tree stage and the ECO rounds must do the same for their buffers.
+The regions hold their units through global placement only. ``flow/place.tcl`` removes the
+groups before its first legalization and keeps the regions in the database for the reports, the
+picture and ``make check-floorplan``. Held through legalization, the fences pushed every repair
+buffer that stood inside a region out into the channels, up to 18,518 sites from where repair had
+put it, and release 2.0's first placement missed setup by 204.5 ps at SS. Released, the same
+placement missed it by 148.0 ps, and every unit stayed in its region (table below). The clock
+tree stage and the ECO rounds need no region handling.
 
 The table gives the regions of release 1.1's netlist. The estimate is from the floorplan log,
 the placed figure from the log of ``flow/place.tcl``, with the repair buffers that joined the
@@ -758,13 +758,13 @@ Placement
 each region on its own and the cells outside the regions in the channels. The placer's own
 repairs are undone once it has reweighted the nets (``-keep_resize_below_overflow 0``), since
 their buffers would join no group. The script then moves the response column, stitches the
-chains and buffers the ports. ``flow/place.tcl`` repairs slew, capacitance and fanout with LVT
-cells only, legalizes, and repairs setup at SS with LVT cells, with the region members joined
-before each legalization and a legalizer reach of the whole core, because a region member may
-go only to its own region. At the default reach of 500 sites and 100 rows, the legalization
-after setup repair failed on a pilot engine register (DPL-0017). The stages from the clock tree on may take SLVT cells where repair
-needs them. The thread count is fixed (``THREADS``) so that runs repeat; detailed routing alone
-takes twelve. The measured results are kept in the run table under ``runs/``.
+chains and buffers the ports. ``flow/place.tcl`` releases the regions, repairs slew, capacitance
+and fanout with LVT cells only, legalizes, and repairs setup at SS with LVT cells. The legalizer's
+reach is 1,000 µm and 200 rows, because at the default of 500 sites and 100 rows it found no
+site for 10 pilot engine registers that global placement had packed into the pilot pair's
+channel (DPL-0036). The stages from the clock tree on may take SLVT cells where repair
+needs them. The thread counts are fixed in the Makefile so that runs repeat: four for the stages up to
+global route, twelve for detailed routing and the ECO stage. The measured results are kept in the run table under ``runs/``.
 
 Placement trial
 ~~~~~~~~~~~~~~~

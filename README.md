@@ -6,10 +6,12 @@ modem SoC stacks five instances north to south, one per OFDM channel. The correc
 frequency and sampling-rate offsets of the DDC's samples ahead of the FFT, the classifier types
 and equalizes the FFT's cells, the pilot engine and loop controller close the frequency and
 timing loops, the PLC tracker finds the PLC frame, and the NCP decoder decodes the NCP blocks.
-The RTL is frozen at commit eb8f548 with five check-node units (`CNU_COUNT` 5) on a die of
-278.64 µm by 140.40 µm, and the bench passes in all eleven runs on it.
+Release 1.1's RTL is commit eb8f548 with five check-node units (`CNU_COUNT` 5) on a die of
+278.64 µm by 140.40 µm.
 
-Release 1.1 (commit 5442cd3) is signed off. Release 2.0 is in progress.
+Release 1.1 (commit 5442cd3) is signed off. Release 2.0, the same block with a third fewer
+cells on a smaller data-flow floorplan, is in progress on main and not signed off. The targets
+table gives release 1.1's figures.
 
 ![final cells by unit](runs/final_run31_600.png)
 
@@ -75,6 +77,17 @@ make signoff
 signoff run signoff/lesath_sync.toml --release
 ```
 
+A rebuild of release 1.1 does not always repeat run 31. Its global placement gives one of two
+databases at random from the same floorplan, because the scan stitching walked the flops in an
+order that followed their handles' addresses. From run 31's outcome the flow repeats run 31
+stage for stage (setup -3.5 ps and hold -1.7 ps before the swaps, 32 cells to SLVT). From the
+other it takes the path of run 32 and of the build on another machine of the same kind (+3.4 ps,
+-2.5 ps, 29 cells), whose ECO rounds ended at setup +6.8 ps and hold +5.0 ps. Placement, the
+clock tree and global route repeated from their inputs on one machine, and the machine's vector
+units and the thread count did not change the result. Main's flow walks the flops in the
+database's order, pins the thread counts in the Makefile and records each stage product's MD5
+(`build/signoff_steps/stage_checksums.txt`). The record is `runs/repeatability.rst`.
+
 ### Release 1.1
 
 Release 1.1 is commit 5442cd3. It holds the RTL of release 1.0 (commit eb8f548, `CNU_COUNT` 5)
@@ -121,7 +134,13 @@ Known weaknesses are listed in the unit chapters and in the Verification chapter
   clock pins are timed without wire parasitics by the flow and by sign-off. With both nets
   renamed in a copy of the database and its extraction, those pins' clock arrival moved by up
   to +2.0 ps at SS, while the worst slacks at SS and FF and `make clock-tree` did not move.
+  Main's ECO round names split and branch nets without the divider. No ECO round of main's flow
+  has run yet, so the absence of STA-1650 is not yet seen in a log.
 - In the same database the clock tree buffer `clkbuf_4_10_0_u_loop\/work_clk` drives no load.
+  The first ECO round's clock branch repeaters leave it so (run 32 on release 1.1's flow). Main's
+  ECO round removes buffers without load, and `make clock-tree` fails on a tree cell without load
+  (it names that buffer on run 32's round database, and `clock-tree-loadless-fault` fails on a
+  planted one).
 - Two mutants survive in the all-modules set and three in the control set. The Testbench
   chapter argues why none of them can change an output under the interface's rules.
 - Loop updates that mix symbols shorter than 2,024 cycles are specified rather than prevented.
@@ -129,8 +148,36 @@ Known weaknesses are listed in the unit chapters and in the Verification chapter
 
 ## Release 2.0
 
-Release 2.0 is in progress and not signed off. It is the same block, cycle for cycle identical
-at every port, with fewer cells on a smaller floorplan.
+Release 2.0 is in progress on main and not signed off. It is the same block, with every port
+cycle for cycle as in release 1.1, so that a chip can take it as a drop-in replacement. Its RTL
+is not frozen, and `signoff/lesath_sync.toml` has no die-area goal yet. The figures below come
+from commit 2023c42 (RTL and bench) and from the first placement at commit 123b5db.
+
+| Item | Release 1.1 (run 31) | Release 2.0 so far | Status |
+|---|---|---|---|
+| Cells at synthesis, release 1.0's basis (`make cell-kinds`) | 126,325 | 92,765 | aim of 100,000 met |
+| Of them synthesis buffers | 10,212 | 1 | |
+| Corrector, NCP decoder, pilot engine, loop controller, without buffers | 32,021, 28,627, 26,232, 15,018 | 22,197, 22,523, 22,838, 14,387 | |
+| Classifier, registers, PLC tracker, top level, without buffers | 9,204, 2,703, 2,146, 162 | 6,270, 2,427, 1,960, 162 | |
+| Bench | 11 runs | 12 runs, the eleven unchanged and `fold_worst`; lock, design, bench, mutants (29 of 30, 17 of 20) and coverage (98.9%, 98.2%) pass | met on RTL |
+| Gate-level and logic checks on the synthesis | pass | `size`, `equiv`, `rtl` (7 of 7) and `gatesim` (24 of 24) pass, with the floorplan database as the final netlist | met so far |
+| Die | 278.64 x 140.40 µm | 259.20 x 129.60 µm (60 steps of 2.16 µm), 52.7% | drawn |
+| Units in regions, data-flow order | no regions | seven regions at 55.5% to 61.9% placed density, port registers within 2.03 µm of their pins | `make check-floorplan` passes |
+| Setup at SS after placement | -27.9 ps (runs 25 and 28) | -148.0 ps, TNS -61.6 ns | open |
+
+The cells come from synthesis levers and folds. Synthesis no longer writes ABC's closing buffers
+or pass-through buffers, drops the load enables of 1,748 NCP decoder flops that load on every
+edge of their own clock gate, and maps the modules with slack for area (`runs/synthesis_levers.rst`).
+Storing flops inverted saved 2,536 more cells but fails sign-off's `rtl` check, so it is not
+used. The corrector's Farrow filter and NCO, the classifier's equalizer and the pilot engine's
+weight square and span sums are folded over the five-cycle slot, with each unit chapter's fold
+table giving every candidate, its cycles and the cells it saves.
+
+The placement is open. With the regions held through legalization it missed setup by 204.5 ps;
+released after global placement, by 148.0 ps, against 33.6 ps for the same netlist without
+regions. The worst paths lie inside the NCP decoder's layered update and the pilot engine's
+products, where the global placer's own repairs are undone so that its buffers join no region,
+and in the equalizer's folded sum. No stage after placement has run on release 2.0.
 
 ## Tools
 
@@ -167,6 +214,8 @@ and the ECO stage on twelve (`ROUTE_THREADS`), so that results repeat. Every out
 | `make views-record`, `views-compare RECORD=...` | view checksums with their dates blanked, and a comparison with a release |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 tests/cases/generate.py` | regenerate the bench vectors |
+| `make vectors-check` | regenerate every run from the model in a scratch folder and compare it with the committed folders |
+| `make cell-kinds` | cells of the synthesized netlist by unit and kind, on release 1.0's basis |
 
 Each own check has a `-fault` target that plants a bad input and passes only when the check
 fails on it. The Integration chapter says how a chip reads the views.
