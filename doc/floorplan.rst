@@ -271,8 +271,16 @@ groups before its first legalization and keeps the regions in the database for t
 picture and ``make check-floorplan``. Held through legalization, the fences pushed every repair
 buffer that stood inside a region out into the channels, up to 18,518 sites from where repair had
 put it, and release 2.0's first placement missed setup by 204.5 ps at SS. Released, the same
-placement missed it by 148.0 ps, and every unit stayed in its region (table below). The clock
-tree stage and the ECO rounds need no region handling.
+placement missed it by 148.0 ps, and by 128.5 ps once the global placer's own repairs were kept
+too, with every unit in its region (run 34, figure below). The clock tree stage and the ECO
+rounds need no region handling.
+
+.. figure:: ../runs/placement_release2.png
+   :width: 100%
+
+   Release 2.0's placement in unit regions (run 34, ``make picture``): corrector blue, register
+   file brown, loop controller green, pilot engine orange, NCP decoder teal, PLC tracker purple,
+   classifier red, SRAMs dark grey, the registers fixed at their pins black.
 
 The table gives the regions of release 1.1's netlist. The estimate is from the floorplan log,
 the placed figure from the log of ``flow/place.tcl``, with the repair buffers that joined the
@@ -755,9 +763,10 @@ Placement
 ---------
 
 ``flow/global_place.tcl`` runs timing-driven global placement at a target density of 0.62,
-each region on its own and the cells outside the regions in the channels. The placer's own
-repairs are undone once it has reweighted the nets (``-keep_resize_below_overflow 0``), since
-their buffers would join no group. The script then moves the response column, stitches the
+each region on its own and the cells outside the regions in the channels, and keeps its own
+repairs, which size the NCP decoder's drivers of wide selects. With them kept, the placement
+diverged (GPL-0307) on release 1.1's netlist and on a trial of release 2.0's with the
+configuration registers out of the register file's region. The script then moves the response column, stitches the
 chains and buffers the ports. ``flow/place.tcl`` releases the regions, repairs slew, capacitance
 and fanout with LVT cells only, legalizes, and repairs setup at SS with LVT cells. The legalizer's
 reach is 1,000 µm and 200 rows, because at the default of 500 sites and 100 rows it found no

@@ -15,12 +15,12 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7
 
 # one timing-driven event instead of the stock two, since each is a full repair
 # and rebuffer that takes most of an hour at 130,000 cells.
-# the placer's own repairs are undone once it has reweighted the nets. Kept,
-# their new cells join no group: on release 1.1's netlist 7,479 of them stood
-# inside the regions, and the placer's pass outside the regions diverged and
-# fell back to an iteration at 25% overflow.
-global_placement -timing_driven -timing_driven_net_reweight_overflow 40 -keep_resize_below_overflow 0 \
-  -density $place_density
+# the placer's own repairs are kept, since they size the drivers of the NCP
+# decoder's wide selects. This placement can diverge (GPL-0307): it did on
+# release 1.1's netlist and on release 2.0's with the configuration registers
+# taken out of the register file's region, and converged on release 2.0's as
+# it stands.
+global_placement -timing_driven -timing_driven_net_reweight_overflow 40 -density $place_density
 source $flow_dir/response_column.tcl
 
 # the response column's cells now stand at mid-height, in the channel below

@@ -32,3 +32,4 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 31,closure.rst,eb8f548,5,make signoff from an empty build folder,132692,276.48 x 138.24,51.9,,7.1,0.0,5.0,0,0 (route clean; ECO round 1 clean in its second session after DRT-1231; round 2 in its first; round 3 nothing to repair),"make signoff at 2854875 from an empty build folder in a clean clone, release 1.1: SIGNOFF PASS (28 checks), 16 of 16 own steps pass, 2 h 45 min; setup +7.1 ps SS, hold +5.0 ps FF, worst slew 279.1 ps SS and 287.5 ps FF, IR VSS 1.10% VDD 1.05%, make clock-tree 345.9 ps insertion and 73.7 ps skew; signoff run --release passes (29 checks) at 5442cd3 (runs/signoff_run31.txt)"
 32,repeatability.rst,eb8f548,5,ECO round 1 (stopped in its first route session),,276.48 x 138.24,51.9,,3.4,,-2.5,0,,"make signoff in a clean clone of 771a1bf (release 1.1's flow) from an empty build folder on this machine: global placement 17b7743c, swap stage +3.4 / -2.5 ps and 29 cells, first ECO round 161 hold endpoints, as on the other machine; the other global placement outcome (932f89a6), taken stage by stage through the swap stage, repeats run 31 (-3.5 / -1.7 ps, 32 cells); stage reruns in runs/repeatability.rst"
 33,closure.rst,2023c42,5,placement,,257.04 x 127.44,52.7,55.5 to 61.9 per region,-148.0,-61583.0,,,,"release 2.0's first placement in unit regions at 123b5db (regions released before legalization); 92,765 cells at synthesis; make check-floorplan passes, port registers within 2.03 um of their pins; held through legalization -204.5 ps, without regions -33.6 ps"
+34,closure.rst,2023c42,5,placement,,257.04 x 127.44,52.7,44.9 to 63.8 per region,-128.5,-4813.7,,,,"as run 33 with the global placer's own repairs kept; 103 failing endpoints (APB response feedthroughs, cfg_chan_enable and the classifier's input registers into the equalizer, pilot products); make check-floorplan passes; same netlist without regions -5.3 ps"

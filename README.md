@@ -121,7 +121,7 @@ global placement byte for byte as run 24 had them. The view checksums are in `ru
 
 ## Open items
 
-One row stays in `signoff/pending`. The model's NCP field check (`ncp_field`,
+Two rows stand in `signoff/pending`, release 2.0's placement (below) and the model's NCP field check. The model's NCP field check (`ncp_field`,
 `tests/model/ncp_field.py`) fails at every `CNU_COUNT` from 6 to 24, because the decode time
 misses 384 / `CNU_COUNT` (49 cycles at 8 units). Only 4 and 5 units meet it, and the design is
 built at 5. The row is the project's own and does not enter the sign-off's verdict.
@@ -151,7 +151,8 @@ Known weaknesses are listed in the unit chapters and in the Verification chapter
 Release 2.0 is in progress on main and not signed off. It is the same block, with every port
 cycle for cycle as in release 1.1, so that a chip can take it as a drop-in replacement. Its RTL
 is not frozen, and `signoff/lesath_sync.toml` has no die-area goal yet. The figures below come
-from commit 2023c42 (RTL and bench) and from the first placement at commit 123b5db.
+from commit 2023c42 (RTL and bench) and from placement run 34, `make place` with this commit's
+flow on the RTL of commit 2023c42.
 
 | Item | Release 1.1 (run 31) | Release 2.0 so far | Status |
 |---|---|---|---|
@@ -162,8 +163,8 @@ from commit 2023c42 (RTL and bench) and from the first placement at commit 123b5
 | Bench | 11 runs | 12 runs, the eleven unchanged and `fold_worst`; lock, design, bench, mutants (29 of 30, 17 of 20) and coverage (98.9%, 98.2%) pass | met on RTL |
 | Gate-level and logic checks on the synthesis | pass | `size`, `equiv`, `rtl` (7 of 7) and `gatesim` (24 of 24) pass, with the floorplan database as the final netlist | met so far |
 | Die | 278.64 x 140.40 µm | 259.20 x 129.60 µm (60 steps of 2.16 µm), 52.7% | drawn |
-| Units in regions, data-flow order | no regions | seven regions at 55.5% to 61.9% placed density, port registers within 2.03 µm of their pins | `make check-floorplan` passes |
-| Setup at SS after placement | -27.9 ps (runs 25 and 28) | -148.0 ps, TNS -61.6 ns | open |
+| Units in regions, data-flow order | no regions | seven regions at 44.9% to 63.8% placed density, port registers within 2.03 µm of their pins | `make check-floorplan` passes |
+| Setup at SS after placement | -27.9 ps (runs 25 and 28) | -128.5 ps, TNS -4.8 ns (run 34) | open, `placed_wns_2_0` in `signoff/pending` |
 
 The cells come from synthesis levers and folds. Synthesis no longer writes ABC's closing buffers
 or pass-through buffers, drops the load enables of 1,748 NCP decoder flops that load on every
@@ -173,11 +174,14 @@ used. The corrector's Farrow filter and NCO, the classifier's equalizer and the 
 weight square and span sums are folded over the five-cycle slot, with each unit chapter's fold
 table giving every candidate, its cycles and the cells it saves.
 
-The placement is open. With the regions held through legalization it missed setup by 204.5 ps;
-released after global placement, by 148.0 ps, against 33.6 ps for the same netlist without
-regions. The worst paths lie inside the NCP decoder's layered update and the pilot engine's
-products, where the global placer's own repairs are undone so that its buffers join no region,
-and in the equalizer's folded sum. No stage after placement has run on release 2.0.
+The placement is open, and `signoff/pending` carries it (`placed_wns_2_0`). The same netlist
+placed without regions misses setup by 5.3 ps. With the regions held through legalization it
+missed by 204.5 ps, released after global placement by 148.0 ps (run 33), and with the global
+placer's own repairs kept as well by 128.5 ps (run 34). The worst paths run from the register
+file's configuration registers in the northwest and from the classifier's input registers at
+the east pins into the equalizer's folded sum, then through the pilot products and the APB
+response feedthroughs. Taking the configuration registers out of the register file's region
+made global placement diverge (GPL-0307). No stage after placement has run on release 2.0.
 
 ## Tools
 
