@@ -151,10 +151,11 @@ Known weaknesses are listed in the unit chapters and in the Verification chapter
 Release 2.0 is in progress on main and not signed off. It is the same block, with every port
 cycle for cycle as in release 1.1, so that a chip can take it as a drop-in replacement. Its RTL
 is not frozen, and `signoff/lesath_sync.toml` has no die-area goal yet. The figures below come
-from commit 2023c42 (RTL and bench) and from placement run 34, `make place` with this commit's
-flow on the RTL of commit 2023c42.
+from commit 2023c42 (RTL, bench and logic checks) and from placement run 34, `make place` on
+that RTL with the flow of commit 55aca0a (in a clone that differed from it only in comments).
+Release 1.1's unit counts come from run 32's synthesis of its RTL, whose total equals run 31's.
 
-| Item | Release 1.1 (run 31) | Release 2.0 so far | Status |
+| Item | Release 1.1 | Release 2.0 so far | Status |
 |---|---|---|---|
 | Cells at synthesis, release 1.0's basis (`make cell-kinds`) | 126,325 | 92,765 | aim of 100,000 met |
 | Of them synthesis buffers | 10,212 | 1 | |
