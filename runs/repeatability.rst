@@ -126,3 +126,5 @@ pinned thread counts on machines of this kind, and ``stage_checksums.txt`` shows
 at which two of them part. Detailed routing and the ECO stage were each run once per input here,
 so their repeatability rests on the router's own design and was not measured.
 
+CI's clean clone of commit 55aca0a rebuilt release 2.0's synthesis and global placement byte
+for byte as run 34 had them in another clone (netlist d5db7007, global placement 13d2f7b2).
