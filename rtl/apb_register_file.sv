@@ -18,6 +18,8 @@ module apb_register_file
 
   input  logic         symbol_start,
   output logic         cfg_apply,
+  output logic         cfg_pending,
+  output logic         cfg_next_chan_enable,
   output logic         cfg_chan_enable,
   output logic         cfg_fft_mode,
   output logic [1:0]   cfg_ncp_mod,
@@ -403,6 +405,8 @@ module apb_register_file
   assign commit = file_write & hit_commit & strobe[0] & data[0];
   assign clear_reset_seen = file_write & hit_status & strobe[1] & data[8];
   assign apply = symbol_start & pending;
+  assign cfg_pending = pending;
+  assign cfg_next_chan_enable = shadow_chan_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -30,6 +30,8 @@ module apb_regs (
 
   input  logic         symbol_start,
   output logic         cfg_apply,
+  output logic         cfg_pending,
+  output logic         cfg_next_chan_enable,
   output logic         cfg_chan_enable,
   output logic         cfg_fft_mode,
   output logic [1:0]   cfg_ncp_mod,
@@ -119,6 +121,8 @@ module apb_regs (
     .core_error        (core_error),
     .symbol_start      (symbol_start),
     .cfg_apply         (cfg_apply),
+    .cfg_pending       (cfg_pending),
+    .cfg_next_chan_enable (cfg_next_chan_enable),
     .cfg_chan_enable   (cfg_chan_enable),
     .cfg_fft_mode      (cfg_fft_mode),
     .cfg_ncp_mod       (cfg_ncp_mod),

@@ -13,6 +13,8 @@ module classifier
   input  logic [15:0] cell_coef_i,
   input  logic [15:0] cell_coef_q,
 
+  input  logic        cfg_pending,
+  input  logic        cfg_next_chan_enable,
   input  logic        cfg_chan_enable,
 
   input  logic        tmap_req,
@@ -73,27 +75,31 @@ module classifier
   assign cell_start = valid_1 & start_1;
 
   // enable judged one stage after capture
-  logic valid_2;
+  // the lookup flag is registered from the enable that the register file
+  // holds in the next cycle, so the far register file's output does not
+  // lead the equalizer's sum. A first cell of a symbol with a commit pending
+  // applies the shadow value at this edge.
   logic start_2;
+  logic chan_enable_next;
   logic lookup;
   logic accept_3;
   logic start_3;
 
+  assign chan_enable_next = (start_1 & cfg_pending) ? cfg_next_chan_enable : cfg_chan_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_2 <= 1'b0;
       start_2 <= 1'b0;
+      lookup <= 1'b0;
       accept_3 <= 1'b0;
       start_3 <= 1'b0;
     end else begin
-      valid_2 <= valid_1;
       start_2 <= start_1;
+      lookup <= valid_1 & chan_enable_next;
       accept_3 <= lookup;
       start_3 <= start_2;
     end
   end
-
-  assign lookup = valid_2 & cfg_chan_enable;
 
   // type map access, held until a cycle without a lookup
   logic       request_clk;

@@ -120,6 +120,8 @@ module lesath_sync
 
   // settings, in clk, applied together at a symbol start
   logic         cfg_apply;
+  logic         cfg_pending;
+  logic         cfg_next_chan_enable;
   logic         cfg_chan_enable;
   logic         cfg_fft_mode;
   logic [1:0]   cfg_ncp_mod;
@@ -201,6 +203,8 @@ module lesath_sync
     .apb_pslverr_n     (apb_pslverr_n),
     .symbol_start      (cell_start),
     .cfg_apply         (cfg_apply),
+    .cfg_pending       (cfg_pending),
+    .cfg_next_chan_enable (cfg_next_chan_enable),
     .cfg_chan_enable   (cfg_chan_enable),
     .cfg_fft_mode      (cfg_fft_mode),
     .cfg_ncp_mod       (cfg_ncp_mod),
@@ -249,6 +253,8 @@ module lesath_sync
     .cell_q            (cell_q),
     .cell_coef_i       (cell_coef_i),
     .cell_coef_q       (cell_coef_q),
+    .cfg_pending       (cfg_pending),
+    .cfg_next_chan_enable (cfg_next_chan_enable),
     .cfg_chan_enable   (cfg_chan_enable),
     .tmap_req          (tmap_req),
     .tmap_we           (tmap_we),

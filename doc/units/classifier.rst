@@ -51,6 +51,14 @@ Ports
      - in
      - 1
      - Channel enable from the register file
+   * - ``cfg_pending``
+     - in
+     - 1
+     - A commit waits for the next symbol start
+   * - ``cfg_next_chan_enable``
+     - in
+     - 1
+     - Channel enable that the waiting commit applies
    * - ``tmap_req``
      - in
      - 1
@@ -147,6 +155,12 @@ judged in that same cycle, the value applied at a symbol start governs the whole
 cell included. While ``cfg_chan_enable`` is low no cell is accepted and the type map is never read
 for a lookup, so an unloaded map can never produce an unknown type. Reset clears the enable in the
 register file, and software sets it after loading the map.
+
+The acceptance flag is a register. In cycle *t* + 1 the classifier forms the enable that the
+register file will hold in cycle *t* + 2: ``cfg_next_chan_enable`` if the cell carries the symbol
+start while ``cfg_pending`` is high, else ``cfg_chan_enable``. The flag therefore equals
+``cfg_chan_enable`` in cycle *t* + 2 in every case, and the register file's output, which
+travels across the die, does not lead the equalizer's sum.
 
 Type map
 --------

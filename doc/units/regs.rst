@@ -76,6 +76,16 @@ Ports
      - 1
      - clk
      - High for one cycle when the settings below take new values
+   * - ``cfg_pending``
+     - out
+     - 1
+     - clk
+     - A commit waits for the next symbol start (``COMMIT.PENDING``)
+   * - ``cfg_next_chan_enable``
+     - out
+     - 1
+     - clk
+     - Shadow channel enable, the value that the waiting commit applies
    * - ``cfg_chan_enable``, ``cfg_loop_enable``, ``cfg_fft_mode``
      - out
      - 1

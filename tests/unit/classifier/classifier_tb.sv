@@ -9,6 +9,8 @@ module classifier_tb;
   logic [15:0] cell_q;
   logic [15:0] cell_coef_i;
   logic [15:0] cell_coef_q;
+  logic        cfg_pending;
+  logic        cfg_next_chan_enable;
   logic        cfg_chan_enable;
   logic        tmap_req;
   logic        tmap_we;
@@ -39,6 +41,8 @@ module classifier_tb;
     .cell_q            (cell_q),
     .cell_coef_i       (cell_coef_i),
     .cell_coef_q       (cell_coef_q),
+    .cfg_pending       (cfg_pending),
+    .cfg_next_chan_enable (cfg_next_chan_enable),
     .cfg_chan_enable   (cfg_chan_enable),
     .tmap_req          (tmap_req),
     .tmap_we           (tmap_we),
@@ -63,7 +67,17 @@ module classifier_tb;
   int    trace;
   int    cycle;
   int    fields;
-  logic  [63:0] field [13];
+  logic  [63:0] field [14];
+
+  // register file stand-in: a pending enable takes effect after the
+  // symbol's first cell
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_chan_enable <= 1'b0;
+    end else if (cell_start && cfg_pending) begin
+      cfg_chan_enable <= cfg_next_chan_enable;
+    end
+  end
 
   // outputs of a cycle are logged at its falling edge, before its inputs change
   initial begin
@@ -88,10 +102,10 @@ module classifier_tb;
       if (tmap_ack) begin
         $fdisplay(trace, "A %0d %016h", cycle, tmap_rdata);
       end
-      fields = $fscanf(stimulus, "%h %h %h %h %h %h %h %h %h %h %h %h %h\n", field[0], field[1], field[2],
+      fields = $fscanf(stimulus, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", field[0], field[1], field[2],
                        field[3], field[4], field[5], field[6], field[7], field[8], field[9], field[10],
-                       field[11], field[12]);
-      if (fields != 13) begin
+                       field[11], field[12], field[13]);
+      if (fields != 14) begin
         break;
       end
       rst_n = field[0][0];
@@ -102,7 +116,8 @@ module classifier_tb;
       cell_q = field[5][15:0];
       cell_coef_i = field[6][15:0];
       cell_coef_q = field[7][15:0];
-      cfg_chan_enable = field[8][0];
+      cfg_next_chan_enable = field[8][0];
+      cfg_pending = field[13][0];
       tmap_req = field[9][0];
       tmap_we = field[10][0];
       tmap_addr = field[11][8:0];

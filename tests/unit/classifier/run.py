@@ -22,15 +22,16 @@ class Stimulus:
     def __init__(self):
         self.rows = []
         self.enable = 0
+        self.pending = 0
 
     def idle(self, count=1, reset=1):
         for _ in range(count):
-            self.rows.append([reset, 0, 0, 0, 0, 0, 0, 0, self.enable, 0, 0, 0, 0])
+            self.rows.append([reset, 0, 0, 0, 0, 0, 0, 0, self.enable, 0, 0, 0, 0, self.pending])
 
     def row(self, **fields):
         names = ["rst_n", "valid", "start", "index", "i", "q", "coef_i", "coef_q", "enable", "req", "we",
-                 "addr", "wdata"]
-        values = [1, 0, 0, 0, 0, 0, 0, 0, self.enable, 0, 0, 0, 0]
+                 "addr", "wdata", "pending"]
+        values = [1, 0, 0, 0, 0, 0, 0, 0, self.enable, 0, 0, 0, 0, self.pending]
         for name, value in fields.items():
             values[names.index(name)] = value
         self.rows.append(values)
@@ -39,7 +40,7 @@ class Stimulus:
     def write(self, path):
         with open(path, "w") as handle:
             for values in self.rows:
-                masks = [1, 1, 1, 0x1fff, 0xffff, 0xffff, 0xffff, 0xffff, 1, 1, 1, 0x1ff, (1 << 64) - 1]
+                masks = [1, 1, 1, 0x1fff, 0xffff, 0xffff, 0xffff, 0xffff, 1, 1, 1, 0x1ff, (1 << 64) - 1, 1]
                 handle.write(" ".join(f"{value & mask:x}" for value, mask in zip(values, masks)) + "\n")
 
 
@@ -80,6 +81,15 @@ def build(seed, plant):
         else:
             first = rng.randrange(8192 - count)
             indices = list(range(first, first + count))
+        # a new enable is committed during the previous symbol's last cell, so
+        # that a cell without the symbol start is seen not to apply it
+        changes = enable != stimulus.enable
+        if changes:
+            stimulus.enable = enable
+            stimulus.pending = 1
+            for row in stimulus.rows[-8:]:
+                row[8] = enable
+                row[13] = 1
         for position, index in enumerate(indices):
             full_scale = rng.random() < 0.2
             cell_i, cell_q, coef_i, coef_q = random_cell(rng, full_scale)
@@ -91,9 +101,9 @@ def build(seed, plant):
                     coef_i ^= 0x4000
                     planted = True
             model.cell(cycle, start, index, cell_i, cell_q, coef_i, coef_q)
-            if start and enable != stimulus.enable:
+            if start and changes:
                 stimulus.idle(1)
-                stimulus.enable = enable
+                stimulus.pending = 0
                 model.settings(cycle + 2, enable)
                 gap = CELL_GAP - 2
             else:
