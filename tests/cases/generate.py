@@ -976,6 +976,28 @@ def fold_worst():
     builder.ddc_plan = (CELL_GAP, 1.2e-4, builder.ddc_plan[2])
     ddc_until(builder, restart - dense_length, cycle + 100)
     status_reads(builder, cycle + 2600)
+
+    # Request part. The last type-map operation is still the write that ended the dense map, and
+    # the address and data registers are then set to a pilot's word retyped as PLC. A core reset
+    # of a single cycle loads the classifier's request registers with them and clears the
+    # pending request, so the map must keep its word when the channel runs again, and a cell in
+    # that word must still leave no PLC beat.
+    retyped = CENTER[0] + pilots[len(pilots) // 2]
+    word = dense.map_words()[retyped >> 4]
+    shift = 4 * (retyped & 15)
+    word = word & ~(15 << shift) | (TYPE_PLC << shift)
+    builder.write(regs.REG_TMAP_ADDR, retyped >> 4)
+    builder.write(regs.REG_TMAP_DATA_LOW, word & 0xFFFFFFFF)
+    builder.write(regs.REG_TMAP_DATA_HIGH, word >> 32)
+    pulse = clear_of(builder.commit_cycle() + 400, grid)
+    builder.reset(0, pulse, 0)
+    builder.reset(0, pulse + 1, 1)
+    builder.pclk = max(builder.pclk, int((pulse + 1) / 10.24) + 30)
+    builder.configure(loop_enable=0)
+    restart = builder.commit_cycle() + MARGIN
+    restart += (grid - restart) % CELL_GAP
+    symbol_stream(builder, lambda number: dense_cells.symbol_values(), restart - dense_length, 4)
+
     builder.notes.append("PLC and NCP cells alternate back to back at the start of each symbol, "
                          "ahead of a full 12-block 64-QAM field. Every PLC cell and a quarter of "
                          "the NCP cells carry random or full-scale values and coefficients. At the "
@@ -987,6 +1009,11 @@ def fold_worst():
                          "follow, so pilots arrive every 5 cycles, and the first product of a "
                          "symbol reaches the sums in the cycle after the close of the symbol "
                          "before.")
+    builder.notes.append("")
+    builder.notes.append("Last, the type-map address and data registers are set to a pilot's word "
+                         "retyped as PLC, and a core reset of one cycle follows. The channel then "
+                         "runs four more symbols of the same pilots with the loop disabled, and "
+                         "no PLC beat may appear.")
     return finish(builder)
 
 
