@@ -230,7 +230,9 @@ its files and the workload flag.
        step of 0.5, so every slot holds two outputs, at sample spacings of 5 and then 7 cycles,
        while PLC and NCP cells arrive back to back with PLC cells at random, full-scale and
        rounding-step values. Then, after a core reset and a new type map, symbols of 40
-       continuous pilots, one every 5 cycles, with span 16 deciding both loop errors
+       continuous pilots, one every 5 cycles, with span 16 deciding both loop errors. Last, a
+       core reset of one cycle while the type-map registers hold a retyped word, and four pilot
+       symbols in which no PLC beat may appear
      - R21
 
 Workload figures
@@ -292,10 +294,12 @@ Sign-off builds and runs the bench from ``design.json``.
 
    signoff run signoff/lesath_sync.toml --only design,bench
 
-The twelve runs take about 4 s of simulation together (3.8 s in sign-off's bench at commit
-ea7c5a1, 0.75 s of it ``map8k`` and 0.49 s ``fold_worst``), against the 40 s that sign-off
-allows. On the mutated netlist a run takes about twice as long, and sign-off stops each run after
-14 s of processor time.
+The twelve runs take about 4 s of simulation together (3.9 s in sign-off's bench at commit
+3fbdc22, 0.72 s of it ``map8k`` and 0.43 s ``fold_worst``), against the 40 s that sign-off
+allows. At 17ad7ca, before ``fold_worst`` had its third part, the same check measured 5.2 s
+(``map8k`` 1.16 s, ``fold_worst`` 0.56 s), so the figure varies by a second or more from run to
+run. On the mutated netlist a run takes two to three times as long, and the mutant
+check gives each run a limit of processor time (10 to 15 s at 3fbdc22).
 
 A single run can be built and repeated by hand from the repository root. The clock gate wrapper
 instantiates the kit cell ``ICGx1_ASAP7_75t_L``, so a hand build also needs a model of that cell,
@@ -327,14 +331,16 @@ seed, so it stays the same from run to run unless the drawn code itself changes.
      - 29 of 30
      - 26
    * - Control logic
-     - 17 of 20
+     - 18 of 20
      - 14
 
-With two cores (``-j 2``) the four checks of the front end (design, bench, coverage and
-mutants) ran side by side in 19.5 minutes, nearly all of it in the mutant check (1,170 s).
+The counts are from ``signoff run signoff/lesath_sync.toml -j 4 --only mutants`` at commit
+3fbdc22, which took 346 s. At 17ad7ca the same draw gave 17 of 20 in control logic, in 379 s.
+The bench check (``--only lock,design,bench``) took 36 s at 3fbdc22.
 
 Five mutants of the all-modules draw first survived. Four are now caught by stimulus alone,
-and the fifth by the wait-state check of the APB stream.
+and the fifth by the wait-state check of the APB stream. A sixth, in the control draw, is caught
+by the third part of ``fold_worst``.
 
 .. list-table::
    :header-rows: 1
@@ -363,13 +369,17 @@ and the fifth by the wait-state check of the APB stream.
      - The data gate then opens in every ``pclk`` cycle, and ``read_data`` follows the
        register file's answer word, which ``PRDATA`` shows in wait states before the bridge has
        seen the answer. Every run fails on it.
+   * - ``classifier`` ``request_pending``, stuck at 1 in ``request_pending & lookup``
+     - ``fold_worst``
+     - Each lookup is followed by a repeat of the request held in the request registers. After
+       the one-cycle core reset of the third part these hold a write of the staged word, which
+       retypes a pilot as PLC, and the run fails on 4 extra ``plc_`` beats. After a longer
+       reset they hold a read of word 0, and the repeat changes nothing that is seen.
 
-The five survivors below change no output under any stimulus that the interface chapter allows,
-so no run can catch them. The NCO mutant changes no signal at all. The other four change
-internal state that reaches an output only if cells come less than five cycles apart, if a
-type-map operation meets a lookup, or if an APB request outlives a core reset by more than 60
-``clk`` cycles, and the interface chapter rules out all three. Sign-off's proof leaves all five
-undecided, and it assumes none of those rules.
+The three survivors below change no output under any stimulus that the interface chapter
+allows, so no run can catch them. They reach an output only if cells come less than five cycles
+apart or if ``pclk`` is slower than about 20 ``clk`` periods, and the interface chapter rules out
+both. Sign-off's proof leaves all three undecided, and it assumes neither rule.
 
 .. list-table::
    :header-rows: 1
@@ -377,39 +387,31 @@ undecided, and it assumes none of those rules.
 
    * - Mutant
      - Why no output changes
-   * - ``nco`` sine sum, bit 4 of ``(part[3] <<< 12) + (part[2] <<< 8)`` stuck at 0
-     - The addends have their low 12 and low 8 bits zero, so bit 4 of the sum is always 0.
    * - ``classifier`` ``bank_read``, ``index_1[12]`` stuck at 0 in the compare of macro 0
      - Every lookup also reads the low macro, which changes only the pins of that macro and
-       its wrapper's ``read_q`` and ``hold``. The type of a high-macro cell is taken from the
-       high macro in the cycle after the lookup, and ``index_1`` cannot change in that cycle
-       because the next cell comes at least five cycles later. The type-map read-back register
-       loads the low macro's word in every cycle of a core reset, but the next type-map read
-       loads it again before the register file takes it.
+       its wrapper's ``read_q`` and ``hold``. A wrapper's ``rdata`` comes from ``hold`` only
+       while ``read_q`` is low, and outside a core reset the classifier samples ``rdata`` only
+       in the cycle after a read of that macro. The type is taken in the cycle after the
+       lookup, and ``index_1`` cannot change in that cycle because the next cell comes at least
+       five cycles later. The read-back register loads in the cycle after a read access, while
+       the request address holds until the acknowledge. In a core reset both registers can take
+       ``hold``, but the reset clears ``hold`` at the same edge, the type is used only with
+       ``cls_valid``, and the next type-map read loads the read-back register again before the
+       register file takes it. With cells two cycles apart the mutant shows, but the type of a
+       high-macro cell is then wrong in both designs.
    * - ``sram_256x64`` of ``u_map_low``, ``read_q`` inverted as the load of ``hold``
-     - ``hold`` is then loaded in cycles without a read. ``rdata`` takes ``hold`` only while
-       ``read_q`` is low, and the classifier samples ``rdata`` outside a core reset only in the
-       cycle after a read of that macro, when it comes straight from the macro. In the first
-       cycle of a core reset the type and read-back registers take ``hold``, but the reset
-       clears ``hold`` at the same edge, and both registers are loaded again before they are
-       used, the type register with the next beat and the read-back register by the next
-       type-map read.
+     - ``hold`` is then loaded in cycles without a read. As for the mutant above, the
+       classifier takes ``rdata`` from ``hold`` only in a core reset, and the reset clears
+       ``hold`` at the same edge.
    * - ``apb_register_file`` ``hold_count``, bit 3 stuck at 0 on the path that keeps the count
        once ``hold_done`` is set
      - ``hold_done`` pulses one cycle in nine after the first 63 cycles instead of staying
        high. ``core_up`` is set at the first pulse in both designs, because ``request_sync`` is
-       low by then. The bridge sees ``core_up`` fall within two ``pclk`` cycles and withdraws
-       any request within two more, so ``request_sync`` is low 43 ``clk`` cycles after the
-       fall at the latest, while the first pulse comes more than 63 cycles after it.
-   * - ``classifier`` ``request_pending``, stuck at 1 in ``request_pending & lookup``
-     - Each lookup is followed by a repeat of the last type-map operation and by an extra
-       ``tmap_ack``. A repeated write puts the same word at the same address, and a repeated
-       read changes only the read-back register, which the next read loads again. After a core
-       reset the repeated operation is a read of word 0, because the request registers take
-       the register file's reset values. The register file waits for ``tmap_ack`` only while
-       the channel is disabled. The last lookup comes at least five cycles before
-       ``cfg_chan_enable`` falls, so its extra ``tmap_ack`` arrives before the register file
-       can start an operation.
+       low by then. The bridge sees ``core_up`` fall within two ``pclk`` cycles and answers an
+       open request with ``PSLVERR`` at the next edge, which lowers ``request``, so
+       ``request_sync`` is low at most three ``pclk`` periods and two ``clk`` cycles (33
+       cycles) after the fall. The first pulse comes at least 64 cycles after the fall, even
+       after a reset of one cycle.
 
 Limits
 ------

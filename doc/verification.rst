@@ -96,7 +96,7 @@ PLC and data cells carry random 16-QAM and 64-QAM points.
 Runs
 ----
 
-The bench has twelve runs, the eleven of release 1.1 and ``fold_worst``, about 546,000 ``clk``
+The bench has twelve runs, the eleven of release 1.1 and ``fold_worst``, about 549,500 ``clk``
 cycles in all, which Verilator runs in a few seconds on the present RTL. Outside
 ``short_symbol`` and ``fold_worst``, every symbol lasts at least 2,500 cycles while the loop is
 enabled, longer than one loop update (2,048 cycles), as a real 4K symbol lasts more than 21,000
@@ -186,7 +186,7 @@ cycles. Cycle counts include setup.
        of an error stays in the integrators. Status is read at the end.
      -
    * - ``fold_worst``
-     - 56,000
+     - 59,000
      - The worst case of the corrector, equalizer and pilot engine folds, with the loop enabled.
        First symbols of 208 cells, in which PLC and NCP cells alternate over the first 16 and 88
        more NCP cells complete a 12-block 64-QAM field. The data cells after the field hold four
@@ -194,8 +194,9 @@ cycles. Cycle counts include setup.
        and a quarter of the NCP cells are at the extremes. The pilot slope takes the step
        through 0.79, 0.70 and 0.57 to 0.5, where every slot holds two outputs, with samples 5
        cycles apart and then 7. Then, after a core reset and a new map, 60 symbols of 40
-       continuous pilots and no other cells, with span 16 deciding both errors (see
-       `Fold worst case`_).
+       continuous pilots and no other cells, with span 16 deciding both errors. Last, a core
+       reset of one cycle with a retyped word staged in the type-map registers, and four more
+       pilot symbols with the loop disabled (see `Fold worst case`_).
      - R21
 
 Short symbols
@@ -226,11 +227,13 @@ Fold worst case
 ~~~~~~~~~~~~~~~
 
 ``fold_worst`` holds the worst case of every fold made in release 2.0, in two parts with a core
-reset between them. The bench allows twelve runs, so the parts share one run. Each part loads
-its own type map and loop gains through the APB, and the reset returns the loop to a step of
-1.0 and a frequency of zero for the second part. Every list of the run begins with the vectors
-of ``fold_worst`` at commit bfb1760, and after the reset every output beat and APB read carries
-the values of ``dense_pilots`` at that commit, the separate run that the second part replaces.
+reset between them, and a third part on the classifier's type-map requests after a second core
+reset. The bench allows twelve runs, so the parts share one run. The first two parts load their
+own type map and loop gains through the APB, and the reset returns the loop to a step of 1.0
+and a frequency of zero for the second part. Every list of the run begins with the vectors of
+``fold_worst`` at commit bfb1760, and after the reset every output beat and APB read carries the
+values of ``dense_pilots`` at that commit, the separate run that the second part replaces. The
+third part only adds words after those of the first two.
 
 The first part is the worst case of the corrector and equalizer folds. It drives the DDC samples
 and the cells side by side, since they enter at their own ports. The four pilots turn by 0.025
@@ -253,6 +256,22 @@ product, and the first product of the next symbol reaches them in the cycle afte
 other run has a product in the cycle after a close. Both loop gains use span limit 2 with shifts
 of 6 and 2, so span 16 decides both errors and a change in the low bits of any span's sums stays
 in the integrators. The 60 symbols give six loop updates.
+
+The third part holds the classifier's request registers, which have no reset and are loaded from
+the register file in every cycle of a core reset. The last type-map operation before it is the
+write that ends the second part's map, so the register file's write flag is still set. The part
+writes ``TMAP_ADDR`` with word 129, which holds a single pilot (``cell_index`` 2,078), and
+``TMAP_DATA_LOW`` and ``TMAP_DATA_HIGH`` with that word retyped as PLC, and starts no operation.
+``rst_n`` is then low for the single cycle 55,830, so the core is in reset for one cycle. In that
+cycle the request registers take the write flag, the address and the data as they stand before
+the register file's own reset, and the pending request is cleared. The channel is configured
+again with the loop disabled and runs four symbols of the same 40 pilots, and no PLC beat is
+expected. A design that carried out the held write would retype the pilot, which would then
+leave a PLC beat in each symbol. After a reset of two cycles or more the request registers hold
+the register file's reset values instead (a read of word 0), whose repetition changes nothing
+that is seen. The interface chapter asks for three cycles and leaves open whether a shorter pulse
+resets the core. The model and the RTL both take a pin low for one whole cycle as a reset, and
+the part expects that.
 
 Three faults were planted, one at a time, in a copy of the RTL at commit ea7c5a1, and the bench
 was built from the copy by hand as in :doc:`testbench`. Each build ran the twelve runs and the
@@ -286,6 +305,12 @@ fault with 2,199 mismatches and the second with 17, and passes the third. The th
 every run alone in which no product follows a close by one cycle, since the sums are then the
 same at the next product. In the second part every close is followed so, the sums are never
 cleared at a close, and both errors come from span 16 sums that grow from symbol to symbol.
+
+The same three faults were planted again in copies of the RTL at commit 3fbdc22, which has the
+RTL of 17ad7ca and the three-part ``fold_worst``. The hand builds ran that commit's twelve runs,
+``fold_worst`` from 17ad7ca and from bfb1760, and ``dense_pilots`` from bfb1760. Every count
+above came out the same, with the third part adding no mismatch, and a copy without a fault
+passed all fifteen.
 
 Vector files
 ------------
@@ -570,12 +595,13 @@ on every machine with the same numpy. ``python3 tests/model/closed_loop.py`` and
 Own checks
 ----------
 
-Nine checks of the project cover targets that sign-off does not measure for this block. Each
-ends with a verdict line and exits nonzero on failure. Seven have a make target ``NAME-fault``
-that runs the check on a bad input and passes only if the check fails. Five of these plant the
-fault in a copy under ``build/``, and ``clock-tree-fault`` uses the placed database, whose
-clocks have no tree. The SLVT share plants its fault with an option, and the cell count has no
-fault.
+Twelve checks of the project cover targets that sign-off does not measure for this block. Each
+ends with a verdict line and exits nonzero on failure. All but the cell count per unit have a
+make target and at least one target ``NAME-fault`` that runs the check on a bad input and passes
+only if the check fails. Most faults are planted in a copy under ``build/``. ``clock-tree-fault``
+uses the placed database, whose clocks have no tree, and ``slvt-share-fault`` plants its fault
+with an option of the script. The cell count per unit (``scripts/count_cells.tcl``) has neither a
+make target nor a fault.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +616,9 @@ fault.
        pairs, layers in use and the nine scan chains, as listed in :doc:`floorplan`
      - ``make check-floorplan``, on the floorplan and placed databases
      - ``make check-floorplan-fault`` moves ``ts_s[5]`` 40 µm along the south edge in a copy of
-       the placed database (``build/check/``).
+       the placed database (``build/check/``) and requires a feedthrough failure. It also runs
+       ``check-floorplan-height-fault``, which makes the die one row taller and requires a die
+       height failure.
    * - Four-state reset run
      - No output is unknown after a short reset with idle valids
      - ``make -C tests/xcheck xcheck``, on the RTL
@@ -598,18 +626,29 @@ fault.
        in a copy of the RTL (``build/xcheck/fault/``) and requires an unknown control output.
    * - SLVT share
      - Share of SLVT cells among the placed cells that have a function
-     - ``scripts/slvt_share.tcl DESIGN.odb``, with no make target
-     - No make target. ``--plant`` swaps every second counted cell to SLVT in memory.
+     - ``make slvt-share`` (``scripts/slvt_share.tcl``), on ``SLVT_DB`` (the final database
+       unless set)
+     - ``make slvt-share-fault`` runs the script with ``--plant`` on the placed database, which
+       swaps every second counted cell to SLVT in memory and must trip the 25% limit.
    * - Cell count
      - Cells, flip-flops, clock gates and macros of each unit
      - ``scripts/count_cells.tcl`` on a netlist or database, with no make target
      - None
+   * - Cell kinds
+     - Cells of each unit by kind, adding up to the netlist and to the Yosys report (see
+       :doc:`floorplan`)
+     - ``make cell-kinds`` (``scripts/cell_kinds.py``), on the synthesized netlist, or on a
+       database with ``CELL_KINDS_DB``
+     - ``make cell-kinds-fault`` requires a failure on the netlist cut off halfway and on a copy
+       of the report that gives one cell more (``build/cell_kinds/fault/``).
    * - Clock tree figures
      - Insertion delay, skew, and the port registers of each edge against the mean arrival, at
        SS with nominal delays
      - ``make clock-tree``, on ``CLOCK_DB`` (the final database unless set)
      - ``make clock-tree-fault`` runs the check on the placed database, whose clocks have no
-       tree.
+       tree. ``clock-tree-insertion-fault`` plants six buffers on ``clk`` in a copy of the final
+       database and requires an insertion failure, and ``clock-tree-loadless-fault`` plants a
+       buffer on ``clk`` that drives nothing and requires it to be named.
    * - Scan flush
      - Each of the nine chains shifts a sequence of its own at the length and polarity of the
        netlist trace
@@ -659,9 +698,9 @@ fault.
        other dates to pass against the record, and copies whose SS SPEF has one capacitance
        doubled to fail on that file alone.
 
-Note that the floorplan and clock tree faults pass on any failure of the check, a script error
-included, and do not look for the item that failed. The other seven require the failure they
-plant.
+Note that ``slvt-share-fault`` passes on any failure of the script, an error included, and
+``clock-tree-fault`` on any failure that the check reports, and neither looks for the item that
+failed. The other faults require the failure they plant.
 
 Latest results
 ~~~~~~~~~~~~~~
@@ -705,6 +744,11 @@ insertion fault, four-state run).
      - ``COUNT PASS``, 132,678 standard cells, 1,310 of them unattributed
      - Final database of run 24, by hand (no make target); first on a synthesis of the whole top
        made before the flow existed (83,811 cells)
+   * - Cell kinds
+     - Passes with 126,325 cells on release 1.1's netlist and 92,765 on release 2.0's. The
+       fault run saw the check fail on both planted inputs.
+     - ``make synth`` netlists of commits 771a1bf and 2023c42, as given in :doc:`floorplan` and
+       in :doc:`design_review` (row R24)
    * - Clock tree figures
      - Passes: latest sink 344.6 ps, skew 71.4 ps, every port register within 21.5 ps of the
        mean (west +15.3 ps). The insertion fault fails at 508.2 ps on its planted delay; the
@@ -1116,8 +1160,10 @@ cells above, and sorts them by the suffix of the cell name (``_SL``, ``_L``, ``_
 when SLVT cells exceed 25%, and when the database holds no placed cell.
 
 ``scripts/slvt_share.tcl --plant DESIGN.odb`` swaps every second counted cell to its SLVT
-version in memory, without writing the database, and must then fail. Neither has a make target.
-``make signoff`` runs the check on the final database, and nothing runs the plant.
+version in memory, without writing the database, and must then fail. ``make slvt-share`` runs
+the check on ``SLVT_DB`` (the final database unless set), and ``make slvt-share-fault`` runs the
+plant on the placed database. ``make signoff`` runs the check on the final database, and neither
+it nor CI runs the plant.
 
 The flow used LVT cells only up to placement run 8. The clock tree stage builds the tree from
 SLVT buffers and lets setup repair take SLVT cells, so the share is measured first on the final
