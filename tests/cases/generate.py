@@ -978,10 +978,10 @@ def fold_worst():
     status_reads(builder, cycle + 2600)
 
     # Request part. The last type-map operation is still the write that ended the dense map, and
-    # the address and data registers are then set to a pilot's word retyped as PLC. A core reset
-    # of a single cycle loads the classifier's request registers with them and clears the
-    # pending request, so the map must keep its word when the channel runs again, and a cell in
-    # that word must still leave no PLC beat.
+    # the address and data registers now hold a pilot's word retyped as PLC. A core reset of one
+    # cycle loads the classifier's request registers with that write and clears the pending
+    # request, where a longer one would load the register file's reset values. The map must keep
+    # its word, so no PLC beat may follow.
     retyped = CENTER[0] + pilots[len(pilots) // 2]
     word = dense.map_words()[retyped >> 4]
     shift = 4 * (retyped & 15)
