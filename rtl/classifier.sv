@@ -68,8 +68,24 @@ module classifier
     index_1 <= cell_index;
     i_1 <= cell_i;
     q_1 <= cell_q;
-    coef_i_1 <= cell_coef_i;
-    coef_q_1 <= cell_coef_q;
+  end
+
+  // the coefficients swap places in the cycle after capture, so that the
+  // equalizer's second pass multiplies by them without a select ahead of
+  // its multipliers
+  logic coef_clk;
+
+  clock_gate u_coef_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (cell_valid | valid_1),
+    .test_enable (test_enable),
+    .gclk        (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    coef_i_1 <= valid_1 ? coef_q_1 : cell_coef_i;
+    coef_q_1 <= valid_1 ? coef_i_1 : cell_coef_q;
   end
 
   assign cell_start = valid_1 & start_1;

@@ -15,30 +15,18 @@ module classifier_equalizer
 );
 
   // four multipliers serve two passes, ac and bd in the load cycle and ad and bc in the accept
-  // cycle, because the captured cell and coefficient hold for five cycles. the coefficients are
-  // swapped by an xor with a register that holds their difference for the second pass only, so
-  // no select with a wide fanout sits in front of the multipliers
-  logic signed [15:0] swap;
-  logic signed [15:0] i_coef;
-  logic signed [15:0] q_coef;
-
-  always_ff @(posedge clk) begin
-    swap <= load ? coef_i ^ coef_q : 16'sd0;
-  end
-
-  assign i_coef = coef_i ^ swap;
-  assign q_coef = coef_q ^ swap;
-
+  // cycle, because the captured cell holds for five cycles and the classifier swaps the two
+  // coefficients in place after the load cycle
   // byte halves of the coefficient, the low byte unsigned
   logic signed [7:0] i_coef_high;
   logic signed [7:0] q_coef_high;
   logic signed [8:0] i_coef_low;
   logic signed [8:0] q_coef_low;
 
-  assign i_coef_high = i_coef[15:8];
-  assign q_coef_high = q_coef[15:8];
-  assign i_coef_low = {1'b0, i_coef[7:0]};
-  assign q_coef_low = {1'b0, q_coef[7:0]};
+  assign i_coef_high = coef_i[15:8];
+  assign q_coef_high = coef_q[15:8];
+  assign i_coef_low = {1'b0, coef_i[7:0]};
+  assign q_coef_low = {1'b0, coef_q[7:0]};
 
   // partial products
   logic signed [23:0] i_high_next;

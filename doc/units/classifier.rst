@@ -226,9 +226,9 @@ reads them in place.
      - *ad* + *bc* + 2\ :sup:`13` is formed and narrowed by the same sum and saturation.
      - 1 sum of 33 bits, 1 result of 16 bits
 
-A 16-bit swap register holds *c* XOR *d* in *t* + 2 and zero in every other cycle, and both
-coefficient inputs are XORed with it, so the second pass takes *d* for *a* and *c* for *b* with no
-select in front of the multipliers. The accepted flag, high only in *t* + 2, makes the sum subtract
+The two coefficient capture registers swap their contents at the end of *t* + 1, through a
+select at their inputs and a clock gate of their own, so the second pass takes *d* for *a* and *c*
+for *b* with no gate in front of the multipliers. The accepted flag, high only in *t* + 2, makes the sum subtract
 *bd* (inverted, plus one) and loads the second pass's products. The sums need 33 bits because
 *ad* + *bc* reaches 2\ :sup:`31` when all four inputs are -32,768. The equalizer runs for every
 accepted cell, whatever its type, and ``cls_eq_i`` and ``cls_eq_q`` are meaningful for PLC and NCP
@@ -347,11 +347,11 @@ passes on ``plc_i`` and ``plc_q``. A negation constant of 256 in place of 257 fa
 Implementation
 --------------
 
-Six register groups sit behind their own ``clock_gate``: the capture registers (enabled by
-``cell_valid``), the partial products (enabled by the capture valid or the accepted flag), the
-real part and the beat registers (enabled by the accepted flag), the request registers (enabled
-by ``tmap_req``) and ``tmap_rdata``. The swap register is clocked in every cycle, so it returns to
-zero after each second pass. The lookup reads only the macro that holds the cell's word.
+Seven register groups sit behind their own ``clock_gate``: the capture registers (enabled by
+``cell_valid``), the coefficient registers (enabled by ``cell_valid`` or the capture valid), the
+partial products (enabled by the capture valid or the accepted flag), the real part and the beat
+registers (enabled by the accepted flag), the request registers (enabled by ``tmap_req``) and
+``tmap_rdata``. The lookup reads only the macro that holds the cell's word.
 
 .. list-table::
    :header-rows: 1
