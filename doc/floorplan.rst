@@ -229,11 +229,13 @@ is. The regions stand in four columns from west to east in the order of the data
        which feeds it.
    * - 3
      - ``u_pilot``
-     - The pilot engine surrounds its SRAM pair, which stands in the middle of the column.
+     - The pilot engine's SRAM pair stands at the west end of the column, and its logic fills
+       the column east of and above the pair.
    * - 4
      - ``u_classifier``, ``u_plc``, ``u_ncp``
-     - The classifier and its type-map pair lie beside the east cell pins, the PLC tracker
-       next to the classifier, and the NCP decoder in the northeast beside its pins.
+     - The classifier lies beside the east cell pins with its type-map pair at the west end
+       of its region, the PLC tracker next to the classifier, and the NCP decoder in the
+       northeast beside its pins.
 
 ``flow/floorplan.tcl`` finds each unit's cells by the instance name prefix (``u_loop/`` and so
 on) and puts them into a group on the region of the same name. The registers that stay with
@@ -278,7 +280,7 @@ rounds need no region handling.
 .. figure:: ../runs/placement_release2.png
    :width: 100%
 
-   Release 2.0's placement in unit regions (run 34, ``make picture``): corrector blue, register
+   Release 2.0's placement in unit regions (run 37, ``make picture``): corrector blue, register
    file brown, loop controller green, pilot engine orange, NCP decoder teal, PLC tracker purple,
    classifier red, SRAMs dark grey, the registers fixed at their pins black.
 
@@ -352,9 +354,12 @@ SRAMs
 
 Both pairs stand flush with the south core edge with the long side upright. Each pair faces a
 channel that holds its interface logic. The macros' pins are all on the left edge in ``R0``, on
-M4, so the west macro of each pair is mirrored (``MY``) and the east one is not. The pilot pair
-is centered in the pilot engine's column with a 15 µm channel, and the type-map pair in the
-classifier's region with a 12 µm channel.
+M4, so the west macro of each pair is mirrored (``MY``) and the east one is not. Each pair stands
+at the west end of its region, one halo from the region's edge, with a 15 µm channel in the
+pilot engine and a 12 µm channel in the classifier. The unit's logic then lies in one piece east
+of and above its pair. Centered, the pairs split the pilot engine into three strips about 9 µm
+wide and a band above them, and its multipliers spread over all four (run 36 in the closure
+record).
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +423,7 @@ Pins
      - M4
      - spread over 20% to 60% of the height
    * - East
-     - ``ncp_*``, ``plc_*``, ``cell_*``, ``fft_*``, north to south
+     - ``ncp_*``, ``plc_*``, ``fft_*``, ``cell_*``, north to south
      - M4
      - spread over the core height
 

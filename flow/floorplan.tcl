@@ -311,8 +311,9 @@ dict for {unit boxes} $region_boxes {
 # srams
 # each pair faces its channel, so the west macro is mirrored and its pins,
 # which lie on the left edge in R0, face the channel as its partner's do.
-# The pilot pair is centered in its column and the type-map pair in the
-# classifier's region.
+# Each pair stands at the west end of its region, so the unit's logic keeps
+# one piece on the east side instead of strips around the macros. The type-map
+# pair leaves the equalizer beside the cell pins and their port registers.
 proc place_pair {unit master center channel} {
   global block dbu core_ly
   set pair {}
@@ -332,8 +333,8 @@ proc place_pair {unit master center channel} {
   place_macro -macro_name [lindex $pair 1] -location [list $east_x $core_ly] -orientation R0
 }
 
-place_pair u_pilot fakeram_256x128 [expr {($pilot_x0 + $pilot_x1) / 2}] $pilot_channel
-place_pair u_classifier fakeram_256x64 [expr {($east_x0 + $east_x1) / 2}] $map_channel
+place_pair u_pilot fakeram_256x128 [expr {$pilot_x0 + $macro_halo + $pilot_macro_width + $pilot_channel / 2}] $pilot_channel
+place_pair u_classifier fakeram_256x64 [expr {$east_x0 + $macro_halo + $map_macro_width + $map_channel / 2}] $map_channel
 
 set grouped [dict create]
 dict for {unit boxes} $region_boxes {
@@ -411,7 +412,9 @@ foreach port {clk pclk rst_n presetn} {
 
 set ddc [port_names {ddc_valid ddc_i[*] ddc_q[*]}]
 place_side $ddc 0 [expr {$core_uy * 0.6}] [expr {$core_uy * 0.2}]
-set east [port_names {ncp_* plc_* cell_* fft_*}]
+# the cell inputs go at the south end, beside the classifier's region,
+# since their port registers feed the equalizer's multipliers directly.
+set east [port_names {ncp_* plc_* fft_* cell_*}]
 place_side $east $die_ux [expr {$core_uy - 1.0}] [expr {$core_ly + 1.0}]
 
 # taps and rows

@@ -33,3 +33,6 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 32,repeatability.rst,eb8f548,5,ECO round 1 (stopped in its first route session),,276.48 x 138.24,51.9,,3.4,,-2.5,0,,"make signoff in a clean clone of 771a1bf (release 1.1's flow) from an empty build folder on this machine: global placement 17b7743c, swap stage +3.4 / -2.5 ps and 29 cells, first ECO round 161 hold endpoints, as on the other machine; the other global placement outcome (932f89a6), taken stage by stage through the swap stage, repeats run 31 (-3.5 / -1.7 ps, 32 cells); stage reruns in runs/repeatability.rst"
 33,closure.rst,2023c42,5,placement,,257.04 x 127.44,52.7,55.5 to 61.9 per region,-148.0,-61583.0,,,,"release 2.0's first placement in unit regions at 123b5db (regions released before legalization); 92,765 cells at synthesis; make check-floorplan passes, port registers within 2.03 um of their pins; held through legalization -204.5 ps, without regions -33.6 ps"
 34,closure.rst,2023c42,5,placement,,257.04 x 127.44,52.7,44.9 to 63.8 per region,-128.5,-4813.7,,,,"as run 33 with the global placer's own repairs kept; 103 failing endpoints (APB response feedthroughs, cfg_chan_enable and the classifier's input registers into the equalizer, pilot products); make check-floorplan passes; same netlist without regions -5.3 ps"
+35,closure.rst,17ad7ca,5,placement,92978,257.04 x 127.44,52.7,44.6 to 64.0 per region,-167.5,-3987.0,,,,"lookup flag registered from the register file's next enable; cell input pins beside the classifier; worst path coefficient registers into the equalizer's partial products"
+36,closure.rst,4c8c6ab,5,placement,91912,257.04 x 127.44,52.7,43.2 to 64.8 per region,-131.4,-3544.7,,,,"coefficients swapped in place; type-map pair at the west end of the classifier's region; classifier -0.7 ps, worst path pilot operands into the pilot products"
+37,closure.rst,4c8c6ab,5,placement,91912,257.04 x 127.44,52.7,43.2 to 64.6 per region,-91.7,-1522.5,,,,"pilot pair at the west end of its column; 110 failing endpoints, 71 in the pilot products, 34 APB response feedthroughs (-4.6 ps), 5 under 2 ps; make check-floorplan passes, port registers within 1.90 um"
