@@ -229,8 +229,8 @@ is. The regions stand in four columns from west to east in the order of the data
        which feeds it.
    * - 3
      - ``u_pilot``
-     - The pilot engine's SRAM pair stands at the west end of the column, and its logic fills
-       the column east of and above the pair.
+     - The pilot engine's SRAM pair stands at both edges of the column, and its logic fills
+       the wide channel between the macros and the column above them.
    * - 4
      - ``u_classifier``, ``u_plc``, ``u_ncp``
      - The classifier lies beside the east cell pins with its type-map pair at the west end
@@ -280,7 +280,7 @@ rounds need no region handling.
 .. figure:: ../runs/placement_release2.png
    :width: 100%
 
-   Release 2.0's placement in unit regions (run 37, ``make picture``): corrector blue, register
+   Release 2.0's placement in unit regions (run 39, ``make picture``): corrector blue, register
    file brown, loop controller green, pilot engine orange, NCP decoder teal, PLC tracker purple,
    classifier red, SRAMs dark grey, the registers fixed at their pins black.
 
@@ -354,12 +354,14 @@ SRAMs
 
 Both pairs stand flush with the south core edge with the long side upright. Each pair faces a
 channel that holds its interface logic. The macros' pins are all on the left edge in ``R0``, on
-M4, so the west macro of each pair is mirrored (``MY``) and the east one is not. Each pair stands
-at the west end of its region, one halo from the region's edge, with a 15 µm channel in the
-pilot engine and a 12 µm channel in the classifier. The unit's logic then lies in one piece east
-of and above its pair. Centered, the pairs split the pilot engine into three strips about 9 µm
-wide and a band above them, and its multipliers spread over all four (run 36 in the closure
-record).
+M4, so the west macro of each pair is mirrored (``MY``) and the east one is not. The pilot pair
+stands at both edges of its column, one halo inside the region, with the rest of the column's
+width as its channel (at least 15 µm, 37.0 µm on release 2.0's netlist). The type-map pair stands
+at the west end of the classifier's region with a 12 µm channel. Each unit's logic then lies in
+one piece. With a 15 µm channel in the middle of the column, the pilot engine's logic lay in
+three strips about 9 µm wide and a band above them, and its multipliers spread over all four
+(run 36 in the closure record). With the pair at the column's west end, both macros' interfaces
+crossed the east macro and global routing overflowed there (run 38).
 
 .. list-table::
    :header-rows: 1

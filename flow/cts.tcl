@@ -4,6 +4,10 @@ source $flow_dir/backend.tcl
 source $flow_dir/libraries.tcl
 set_thread_count $threads
 
+# legalization reaches as far as in placement, since the pilot pair's channel
+# can leave no free site within the default 500 sites and 100 rows (DPL-0036).
+set legalizer_reach {1000 200}
+
 read_db $::env(INPUT)
 read_corners
 read_sdc $flow_dir/constraints/lesath_sync.sdc
@@ -63,7 +67,7 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] [expr {$sum_y / $loads - [$master getHeight] / 2}]
   incr gates_moved
 }
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 puts "clock gates moved to their loads: $gates_moved"
 
 # tree
@@ -154,7 +158,7 @@ foreach entry $sram_pins {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   incr sram_index
 }
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 
 write_db [file dirname $::env(OUTPUT)]/built.odb
 
@@ -400,7 +404,7 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/lesath_sync.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 estimate_parasitics -placement
 write_db [file dirname $::env(OUTPUT)]/tree.odb
 
@@ -460,7 +464,7 @@ while {$enable_delays < $scan_enable_delay_limit} {
   insert_buffer -net $trunk -load_pins $enable_loads -buffer_cell $scan_enable_delay_cell -buffer_name scan_enable_delay
   incr enable_delays
 }
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 
 # repair at both corners
 # setup may take SLVT where LVT cannot meet it. The hold delay cells are freed
@@ -469,7 +473,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7
 repair_timing -setup -skip_pin_swap -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 check_placement -verbose
 write_db $::env(OUTPUT)
 

@@ -311,9 +311,11 @@ dict for {unit boxes} $region_boxes {
 # srams
 # each pair faces its channel, so the west macro is mirrored and its pins,
 # which lie on the left edge in R0, face the channel as its partner's do.
-# Each pair stands at the west end of its region, so the unit's logic keeps
-# one piece on the east side instead of strips around the macros. The type-map
-# pair leaves the equalizer beside the cell pins and their port registers.
+# The pilot pair stands at both edges of its column, so its logic keeps one
+# piece in the wide channel and above it, and no macro's interface crosses
+# the other macro. The type-map pair stands at the west end of the
+# classifier's region, which leaves the equalizer beside the cell pins and
+# their port registers.
 proc place_pair {unit master center channel} {
   global block dbu core_ly
   set pair {}
@@ -333,7 +335,8 @@ proc place_pair {unit master center channel} {
   place_macro -macro_name [lindex $pair 1] -location [list $east_x $core_ly] -orientation R0
 }
 
-place_pair u_pilot fakeram_256x128 [expr {$pilot_x0 + $macro_halo + $pilot_macro_width + $pilot_channel / 2}] $pilot_channel
+set pilot_wide_channel [expr {$pilot_x1 - $pilot_x0 - 2 * ($pilot_macro_width + $macro_halo)}]
+place_pair u_pilot fakeram_256x128 [expr {($pilot_x0 + $pilot_x1) / 2}] $pilot_wide_channel
 place_pair u_classifier fakeram_256x64 [expr {$east_x0 + $macro_halo + $map_macro_width + $map_channel / 2}] $map_channel
 
 set grouped [dict create]

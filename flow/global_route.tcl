@@ -4,6 +4,10 @@ source $flow_dir/backend.tcl
 source $flow_dir/libraries.tcl
 set_thread_count $threads
 
+# legalization reaches as far as in placement, since the pilot pair's channel
+# can leave no free site within the default 500 sites and 100 rows (DPL-0036).
+set legalizer_reach {1000 200}
+
 read_db $::env(INPUT)
 read_corners
 source $platform_dir/setRC.tcl
@@ -63,7 +67,7 @@ foreach bterm [$block getBTerms] {
   incr wires
 }
 puts "feedthrough wires buffered: $wires"
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 
 # routing
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
@@ -87,7 +91,7 @@ repair_timing -setup -skip_pin_swap -repair_tns 100
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legalizer_reach
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 repair_antennas -iterations 5

@@ -36,3 +36,5 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 35,closure.rst,17ad7ca,5,placement,92978,257.04 x 127.44,52.7,44.6 to 64.0 per region,-167.5,-3987.0,,,,"lookup flag registered from the register file's next enable; cell input pins beside the classifier; worst path coefficient registers into the equalizer's partial products"
 36,closure.rst,4c8c6ab,5,placement,91912,257.04 x 127.44,52.7,43.2 to 64.8 per region,-131.4,-3544.7,,,,"coefficients swapped in place; type-map pair at the west end of the classifier's region; classifier -0.7 ps, worst path pilot operands into the pilot products"
 37,closure.rst,4c8c6ab,5,placement,91912,257.04 x 127.44,52.7,43.2 to 64.6 per region,-91.7,-1522.5,,,,"pilot pair at the west end of its column; 110 failing endpoints, 71 in the pilot products, 34 APB response feedthroughs (-4.6 ps), 5 under 2 ps; make check-floorplan passes, port registers within 1.90 um"
+38,closure.rst,4c8c6ab,5,global routing (stopped),,257.04 x 127.44,52.7,,-100.9,-1856.2,-8.7,"15,482 (3-iteration probe)",,"clock tree on run 37 after DPL-0036 at the default legalizer reach; tree stage -100.9 ps SS, hold -8.7 ps FF in the pilot products; global routing stopped after 20 of 50 extra iterations, overflow over the pilot pair at its column's west end"
+39,closure.rst,4c8c6ab,5,placement,91912,257.04 x 127.44,52.7,43.0 to 64.5 per region,-21.2,-442.2,,0 (3-iteration probe),,"pilot pair at both edges of its column with a 37.0 um channel; placement met (-49 ps allowed); make check-floorplan passes"

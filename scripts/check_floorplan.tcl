@@ -100,7 +100,7 @@ proc check_pair {unit master channel} {
   judge [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"}] \
     "$unit pair faces its channel ([$west getOrient] west, [$east getOrient] east)"
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-  judge [expr {abs($gap - $channel) <= 1.0}] [format "$unit channel %.2f um against %.1f" $gap $channel]
+  judge [expr {$gap >= $channel - 1.0}] [format "$unit channel %.2f um, at least %.1f" $gap $channel]
   # the region's boxes surround the pair, which is cut out of them
   set region [$block findRegion $unit]
   set inside 0
