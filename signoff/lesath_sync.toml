@@ -131,6 +131,12 @@ reason = "synthesis maps the 48-word channel LLR array as a memory, whose 288 fl
 registers = ["u_ncp.u_layered.iteration", "u_ncp.u_layered.select"]
 reason = "the decoder's iteration count and one-hot group select keep their names in the netlist, but the rtl check pairs none of their bits with the RTL's, and every register they feed then fails its proof"
 
+# outline
+# release 2.0's die, 259.20 um by 129.60 um, joined at its RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 33593
+
 # power and drop
 # the window is the workload's sustained traffic, from the first cell to five
 # cycles after the last. The feed points are where the chip's M8 straps, one

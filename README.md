@@ -150,22 +150,24 @@ Known weaknesses are listed in the unit chapters and in the Verification chapter
 
 Release 2.0 is in progress on main and not signed off. It is the same block, with every port
 cycle for cycle as in release 1.1, so that a chip can take it as a drop-in replacement. Its RTL
-is not frozen, and `signoff/lesath_sync.toml` has no die-area goal yet. The figures below come
-from commit 2023c42 (RTL, bench and logic checks) and from placement run 34, `make place` on
-that RTL with the flow of commit 55aca0a (in a clone that differed from it only in comments).
-Release 1.1's unit counts come from run 32's synthesis of its RTL, whose total equals run 31's.
+is frozen at commit 4c8c6ab, and `signoff/lesath_sync.toml` holds the new die as a goal on
+`die_area_um2` (at most 33,593 µm²). The figures below come from that RTL with the flow of
+commit f3c68e5: synthesis, bench and logic checks in the main checkout, placement run 39, and
+the later stages as the closure record names them. CI's clean clone of f3c68e5 passed all nine
+landing steps in 12 min 7 s and rebuilt run 39's global placement byte for byte. Release 1.1's unit counts come from run 32's
+synthesis of its RTL, whose total equals run 31's.
 
 | Item | Release 1.1 | Release 2.0 so far | Status |
 |---|---|---|---|
-| Cells at synthesis, release 1.0's basis (`make cell-kinds`) | 126,325 | 92,765 | aim of 100,000 met |
+| Cells at synthesis, release 1.0's basis (`make cell-kinds`) | 126,325 | 91,908 | aim of 100,000 met |
 | Of them synthesis buffers | 10,212 | 1 | |
-| Corrector, NCP decoder, pilot engine, loop controller, without buffers | 32,021, 28,627, 26,232, 15,018 | 22,197, 22,523, 22,838, 14,387 | |
-| Classifier, registers, PLC tracker, top level, without buffers | 9,204, 2,703, 2,146, 162 | 6,270, 2,427, 1,960, 162 | |
-| Bench | 11 runs | 12 runs, the eleven unchanged and `fold_worst`; lock, design, bench, mutants (29 of 30, 17 of 20) and coverage (98.9%, 98.2%) pass | met on RTL |
-| Gate-level and logic checks on the synthesis | pass | `size`, `equiv`, `rtl` (7 of 7) and `gatesim` (24 of 24) pass, with the floorplan database as the final netlist | met so far |
+| Corrector, NCP decoder, pilot engine, loop controller, without buffers | 32,021, 28,627, 26,232, 15,018 | 22,222, 22,409, 22,519, 14,354 | |
+| Classifier, registers, PLC tracker, top level, without buffers | 9,204, 2,703, 2,146, 162 | 5,877, 2,415, 1,948, 162 | |
+| Bench | 11 runs | 12 runs, the eleven unchanged and `fold_worst`; lock, design, bench, mutants (29 of 30, 18 of 20) and coverage (98.9%, 98.2%) pass in CI's clean clone of f3c68e5 | met on RTL |
+| Gate-level and logic checks on the synthesis | pass | `size`, `equiv`, `rtl` (7 of 7) and `gatesim` (24 of 24) pass at 4c8c6ab, with run 37's placed database as the final netlist | met so far |
 | Die | 278.64 x 140.40 µm | 259.20 x 129.60 µm (60 steps of 2.16 µm), 52.7% | drawn |
-| Units in regions, data-flow order | no regions | seven regions at 44.9% to 63.8% placed density, port registers within 2.03 µm of their pins | `make check-floorplan` passes |
-| Setup at SS after placement | -27.9 ps (runs 25 and 28) | -128.5 ps, TNS -4.8 ns (run 34) | open, `placed_wns_2_0` in `signoff/pending` |
+| Units in regions, data-flow order | no regions | seven regions at 43.0% to 64.5% placed density, port registers within 1.90 µm of their pins | `make check-floorplan` passes |
+| Setup at SS after placement | -27.9 ps (runs 25 and 28) | -21.2 ps, TNS -0.4 ns (run 39) | met |
 
 The cells come from synthesis levers and folds. Synthesis no longer writes ABC's closing buffers
 or pass-through buffers, drops the load enables of 1,748 NCP decoder flops that load on every
@@ -175,14 +177,14 @@ used. The corrector's Farrow filter and NCO, the classifier's equalizer and the 
 weight square and span sums are folded over the five-cycle slot, with each unit chapter's fold
 table giving every candidate, its cycles and the cells it saves.
 
-The placement is open, and `signoff/pending` carries it (`placed_wns_2_0`). The same netlist
-placed without regions misses setup by 5.3 ps. With the regions held through legalization it
-missed by 204.5 ps, released after global placement by 148.0 ps (run 33), and with the global
-placer's own repairs kept as well by 128.5 ps (run 34). The worst paths run from the register
-file's configuration registers in the northwest and from the classifier's input registers at
-the east pins into the equalizer's folded sum, then through the pilot products and the APB
-response feedthroughs. Taking the configuration registers out of the register file's region
-made global placement diverge (GPL-0307). No stage after placement has run on release 2.0.
+Placement in the regions closed in three steps, each read off the failing paths
+(`runs/closure.rst`, runs 34 to 39). The classifier registers its lookup flag from the channel
+enable that the register file will apply next, so the register file's output no longer leads the
+equalizer's sum, and it swaps its two coefficient registers in place, so no gate stands ahead
+of the equalizer's multipliers. The cell input pins moved beside the classifier, the type-map
+pair to the west end of the classifier's region, and the pilot pair to both edges of its column
+with a 37.0 µm channel, so that each unit's logic lies in one piece. Setup at SS after placement
+went from -128.5 ps to -21.2 ps, and global routing of that floorplan has no overflow.
 
 ## Tools
 
