@@ -284,6 +284,72 @@ rounds need no region handling.
    file brown, loop controller green, pilot engine orange, NCP decoder teal, PLC tracker purple,
    classifier red, SRAMs dark grey, the registers fixed at their pins black.
 
+Release 2.0's regions (RTL 4c8c6ab, run 39) are below. The estimate is from the floorplan log
+and the placed figure from the log of ``flow/place.tcl``, as in release 1.1's table that follows.
+The classifier's region is as tall as its pair and ten rows, so it is the emptiest, and the NCP
+decoder, which shares the east column with it, the fullest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 12 12 12 12
+
+   * - Region
+     - x (µm)
+     - y (µm)
+     - Cells (µm\ :sup:`2`)
+     - Free rows (µm\ :sup:`2`)
+     - Estimate
+     - Placed
+   * - ``u_regs``
+     - 5.40 to 55.30
+     - 112.59 to 126.36
+     - 378
+     - 687
+     - 55.0%
+     - 55.3%
+   * - ``u_corrector``
+     - 5.40 to 55.30
+     - 3.24 to 63.72, 65.88 to 110.43
+     - 2,881
+     - 5,241
+     - 55.0%
+     - 55.3%
+   * - ``u_loop``
+     - 59.51 to 88.07
+     - 1.08 to 128.52
+     - 2,003
+     - 3,583
+     - 55.9%
+     - 55.9%
+   * - ``u_pilot``
+     - 92.29 to 168.75
+     - 1.08 to 128.52
+     - 3,184
+     - 5,775
+     - 55.1%
+     - 55.1%
+   * - ``u_classifier``
+     - 172.96 to 253.80
+     - 1.08 to 48.87
+     - 732
+     - 1,808
+     - 40.5%
+     - 43.0%
+   * - ``u_plc``
+     - 172.96 to 253.80
+     - 51.03 to 57.51
+     - 293
+     - 524
+     - 55.9%
+     - 56.3%
+   * - ``u_ncp``
+     - 172.96 to 253.80
+     - 59.67 to 128.52
+     - 3,325
+     - 5,566
+     - 59.7%
+     - 64.5%
+
 The table gives the regions of release 1.1's netlist. The estimate is from the floorplan log,
 the placed figure from the log of ``flow/place.tcl``, with the repair buffers that joined the
 region and without taps.

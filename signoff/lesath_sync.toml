@@ -173,34 +173,31 @@ sources.VDD = [
   ["M7", 230.968, 7.02], ["M7", 230.968, 35.10], ["M7", 230.968, 63.18], ["M7", 230.968, 91.26], ["M7", 230.968, 119.34],
   ["M7", 241.768, 7.02], ["M7", 241.768, 35.10], ["M7", 241.768, 63.18], ["M7", 241.768, 91.26], ["M7", 241.768, 119.34],
   ["M7", 252.568, 7.02], ["M7", 252.568, 35.10], ["M7", 252.568, 63.18], ["M7", 252.568, 91.26], ["M7", 252.568, 119.34],
-  ["M7", 263.368, 7.02], ["M7", 263.368, 35.10], ["M7", 263.368, 63.18], ["M7", 263.368, 91.26], ["M7", 263.368, 119.34],
-  ["M7", 274.168, 7.02], ["M7", 274.168, 35.10], ["M7", 274.168, 63.18], ["M7", 274.168, 91.26], ["M7", 274.168, 119.34],
 ]
 sources.VSS = [
-  ["M7", 3.080, 21.06], ["M7", 3.080, 49.14], ["M7", 3.080, 77.22], ["M7", 3.080, 105.30], ["M7", 3.080, 133.38],
-  ["M7", 13.880, 21.06], ["M7", 13.880, 49.14], ["M7", 13.880, 77.22], ["M7", 13.880, 105.30], ["M7", 13.880, 133.38],
-  ["M7", 24.680, 21.06], ["M7", 24.680, 49.14], ["M7", 24.680, 77.22], ["M7", 24.680, 105.30], ["M7", 24.680, 133.38],
-  ["M7", 35.480, 21.06], ["M7", 35.480, 49.14], ["M7", 35.480, 77.22], ["M7", 35.480, 105.30], ["M7", 35.480, 133.38],
-  ["M7", 46.280, 21.06], ["M7", 46.280, 49.14], ["M7", 46.280, 77.22], ["M7", 46.280, 105.30], ["M7", 46.280, 133.38],
-  ["M7", 57.080, 21.06], ["M7", 57.080, 49.14], ["M7", 57.080, 77.22], ["M7", 57.080, 105.30], ["M7", 57.080, 133.38],
-  ["M7", 67.880, 21.06], ["M7", 67.880, 49.14], ["M7", 67.880, 77.22], ["M7", 67.880, 105.30], ["M7", 67.880, 133.38],
-  ["M7", 78.680, 21.06], ["M7", 78.680, 49.14], ["M7", 78.680, 77.22], ["M7", 78.680, 105.30], ["M7", 78.680, 133.38],
-  ["M7", 89.480, 21.06], ["M7", 89.480, 49.14], ["M7", 89.480, 77.22], ["M7", 89.480, 105.30], ["M7", 89.480, 133.38],
-  ["M7", 100.280, 21.06], ["M7", 100.280, 49.14], ["M7", 100.280, 77.22], ["M7", 100.280, 105.30], ["M7", 100.280, 133.38],
-  ["M7", 111.080, 21.06], ["M7", 111.080, 49.14], ["M7", 111.080, 77.22], ["M7", 111.080, 105.30], ["M7", 111.080, 133.38],
-  ["M7", 121.880, 21.06], ["M7", 121.880, 49.14], ["M7", 121.880, 77.22], ["M7", 121.880, 105.30], ["M7", 121.880, 133.38],
-  ["M7", 132.680, 21.06], ["M7", 132.680, 49.14], ["M7", 132.680, 77.22], ["M7", 132.680, 105.30], ["M7", 132.680, 133.38],
-  ["M7", 143.480, 21.06], ["M7", 143.480, 49.14], ["M7", 143.480, 77.22], ["M7", 143.480, 105.30], ["M7", 143.480, 133.38],
-  ["M7", 154.280, 21.06], ["M7", 154.280, 49.14], ["M7", 154.280, 77.22], ["M7", 154.280, 105.30], ["M7", 154.280, 133.38],
-  ["M7", 165.080, 21.06], ["M7", 165.080, 49.14], ["M7", 165.080, 77.22], ["M7", 165.080, 105.30], ["M7", 165.080, 133.38],
-  ["M7", 175.880, 21.06], ["M7", 175.880, 49.14], ["M7", 175.880, 77.22], ["M7", 175.880, 105.30], ["M7", 175.880, 133.38],
-  ["M7", 186.680, 21.06], ["M7", 186.680, 49.14], ["M7", 186.680, 77.22], ["M7", 186.680, 105.30], ["M7", 186.680, 133.38],
-  ["M7", 197.480, 21.06], ["M7", 197.480, 49.14], ["M7", 197.480, 77.22], ["M7", 197.480, 105.30], ["M7", 197.480, 133.38],
-  ["M7", 208.280, 21.06], ["M7", 208.280, 49.14], ["M7", 208.280, 77.22], ["M7", 208.280, 105.30], ["M7", 208.280, 133.38],
-  ["M7", 219.080, 21.06], ["M7", 219.080, 49.14], ["M7", 219.080, 77.22], ["M7", 219.080, 105.30], ["M7", 219.080, 133.38],
-  ["M7", 229.880, 21.06], ["M7", 229.880, 49.14], ["M7", 229.880, 77.22], ["M7", 229.880, 105.30], ["M7", 229.880, 133.38],
-  ["M7", 240.680, 21.06], ["M7", 240.680, 49.14], ["M7", 240.680, 77.22], ["M7", 240.680, 105.30], ["M7", 240.680, 133.38],
-  ["M7", 251.480, 21.06], ["M7", 251.480, 49.14], ["M7", 251.480, 77.22], ["M7", 251.480, 105.30], ["M7", 251.480, 133.38],
-  ["M7", 262.280, 21.06], ["M7", 262.280, 49.14], ["M7", 262.280, 77.22], ["M7", 262.280, 105.30], ["M7", 262.280, 133.38],
-  ["M7", 273.080, 21.06], ["M7", 273.080, 49.14], ["M7", 273.080, 77.22], ["M7", 273.080, 105.30], ["M7", 273.080, 133.38],
+  ["M7", 3.080, 21.06], ["M7", 3.080, 49.14], ["M7", 3.080, 77.22], ["M7", 3.080, 105.30],
+  ["M7", 13.880, 21.06], ["M7", 13.880, 49.14], ["M7", 13.880, 77.22], ["M7", 13.880, 105.30],
+  ["M7", 24.680, 21.06], ["M7", 24.680, 49.14], ["M7", 24.680, 77.22], ["M7", 24.680, 105.30],
+  ["M7", 35.480, 21.06], ["M7", 35.480, 49.14], ["M7", 35.480, 77.22], ["M7", 35.480, 105.30],
+  ["M7", 46.280, 21.06], ["M7", 46.280, 49.14], ["M7", 46.280, 77.22], ["M7", 46.280, 105.30],
+  ["M7", 57.080, 21.06], ["M7", 57.080, 49.14], ["M7", 57.080, 77.22], ["M7", 57.080, 105.30],
+  ["M7", 67.880, 21.06], ["M7", 67.880, 49.14], ["M7", 67.880, 77.22], ["M7", 67.880, 105.30],
+  ["M7", 78.680, 21.06], ["M7", 78.680, 49.14], ["M7", 78.680, 77.22], ["M7", 78.680, 105.30],
+  ["M7", 89.480, 21.06], ["M7", 89.480, 49.14], ["M7", 89.480, 77.22], ["M7", 89.480, 105.30],
+  ["M7", 100.280, 21.06], ["M7", 100.280, 49.14], ["M7", 100.280, 77.22], ["M7", 100.280, 105.30],
+  ["M7", 111.080, 21.06], ["M7", 111.080, 49.14], ["M7", 111.080, 77.22], ["M7", 111.080, 105.30],
+  ["M7", 121.880, 21.06], ["M7", 121.880, 49.14], ["M7", 121.880, 77.22], ["M7", 121.880, 105.30],
+  ["M7", 132.680, 21.06], ["M7", 132.680, 49.14], ["M7", 132.680, 77.22], ["M7", 132.680, 105.30],
+  ["M7", 143.480, 21.06], ["M7", 143.480, 49.14], ["M7", 143.480, 77.22], ["M7", 143.480, 105.30],
+  ["M7", 154.280, 21.06], ["M7", 154.280, 49.14], ["M7", 154.280, 77.22], ["M7", 154.280, 105.30],
+  ["M7", 165.080, 21.06], ["M7", 165.080, 49.14], ["M7", 165.080, 77.22], ["M7", 165.080, 105.30],
+  ["M7", 175.880, 21.06], ["M7", 175.880, 49.14], ["M7", 175.880, 77.22], ["M7", 175.880, 105.30],
+  ["M7", 186.680, 21.06], ["M7", 186.680, 49.14], ["M7", 186.680, 77.22], ["M7", 186.680, 105.30],
+  ["M7", 197.480, 21.06], ["M7", 197.480, 49.14], ["M7", 197.480, 77.22], ["M7", 197.480, 105.30],
+  ["M7", 208.280, 21.06], ["M7", 208.280, 49.14], ["M7", 208.280, 77.22], ["M7", 208.280, 105.30],
+  ["M7", 219.080, 21.06], ["M7", 219.080, 49.14], ["M7", 219.080, 77.22], ["M7", 219.080, 105.30],
+  ["M7", 229.880, 21.06], ["M7", 229.880, 49.14], ["M7", 229.880, 77.22], ["M7", 229.880, 105.30],
+  ["M7", 240.680, 21.06], ["M7", 240.680, 49.14], ["M7", 240.680, 77.22], ["M7", 240.680, 105.30],
+  ["M7", 251.480, 21.06], ["M7", 251.480, 49.14], ["M7", 251.480, 77.22], ["M7", 251.480, 105.30],
 ]
+
