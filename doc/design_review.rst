@@ -10,8 +10,8 @@ it, and its status. Release 2.0 is in progress, so rows R20 to R25 give the stat
 as it stands.
 
 Rows R1 to R19 give the figures of the runs they name, on release 1.0's and 1.1's RTL (commit
-eb8f548). Rows R20 to R25 give those of release 2.0's RTL at commit 2023c42 and of its first
-placement, and name each run.
+eb8f548). Rows R20 to R25 give those of release 2.0's RTL, frozen at commit 4c8c6ab, and of
+its placement and routing runs, and name each run.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ placement, and name each run.
        the ``ncp_`` ports.
      - Release 1.1's eleven bench runs on their unchanged vectors. Bench figures
        ``check_node_units`` 5 and ``ncp_decode_cycles`` 73.
-     - ``CNU_COUNT`` is 5 in the package. On release 2.0's RTL (commit 2023c42) the bench passes
+     - ``CNU_COUNT`` is 5 in the package. On release 2.0's RTL (commit 4c8c6ab) the bench passes
        all twelve runs with 5 units and 73 cycles, the eleven release 1.1 runs on vectors that
        ``make vectors-check`` regenerates byte for byte. Release 2.0 has no sign-off run yet.
    * - R21
@@ -249,9 +249,10 @@ placement, and name each run.
      - Run ``fold_worst`` holds every fold's worst case: the step at 0.5 with two outputs in
        every slot at spacings of 5 and 7 cycles, PLC and NCP cells back to back ahead of a full
        64-QAM field, and dense pilots. It fails on the planted mu/6 operand, equalizer constant
-       and span-sum faults, which the eleven release 1.1 runs miss or catch only in part. At
-       commit 2023c42 sign-off's mutants check catches 29 of 30 and 17 of 20, with no survivor
-       in a folded module, and coverage is 98.9% of lines and 98.2% of branches.
+       and span-sum faults, which the eleven release 1.1 runs miss or catch only in part. In
+       CI's clean clone of commit f3c68e5 (RTL 4c8c6ab) sign-off's mutants check catches 29 of
+       30 and 18 of 20, with no survivor in a folded module, and coverage is 98.9% of lines and
+       98.2% of branches.
    * - R22
      - A die height in steps of 8.64 µm, the repeat of the M6 pitch, moves the core area by
        about 14% at this size. At 100,000 cells a 52% core needs a 132.35 µm die, and the
@@ -265,9 +266,10 @@ placement, and name each run.
      - Floorplan check in CI: height modulo 2.16 µm, width twice the height, starting
        utilization. Chip-level route trial and stack of five at the new pitch.
      - ``make check-floorplan`` holds the height step, the width and the pin layers, and its
-       height fault (a die one row taller) fails as it must. Release 2.0's first floorplan is
-       259.20 µm by 129.60 µm (60 steps) at 52.7%. The chip-level route trial and the stack of
-       five at the new pitch have not run, since they need the final database.
+       height fault (a die one row taller) fails as it must. Release 2.0's floorplan is
+       259.20 µm by 129.60 µm (60 steps) at 52.7%, and the sign-off configuration holds that die
+       as a goal on ``die_area_um2``. CI's chip-level route trial passes on it. The stack of five
+       needs the final views and has not run at the new pitch.
    * - R23
      - A west region about 60 µm wide for ``u_corrector`` would hold its transport and output
        registers about 200 µm from the FFT pins, so the output would cross the core unregistered,
@@ -277,8 +279,8 @@ placement, and name each run.
      - Port registers, the corrector's transport register and the feedthrough registers stay out
        of the unit regions and are placed by the pin script next to their pins.
      - Floorplan check in CI: the distance from each port register to its pin.
-     - The floorplan check measures it. On release 2.0's first placement the 230 port
-       registers stand within 2.03 µm of their pins and the 35 feedthrough registers within
+     - The floorplan check measures it. On release 2.0's placement run 39 the 230 port
+       registers stand within 1.90 µm of their pins and the 35 feedthrough registers within
        0.68 µm of their columns, all outside the unit regions.
    * - R24
      - The unit counts sum to 115,922 cells, not 126,325, because 10,212 synthesis buffers and
@@ -291,7 +293,7 @@ placement, and name each run.
      - The count script reproduces 126,325 on release 1.1's commit.
      - ``make cell-kinds`` gives 126,325 cells on release 1.1's netlist, with every unit, the
        top level and the synthesis buffers as rows, and fails on a truncated netlist
-       (``cell-kinds-fault``). Release 2.0's RTL gives 92,765 at commit 2023c42.
+       (``cell-kinds-fault``). Release 2.0's RTL gives 91,908 at commit 4c8c6ab.
    * - R25
      - Issuing one row group a cycle was taken to meet 384 / ``CNU_COUNT`` at every count from 4
        to 24. At 23 units the issue alone takes 16 cycles against 16.7, and at 20 units with a
