@@ -38,3 +38,4 @@ run,record,rtl,cnu_count,stage_reached,std_cells,core_um,start_util_pct,placed_u
 37,closure.rst,4c8c6ab,5,placement,91912,257.04 x 127.44,52.7,43.2 to 64.6 per region,-91.7,-1522.5,,,,"pilot pair at the west end of its column; 110 failing endpoints, 71 in the pilot products, 34 APB response feedthroughs (-4.6 ps), 5 under 2 ps; make check-floorplan passes, port registers within 1.90 um"
 38,closure.rst,4c8c6ab,5,global routing (stopped),,257.04 x 127.44,52.7,,-100.9,-1856.2,-8.7,"15,482 (3-iteration probe)",,"clock tree on run 37 after DPL-0036 at the default legalizer reach; tree stage -100.9 ps SS, hold -8.7 ps FF in the pilot products; global routing stopped after 20 of 50 extra iterations, overflow over the pilot pair at its column's west end"
 39,closure.rst,4c8c6ab,5,placement,91912,257.04 x 127.44,52.7,43.0 to 64.5 per region,-21.2,-442.2,,0 (3-iteration probe),,"pilot pair at both edges of its column with a 37.0 um channel; placement met (-49 ps allowed); make check-floorplan passes"
+40,closure.rst,4c8c6ab,5,ECO round 2 (stopped in its third route session),112096,257.04 x 127.44,52.7,,7.1,0.0,3.5,0,"0 (route clean; ECO round 1 clean in its third session after two DRT-1231)","run 39's placement through the flow of f3c68e5: tree stage -28.5 / +0.9 ps, global route no overflow -17.4 / +0.4 ps, detailed route 57 min 33 s clean, swap stage -38.1 to +7.1 ps with 1,241 cells to SLVT, ECO round 1 setup +7.1 ps hold +3.5 ps, slew 323.8 ps at FF against 320 (313.1 at SS); no STA-1650 in the ECO log"

@@ -121,12 +121,18 @@ global placement byte for byte as run 24 had them. The view checksums are in `ru
 
 ## Open items
 
-Two rows stand in `signoff/pending`, release 2.0's placement (below) and the model's NCP field check. The model's NCP field check (`ncp_field`,
+One row stands in `signoff/pending`, the model's NCP field check (`ncp_field`,
 `tests/model/ncp_field.py`) fails at every `CNU_COUNT` from 6 to 24, because the decode time
 misses 384 / `CNU_COUNT` (49 cycles at 8 units). Only 4 and 5 units meet it, and the design is
 built at 5. The row is the project's own and does not enter the sign-off's verdict.
 
+Release 2.0's placement in regions met its target in run 39, so its pending row was removed.
+Release 2.0's ECO rounds, final database and sign-off are open (below).
+
 Known weaknesses are listed in the unit chapters and in the Verification chapter. Among them:
+- `fold_worst`'s third part catches the mutant on the classifier's pending request only through
+  a one-cycle reset pulse, which the interface chapter allows but does not promise to reset the
+  core. The model and the RTL both take it as a reset, and the run expects that.
 
 - In release 1.1's final database (run 31), the ECO round named its two clock split nets from
   the leaf net with the `/` unescaped (`clknet_2_1_0_u_regs/u_file/words_clk_split17395` and
@@ -168,6 +174,9 @@ synthesis of its RTL, whose total equals run 31's.
 | Die | 278.64 x 140.40 µm | 259.20 x 129.60 µm (60 steps of 2.16 µm), 52.7% | drawn |
 | Units in regions, data-flow order | no regions | seven regions at 43.0% to 64.5% placed density, port registers within 1.90 µm of their pins | `make check-floorplan` passes |
 | Setup at SS after placement | -27.9 ps (runs 25 and 28) | -21.2 ps, TNS -0.4 ns (run 39) | met |
+| Global routing | no overflow | no overflow, 25.6% of the tracks (run 40) | met |
+| Detailed routing | clean | clean, 57 min 33 s on twelve threads (run 40) | met |
+| After the first ECO round, extracted | final: setup +7.1 ps at SS, hold +5.0 ps at FF, slew 287.5 ps at FF | setup +7.1 ps, hold +3.5 ps, slew 323.8 ps at FF and 313.1 ps at SS against 320 ps, 1,241 cells swapped to SLVT (run 40) | open: the second round was stopped, no final database |
 
 The cells come from synthesis levers and folds. Synthesis no longer writes ABC's closing buffers
 or pass-through buffers, drops the load enables of 1,748 NCP decoder flops that load on every
@@ -185,6 +194,14 @@ of the equalizer's multipliers. The cell input pins moved beside the classifier,
 pair to the west end of the classifier's region, and the pilot pair to both edges of its column
 with a 37.0 µm channel, so that each unit's logic lies in one piece. Setup at SS after placement
 went from -128.5 ps to -21.2 ps, and global routing of that floorplan has no overflow.
+
+Run 40 took that placement through the clock tree, routing, the threshold swaps and one ECO
+round, whose route stopped twice on DRT-1231 and routed clean in its third session. The ECO log
+has no STA-1650, since the clock split nets are now named without the hierarchy divider, and no
+clock tree buffer without load was left to remove. The second ECO round was stopped to land
+this work, so release 2.0 has no final database, views, stack, power or sign-off run yet. The
+slew at FF (323.8 ps against 320 ps) and the hold endpoints under 5 ps are the second round's
+work, and release 2.0's `make signoff` from an empty build folder is still to run.
 
 ## Tools
 
