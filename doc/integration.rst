@@ -533,10 +533,11 @@ that the register count or a ts hop would move.
 Results on the final database
 -----------------------------
 
-These are release 1.0's figures, but for the scan enable paragraphs below, which give release
-1.1's first complete build (run 26) as well. Release 1.1 (M4 side pins, the taps of
-``scan_en_s`` and ``test_mode_s``, the abstract cut back at the pins) is not signed off
-(``runs/closure.rst``).
+Release 1.1 is signed off (run 31, ``make signoff`` from an empty build folder at commit
+2854875, ``SIGNOFF PASS``), and so is release 1.0 (run 24). The Liberty check and the two tables
+below are release 1.0's; release 1.1's stack, route trial and IR figures are in the paragraph on
+run 31, and the scan enable paragraphs also give runs 26 and 28, earlier builds of release 1.1.
+Release 2.0, in progress on main, has no final database yet.
 
 The figures below come from the final database of run 24 (``make signoff`` at commit 7af18ab,
 the release run, ``runs/closure.rst``), with parasitics extracted from its wires, as written by
@@ -714,16 +715,15 @@ same database missed hold in shift at FF by 0.5 ps on the new, short ``scan_en_n
 ``scan_en_s`` arc, which the ECO round had left at 0.0 ps because its delay-cell pass skipped
 output ports; it now takes them (commit a6f05d4).
 
-Run 28, ``make signoff`` from an empty build folder at commit a6f05d4 (``SIGNOFF PASS``, but
-its own clock tree check fails on insertion, so release 1.1 is not released:
-``runs/closure.rst``, ``runs/signoff_run28.txt``), gives the figures that now stand for release
-1.1. The ECO round's delay cell in front of the ``scan_en_s`` output buffer lengthens the
+Run 28, ``make signoff`` from an empty build folder at commit a6f05d4 (``SIGNOFF PASS``, but its own
+clock tree check failed on insertion: ``runs/closure.rst``, ``runs/signoff_run28.txt``), gives these
+figures. The ECO round's delay cell in front of the ``scan_en_s`` output buffer lengthens the
 feedthrough, so the scan enable steps 364.0 ps per instance at SS and 197.5 ps at FF; one shift
-period carries 20 instances at SS and 41 at FF, with 5,650.7 ps of shift setup at channel 4 at
-SS (hold 1,357.5 ps) and 7,225.1 ps at FF (hold 691.0 ps). The stack passes in both modes: in
-``func`` worst setup 134.3 ps at SS and 276.2 ps at FF, worst hold 23.6 ps at SS and 13.3 ps at
-FF (release 1.0: 137.0, 273.7, 24.1 and 13.2 ps); the APB request hop is 116.8 ps at SS and
-89.1 ps at FF. The block's own sign-off passes hold in shift at FF on this database.
+period carries 20 instances at SS and 41 at FF, with 5,650.7 ps of shift setup at channel 4 at SS
+(hold 1,357.5 ps) and 7,225.1 ps at FF (hold 691.0 ps). The stack passes in both modes: in ``func``
+worst setup 134.3 ps at SS and 276.2 ps at FF, worst hold 23.6 ps at SS and 13.3 ps at FF (release
+1.0: 137.0, 273.7, 24.1 and 13.2 ps); the APB request hop is 116.8 ps at SS and 89.1 ps at FF. The
+block's own sign-off passes hold in shift at FF on this database.
 
 Run 31, release 1.1's release run (``make signoff`` from an empty build folder at commit
 2854875, ``SIGNOFF PASS`` with all own steps passing: ``runs/closure.rst``,
@@ -758,6 +758,7 @@ What the figures rest on
 * The models hold ``func`` and ``shift``, the two modes of the block's sign-off.
 * The static IR drop above rests on the SRAMs' estimated power and on ideal supplies at the
   feed points; the chip's grid above M7 is not modelled.
-* The figures of the last section come from run 24's final database, which is signed off;
-  its sign-off took the stages up to the ECO round from the build folder by input checksum
-  (``runs/closure.rst``).
+* The Liberty check and the tables of the last section come from run 24's final database
+  (release 1.0, signed off); its sign-off took the stages up to the ECO round from the build
+  folder by input checksum (``runs/closure.rst``). The paragraph on run 31 gives release 1.1's
+  signed-off figures.

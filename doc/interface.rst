@@ -175,7 +175,7 @@ delay after the launch edge, both counted from the mean clock arrival at the por
      - 3
      - static
      - north
-     - Instance ID strap, 0 for the top instance
+     - Instance ID strap, 0 to 6, 0 for the top instance
    * - ``id_s``
      - out
      - 3
@@ -324,7 +324,8 @@ PLC and NCP outputs
 ~~~~~~~~~~~~~~~~~~~
 
 ``plc_valid`` and ``ncp_valid`` are high for one cycle with each output, and the other outputs of
-the group are valid in that cycle only. ``plc_lock`` is a level. The latencies and the order of
+the group are valid in that cycle only, except that ``plc_i``, ``plc_q`` and ``plc_timestamp``
+hold as the chapter PLC tracker states. ``plc_lock`` is a level. The latencies and the order of
 the outputs are given in the chapters PLC tracker and NCP decoder.
 
 Timestamp
@@ -356,10 +357,10 @@ Writes honour ``PSTRB`` byte by byte. Reads ignore ``PSTRB``. ``PPROT`` is ignor
 to an address that is not in the register map completes with ``PSLVERR``, a write there changes
 nothing, and a read returns zero.
 
-While an access to another instance is in progress, and at all times outside this instance's
-own access phases, ``apb_prdata_n``, ``apb_pready_n`` and ``apb_pslverr_n`` equal the
-corresponding ``_s`` inputs, whatever the state of either reset. The request outputs equal the
-request inputs at all times.
+From the third rising edge of ``pclk`` after power-up, ``apb_prdata_n``, ``apb_pready_n`` and
+``apb_pslverr_n`` equal the corresponding ``_s`` inputs outside this instance's own access
+phases, and so while an access to another instance is in progress, whatever the state of either
+reset. The request outputs equal the request inputs at all times.
 
 Register map
 ------------
@@ -399,7 +400,7 @@ value after a core reset, and an APB reset changes none of them.
      - ``CHECK_NODE_UNITS``
      - RO
      - ``CNU_COUNT``
-     - constant (8)
+     - constant (``CNU_COUNT``, 5)
    * - 0x004
      - ``CONTROL``
      - 0
@@ -701,6 +702,7 @@ Every access to another instance passes through unchanged during an APB reset.
 Both resets
 ~~~~~~~~~~~
 
-At power-up both pins are low. Each domain leaves reset as above, and an access completes
-normally once both rules allow it. Software can read ``ID`` until it completes without
-``PSLVERR``, and then read and clear ``STATUS.CORE_RESET`` to learn of any later core reset.
+At power-up both pins are low, and ``pclk`` must run at power-up. Each domain leaves reset as above,
+and an access completes normally once both rules allow it. Software can read ``ID`` until it
+completes without ``PSLVERR``, and then read and clear ``STATUS.CORE_RESET`` to learn of any later
+core reset.

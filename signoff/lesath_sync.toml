@@ -91,7 +91,7 @@ reason = "test mode selects the reset synchronizers' bypass, so scan drives both
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through the two-stage reset synchronizer of their own domain"
+reason = "outside pins, sampled by the two-stage reset synchronizer of their own domain, which both asserts and releases the reset"
 
 # apb request into clk
 [[crossing]]

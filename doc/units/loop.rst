@@ -85,11 +85,14 @@ phase at the mean weight M/N, so the phase at the band centre is that angle less
 
 The steps for one span are:
 
-#. The CORDIC turns S onto the positive real axis and W by the same angle. It starts with a turn by
-   0 or ±90 degrees that brings S into the right half-plane, in which a coordinate that changes
-   sign is inverted (-v - 1) rather than negated. It then makes 32 micro-rotations of three cycles
-   each (terms, low halves, high halves). Step i
-   adds or subtracts the other coordinate shifted right by i, and the angle ``cordic_angle(i)``
+#. The CORDIC turns S onto the positive real axis and W by the same angle. It starts with a
+   quarter turn of S and W only when x < 0: by -90 degrees (angle +2\ :sup:`30`) when y ≥ 0, and
+   by +90 degrees (angle -2\ :sup:`30`) when y < 0, where x and y are the real and imaginary
+   parts of S. A coordinate that changes sign in that turn is inverted (-v - 1) rather than
+   negated. It then makes 32 micro-rotations of three cycles each (terms, low halves, high
+   halves). Step i turns clockwise when the current y ≥ 0 (sign bit clear) and anticlockwise
+   otherwise: it adds or subtracts the other coordinate shifted right by i, and the angle
+   ``cordic_angle(i)``
    (round(atan(2\ :sup:`-i`) / 2π · 2\ :sup:`32`)). The shifted terms are truncated, not rounded,
    because they are steps of one computation and not a narrowing of a result, and a rounding
    increment would add a second carry chain to the step. Registers are 34 bits wide and hold the
@@ -98,11 +101,13 @@ The steps for one span are:
    imaginary part of W turned by -φ).
 #. ratio = muldiv(Y, 2\ :sup:`30`, X), which is Im(W S\ :sup:`*`) / \|S\|\ :sup:`2` in Q1.30,
    because the CORDIC gain cancels. X is taken as 1 when it is not positive.
-#. spread = Q - muldiv(\|M\|, \|M\|, N), with N taken as 1 when it is zero.
+#. spread = Q - muldiv(\|M\|, \|M\|, N).
 #. slope = muldiv(ratio, 2608 N, spread) when spread is positive, else 0. 2608
    (``LOOP_SLOPE_SCALE``) is 2\ :sup:`14` / 2π rounded, so the slope is in 2\ :sup:`-32` turn per
    subcarrier.
 #. phase = φ - muldiv(±slope, \|M\|, N), wrapped to 32 bits, with the sign of M.
+
+N is taken as 1 where it divides (steps 3 and 5), and 2608 N uses N as read.
 
 muldiv(a, b, d) is the product a b divided by d, rounded half up and saturated to 32 bits:
 
@@ -179,8 +184,9 @@ and the timing loop is
    I_t \leftarrow \mathrm{sat}_{30}(I_t - r(e_t, k_{i,t})), \qquad
    \text{loop\_rs\_step} = 2^{30} + \mathrm{sat}_{30}(I_t - r(e_t, k_{p,t}))
 
-Both integrators saturate, I\ :sub:`f` at the 32-bit range and I\ :sub:`t` at ±2\ :sup:`29`, so
-the step stays between 0.5 and 1.5.
+where I\ :sub:`f` and I\ :sub:`t` in the outputs are the values just updated. Both integrators
+saturate, I\ :sub:`f` at the 32-bit range and I\ :sub:`t` at ±2\ :sup:`29`, so the step stays
+between 0.5 and 1.5.
 
 The signs follow the corrector. The rotator multiplies by e\ :sup:`+j2π·phase/2^32`, so a positive
 phase advance of the pilots (a residual frequency above zero) lowers ``loop_nco_freq``. An FFT

@@ -428,6 +428,9 @@ can be loaded in the cycle that forms the result and starts at ``start + N``.
      - no
      - 1
 
+At ``CNU_COUNT`` 5 the groups, in issue order, are rows 9 10 19 21 22, then 7 8 16 17 23, then
+3 4 5 11 12, then 0 15 20, then 2, then 1 6 13 14 18.
+
 Only 4 and 5 units meet 384 / ``CNU_COUNT``. At every count where the groups of one iteration all
 share bits with their neighbours, each group costs two cycles, so the eight iterations alone take
 384 / ``CNU_COUNT`` cycles when the count divides 24 and the result stage adds one more (49 cycles

@@ -143,7 +143,8 @@ judged. Preambles found at other symbol starts are ignored. At the 128th:
    * - Not found, no miss before
      - Frame event (the frame timing is carried on), the miss flag is set, lock is kept.
    * - Not found after a miss
-     - ``plc_lock`` is cleared with no frame event. The next found preamble locks again.
+     - ``plc_lock`` is cleared with no frame event, and the miss flag is cleared. The next found
+       preamble locks again.
 
 A frame event raises ``plc_frame_start`` with the next PLC cell, which is the first PLC cell of
 the data symbol when the map places PLC cells in it. ``plc_timestamp`` is loaded with the
@@ -163,8 +164,9 @@ that beat.
 
 While ``cfg_chan_enable`` is low the history count, ``plc_lock``, the miss flag, the frame
 position and any pending frame event are cleared in every cycle, so ``plc_lock`` falls in the
-cycle after the enable does. After the channel is enabled again the tracker starts from an empty
-history. A PLC cell already in the pipeline when the enable falls is still passed on.
+cycle after the enable does, and no frame event is made, so ``plc_timestamp`` does not load.
+After the channel is enabled again the tracker starts from an empty history. A PLC cell already
+in the pipeline when the enable falls is still passed on.
 
 Timing
 ------

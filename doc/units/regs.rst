@@ -143,9 +143,11 @@ Bridge
 An access is selected for this instance when ``apb_psel_n[id]`` is high. The bridge registers
 the select at the edge that ends the setup phase, and from then until the edge at which the
 master samples ``PREADY`` high, the response outputs come from its own registers (``selected``,
-``ready``, ``error`` and ``read_data``). At every other time the multiplexer passes the
-response from below, whatever the state of either reset. The select and the response registers
-keep working during the APB reset, where they answer every selected access with ``PSLVERR`` and
+``ready``, ``error`` and ``read_data``). At every other time from the third rising edge of
+``pclk`` after power-up, the multiplexer passes the response from below, whatever the state of
+either reset. Before that edge the select register may hold its power-up value, since its only
+reset comes through the ``presetn`` synchronizer. The select and the response registers keep
+working during the APB reset, where they answer every selected access with ``PSLVERR`` and
 zero data in its first access cycle.
 
 At the end of the setup phase the bridge does one of three things. If the core is not up (see
